@@ -1,0 +1,171 @@
+.. ==========================================================================
+.. interface.rst : Gilding-UMQ ports, registers and transfer rules
+.. ==========================================================================
+
+=====================
+Gilding-UMQ Interface
+=====================
+
+1 Ports
+=======
+
+The block ``umq`` has the following ports. Stream ports are on clk, AHB-Lite
+ports on hclk.
+
+======================  =====  =====  ================================================
+Port                    Dir    Bits   Meaning
+======================  =====  =====  ================================================
+clk                     in     1      core clock, 1.0 GHz
+rst_n                   in     1      core reset, asynchronous, active low
+hclk                    in     1      fabric clock, 500 MHz, asynchronous to clk
+ahb_hresetn             in     1      fabric reset, synchronous to hclk, active low
+ins_valid               in     1      insert offered
+ins_ready               out    1      insert accepted when both are high at a clk edge
+ins_key                 in     64     entry key (specification, section 1.1)
+ins_desc                in     48     buffer descriptor, returned with a hit
+ins_seq                 in     16     arrival sequence, one more than the last accepted insert's
+post_valid              in     1      post offered
+post_ready              out    1      post accepted when both are high at a clk edge
+post_key                in     64     post key
+post_mask               in     64     ignore mask, a bit at 1 ignores that key bit
+post_tag                in     8      returned on res_tag
+res_valid               out    1      answer offered
+res_ready               in     1      answer taken when both are high at a clk edge
+res_hit                 out    1      1: the fields below are the removed entry's
+res_tag                 out    8      the post's post_tag
+res_key                 out    64     entry key on a hit, 0 on a miss
+res_desc                out    48     entry descriptor on a hit, 0 on a miss
+res_seq                 out    16     entry sequence on a hit, 0 on a miss
+ahb_hsel                in     1      AHB-Lite select
+ahb_haddr               in     12     byte address
+ahb_htrans              in     2      transfer type; NONSEQ and SEQ start a transfer
+ahb_hwrite              in     1      1 for a write
+ahb_hsize               in     3      ignored; every access is a word access
+ahb_hwdata              in     32     write data, in the data phase
+ahb_hready              in     1      the bus is ready; an address phase is taken only when high
+ahb_hreadyout           out    1      always high: no wait states
+ahb_hrdata              out    32     read data, in the data phase
+ahb_hresp               out    1      always 0 (OKAY)
+scan_en                 in     1      scan shift enable
+test_mode               in     1      test mode: clock gates on, reset synchronizers bypassed
+scan_in                 in     5      chains 0 to 3 on clk, chain 4 on hclk
+scan_out                out    5      chain outputs
+======================  =====  =====  ================================================
+
+2 Streams
+=========
+
+2.1 Handshake
+-------------
+
+Each stream is a valid/ready pair. A transfer happens at a clk edge when
+``valid`` and ``ready`` are both high. ``ins_ready``, ``post_ready`` and
+``res_valid`` are driven by flops. The NIC may raise ``valid`` at any time
+and must hold it and its data until the transfer. ``ready`` may fall
+without a transfer. The block holds ``res_valid`` and the answer until the
+answer is taken.
+
+2.2 Inserts
+-----------
+
+``ins_ready`` is low while any of these holds:
+
+* the core is in reset, or ``CTRL.INSERT_EN`` is 0;
+* no bank holds an insert credit, which happens only when the banks are
+  full (4,096 live entries) or every bank with free room still waits for a
+  row write or a free row;
+* the sequence window guard stalls (specification, section 5.6).
+
+Otherwise the block takes one insert per cycle.
+
+2.3 Posts and answers
+---------------------
+
+Every accepted post gets exactly one answer. ``post_ready`` is low while the
+core is in reset or ``CTRL.POST_EN`` is 0, or while the flagged-post queue
+or the result queue could not take every post already accepted. A post that
+no bank flags is answered as a miss with ``res_valid`` high in the sixth
+cycle after its acceptance, if ``res_ready`` has been high. Flagged posts
+are answered in acceptance order among themselves, and may be overtaken by
+later unflagged posts.
+
+A hit returns the oldest matching live entry (specification, sections 1.1
+and 1.2) and removes it. A miss returns ``res_hit`` = 0 with key,
+descriptor and sequence at 0.
+
+3 Where requests meet
+=====================
+
+The following table gives the outcome wherever two requests meet on one
+entry, bank or register.
+
+==============================================  ===============================================================
+Case                                            Outcome
+==============================================  ===============================================================
+insert and post in the same cycle               the post does not see the insert
+insert in cycle ``t``, post in ``t + 1``        the post sees the insert
+two posts that match one entry                  the earlier post gets it; the later one gets the next oldest match or a miss
+a removal and a later post                      the later post never sees the removed entry
+an unflagged post behind a flagged post         the unflagged post may be answered first; it is a miss in either order
+a row write and a scan in one bank              the write takes one cycle of the scan, at most once a scan; the scan's result is unchanged
+a rebuild and a removal in one bank             the valid bit clears at once; the counters fall only for an entry the rebuild has counted
+a rebuild and a post                            the bank flags the post and scans it; the rebuild resumes afterwards
+an insert and a full bank                       the insert goes to another bank; with every bank full, ``ins_ready`` is low
+a candidate read and a descriptor write         the read goes first; the write waits one cycle in the buffer; a read of that entry is answered from the buffer
+two AHB writes to CTRL in a row                 both are taken; the core ends with the second value
+an AHB write to CTRL during a core reset        the value is kept and sent to the core once its reset ends
+an AHB read of statistics during a core reset   it returns 0, and ``STATUS.CORE_RESET`` is 1
+the first AHB transfer after ahb_hresetn rises  it is taken in its first address phase
+the first stream transfer after a core reset    it is taken as soon as ``ins_ready`` or ``post_ready`` is high
+rst_n asserted in mid-traffic                   transfers up to the edge at which the ready outputs fall were made before the reset and are dropped with every entry; none is taken after that edge
+==============================================  ===============================================================
+
+4 Registers
+===========
+
+The registers are 32 bits wide at word addresses. Reads of unlisted
+addresses return 0 and writes to them are ignored. Every response is OKAY
+with no wait states. Fields marked "snap" hold the values of the last
+snapshot.
+
+=======  =============  ======  ===========  =========================================================
+Offset   Name           Access  Reset        Fields
+=======  =============  ======  ===========  =========================================================
+0x000    ID             RO      0x554D5100   block identifier
+0x004    CTRL           RW      0x00000003   [0] INSERT_EN, [1] POST_EN, [2] FILTER_BYPASS
+0x008    STATUS         RO      --           [0] CORE_RESET, [1] WINDOW_STALL, [2] SEQ_ERROR, [3] REBUILDING, [4] CTRL_BUSY, [5] SNAP_BUSY
+0x00C    SNAPSHOT       WO      --           a write of any value takes a snapshot of the statistics
+0x010    INSERT_COUNT   RO      0 (snap)     inserts accepted since the core reset, modulo 2^32
+0x014    POST_COUNT     RO      0 (snap)     posts accepted, modulo 2^32
+0x018    HIT_COUNT      RO      0 (snap)     hits answered, modulo 2^32
+0x01C    FLAGGED_COUNT  RO      0 (snap)     posts that some bank flagged, modulo 2^32
+0x020    LIVE_COUNT     RO      0 (snap)     live entries, 0 to 4,096
+=======  =============  ======  ===========  =========================================================
+
+The status bits have the following meaning.
+
+=============  ===========================================================================
+Bit            Meaning
+=============  ===========================================================================
+CORE_RESET     the core is in reset; statistics read 0
+WINDOW_STALL   the sequence window guard holds ``ins_ready`` low
+SEQ_ERROR      an accepted insert broke the sequence rule; cleared by a core reset
+REBUILDING     some bank is rebuilding its filters
+CTRL_BUSY      a CTRL value is on its way to the core
+SNAP_BUSY      a snapshot is being taken; the statistics registers may change
+=============  ===========================================================================
+
+CTRL reaches the core through a handshake, within 12 hclk cycles when clk
+runs. After a core reset the core uses the reset value of CTRL until the
+register's value arrives again. A snapshot completes within 12 hclk cycles;
+software writes SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the
+statistics.
+
+5 Test ports
+============
+
+In mode shift ``scan_en`` and ``test_mode`` are 1, both resets are
+inactive and both clocks run at 100 MHz. Chains 0 to 3 shift on clk and
+chain 4 on hclk. The ASAP7 scan flop has an inverting output, so a chain
+may invert; the chain order and polarity are written by the stitching
+script. In mode func both test inputs are 0.

@@ -1,0 +1,574 @@
+.. ==========================================================================
+.. specification.rst : Gilding-UMQ block specification
+.. ==========================================================================
+
+==================================
+Gilding-UMQ Block Specification
+==================================
+
+1 Design
+========
+
+Gilding-UMQ is the unexpected-message matcher of an exascale NIC port. It
+holds the headers of messages that arrive before their receive is posted,
+and matches each later post against them. It holds 4,096 entries in eight
+bank partitions of 512 entries. A post is answered with the oldest live
+entry whose key matches the post's key outside the post's ignore mask, and
+that entry is removed. Every post gets exactly one answer, hit or miss, on
+the result stream. The NIC carries two copies of the block, one per port.
+
+The block is built in ASAP7 and closes at 1.0 GHz at the slow corner
+(SS, 0.63 V, 100 C). It has two hardened levels: the top ``umq`` and eight
+copies of the bank partition ``umq_bank`` (``u_bank0`` to ``u_bank7``).
+
+1.1 Key and match rule
+----------------------
+
+The 64-bit key is laid out as follows.
+
+=========  ===============  =====
+Bits       Field            Width
+=========  ===============  =====
+63:48      context          16
+47:28      source           20
+27:4       tag              24
+3:0        traffic class    4
+=========  ===============  =====
+
+A mask bit at 1 means that the post ignores that key bit. Entry ``E``
+matches post ``P`` when the following hold.
+
+==========  ===================================================================
+Revision    Rule
+==========  ===================================================================
+base        ``((E.key ^ P.key) & ~P.mask)[63:4] == 0``
+ECO         the base rule, and ``P.key[3:0] == 0`` or ``E.key[3:0] == P.key[3:0]``
+==========  ===================================================================
+
+In both revisions mask bits 3:0 are ignored. The base revision stores and
+returns the class but never compares it.
+
+1.2 Visibility and order
+------------------------
+
+A post is matched against exactly the entries whose insert was accepted in
+an earlier cycle and that no earlier post removed. An insert accepted in
+the same cycle as a post is not seen by it. Removals take effect in post
+acceptance order.
+
+The oldest entry is the one with the oldest arrival sequence. Sequences
+are compared modulo 2^16: ``a`` is older than ``b`` when bit 15 of
+``(a - b) mod 2^16`` is set. This is exact while every live entry lies
+within 32,767 arrivals of the newest, which the sequence window guard
+(section 5.6) ensures.
+
+``ins_seq`` must rise by exactly one with every accepted insert, whatever
+other headers the NIC receives. The first insert after a core reset may
+carry any value. An accepted insert whose sequence breaks this rule sets
+``STATUS.SEQ_ERROR``, which stays set until the next core reset. After
+such an error the answer order is undefined.
+
+1.3 Answer order
+----------------
+
+A post that no bank flags (section 4.3) is a certain miss. It is answered
+in the sixth cycle after the cycle in which it was accepted, ahead of any
+post still being scanned, while ``res_ready`` is high. Flagged posts are
+answered in acceptance order among themselves. The NIC restores post order
+from ``res_tag``, which returns the post's ``post_tag``. Answering an
+unflagged post early is safe, because a removal can never create a match.
+
+2 Interfaces
+============
+
+The ports, register map and transfer rules are given in the interface
+document (Gilding-UMQ Interface, sections 1 to 5). This section lists the
+clocks, resets and modes that the rest of this specification relies on.
+
+2.1 Clocks
+----------
+
+The block has two clocks, which are asynchronous to each other.
+
+=======  ========  ======  ===================  ===========================
+Clock    Port      Period  Setup uncertainty    Hold uncertainty
+=======  ========  ======  ===================  ===========================
+clk      clk       1.0 ns  30 ps                10 ps
+hclk     hclk      2.0 ns  60 ps                10 ps
+=======  ========  ======  ===================  ===========================
+
+The only crossings are in the register unit (section 6.3).
+
+2.2 Resets
+----------
+
+``rst_n`` resets the clk domain. It is asynchronous to clk and active low,
+and both its assertion and its release pass through a two-flop synchronizer
+(``u_rst_sync``). The synchronizer's output is a flop on clk, so the core
+enters and leaves reset on clk edges. Let ``R`` be the first clk edge at
+which the synchronizer's output is low. Right after ``R``, ``ins_ready``,
+``post_ready`` and ``res_valid`` are low, because they are gated by that
+flop. At edge ``R + 1`` every clk-domain flop takes its reset value.
+Transfers completed at edge ``R`` or earlier were made before the reset
+and are dropped with everything else. No transfer completes after ``R``
+until the reset ends. ``rst_n`` must be held low for at least three clk
+cycles.
+
+A core reset alone empties the block. Entries, filters, rows, pending posts
+and queued answers are dropped, and the statistics return to zero. While the
+core is in reset, AHB reads of statistics return zero and
+``STATUS.CORE_RESET`` is set. The AHB registers keep their values, and the
+control register is sent to the core again once the core leaves reset.
+
+``ahb_hresetn`` resets the hclk domain synchronously. It is released on an
+hclk edge, as AHB-Lite requires, so the first address phase after its
+release is taken. While it is low ``ahb_hreadyout`` stays high and
+transfers are ignored. A fabric reset alone returns the AHB registers to
+their defaults, which reach the core through the handshake, and matching
+goes on.
+
+Every other flop has a synchronous reset or none, because the ASAP7 scan
+flops have no asynchronous reset. Inside each bank the reset is registered
+once more at the bank's input, so a bank enters and leaves reset one cycle
+after the top.
+
+2.3 Modes
+---------
+
+The block has two timing modes.
+
+=======  ===========================================================  ====================
+Mode     Conditions                                                   Clocks
+=======  ===========================================================  ====================
+func     ``scan_en`` = 0, ``test_mode`` = 0                            clk 1.0 ns, hclk 2.0 ns
+shift    ``scan_en`` = 1, ``test_mode`` = 1, both resets inactive     clk and hclk 10 ns
+=======  ===========================================================  ====================
+
+``test_mode`` enables every clock gate and bypasses the reset
+synchronizers. The SRAM chip enables are forced off while ``scan_en`` is
+high, so a shift never disturbs the memories.
+
+3 Architecture
+==============
+
+3.1 Units
+---------
+
+The top holds the shared logic on the spine between the two rows of banks.
+
+==============  ==============================================================
+Unit            Function
+==============  ==============================================================
+u_rst_sync      reset synchronizer of rst_n (two flops)
+u_ingress       input registers of both streams, registered ready outputs, sequence check
+u_hash_insert   the four filter indices of an insert key
+u_hash_post     the four filter indices of a post key, and the filter choice
+u_hash_remove   the four filter indices of a removed entry's key
+u_alloc         emptiest-bank allocator on live counts and insert credits
+u_postctl       post sequencer: flag collection, flagged-post queue, scan start, report collection, removal, window guard
+u_select        eight-way oldest-match selector, two cycles
+u_result        result queue of eight answers
+u_regs          AHB-Lite subordinate on hclk, control and statistics, with the handshake to clk
+==============  ==============================================================
+
+Each bank partition holds one bank of 512 entries.
+
+==============  ==============================================================
+Unit            Function
+==============  ==============================================================
+u_filter_cst    FILTER_COUNTERS saturating 3-bit counters on context, source and tag
+u_filter_cs     the same on context and source
+u_keystore      eight-key staging row and two fakeram7_64x256 (slots 0 to 3 and 4 to 7)
+u_rows          64 rows in a doubly linked list in arrival order, free-row pool, 512 valid bits, post records
+u_scan          row-list walk, eight compare lanes, first-match pick, filter rebuild
+u_rehash        the four filter indices of a key read back for a rebuild
+u_descstore     two fakeram_256x64 of {descriptor, sequence}, one-entry write buffer with read bypass
+u_report        candidate registers and the report to the top
+==============  ==============================================================
+
+3.2 Pipeline
+------------
+
+Cycles are counted from the cycle in which a transfer is accepted (cycle 0,
+with ``valid`` and ``ready`` high). Each top-to-bank path is registered at
+the top's output and at the bank's input, with the spine wire between.
+
+=====  ======================================  =====================================================
+Cycle  Insert                                  Post
+=====  ======================================  =====================================================
+0      accepted into the ingress register      accepted into the ingress register
+1      hashes and bank choice                  hashes and filter choice
+2      top's bank port register                top's bank port register
+3      staging slot, descriptor write,         counters read, tail recorded, flag register
+       valid bit, counters +1
+4                                              flags in the top's input register
+5                                              a miss is written to the result queue, or the post enters the flagged-post queue
+6                                              the miss answer is on the result port
+=====  ======================================  =====================================================
+
+An insert accepted in cycle ``t`` is visible to every post accepted in
+cycle ``t + 1`` or later, because both pipelines reach the bank in their
+cycle 3 and a post reads the counters and the tail as they stood at the
+start of that cycle.
+
+4 Filters
+=========
+
+4.1 Hashes
+----------
+
+Each bank holds two counting Bloom filters. Each filter uses two H3 hashes
+of 16 bits.
+
+=========  =============  ===========================  ==================
+Filter     Hashes         Input                        Input width
+=========  =============  ===========================  ==================
+cst        A and B        key[63:4] (context, source, tag)   60 bits
+cs         A and B        key[63:28] (context, source)       36 bits
+=========  =============  ===========================  ==================
+
+An H3 hash of input ``x`` is the XOR of the rows ``Q[i]`` of its matrix for
+every bit ``i`` of ``x`` that is set, where bit 0 of ``x`` is the lowest key
+bit of the input. The four matrices are constants in ``umq_h3_pkg``, which
+the script ``tools/gen_h3.py`` writes from a fixed xorshift32 generator
+(seed 0x554D5121, the upper 16 bits of each output as one row, row 0
+first, hashes in the order cst A,
+cst B, cs A, cs B). A hash ``h`` selects counter ``(h * N) >> 16``, where
+``N`` is FILTER_COUNTERS. The index width is ``ceil(log2(N))`` bits.
+
+FILTER_COUNTERS is set to 128 (section 8). Any value from 96 to 192 is
+supported.
+
+4.2 Counters
+------------
+
+Each counter is 3 bits wide. An insert adds one at each of its two indices
+in both filters, and a removal subtracts one. When both indices of a hash
+pair are equal the counter moves by one. A counter that reaches 7 is
+saturated and is held at 7, since its true count is then unknown. A
+decrement that meets a saturated counter is lost, and the bank counts it
+(section 4.4). A decrement never takes a counter below 0. When a bank
+holds no live entry, its counters and its lost count are cleared; an insert
+landing in that cycle still counts.
+
+4.3 Filter choice and flags
+---------------------------
+
+The filter that a post uses follows from its mask.
+
+=========================================  ==================================
+Mask bits 63:4                             Filter
+=========================================  ==================================
+no bit set                                 cst
+only tag bits (27:4) set, at least one     cs
+any bit of 63:28 set                       none: every bank that holds a live entry flags
+=========================================  ==================================
+
+A bank flags a post when it holds a live entry and both counters of the
+chosen filter at the post's two indices are non-zero, or when it holds a
+live entry and the post uses no filter, or when its filters are being
+rebuilt. ``CTRL.FILTER_BYPASS`` makes every bank that holds a live entry
+flag every post.
+
+4.4 Rebuild
+-----------
+
+A saturated counter can only fall again when the bank empties or its
+filters are rebuilt. A bank marks its filters for a rebuild when its lost
+count reaches 8 removals whose decrement met a saturated counter in either
+filter. Saturation alone does not mark a rebuild, so a bank whose live
+entries keep a counter at 7 does not rebuild over and over.
+
+A marked bank starts the rebuild between scans, once no row write waits.
+In the first cycle it clears both filters and the lost count (an insert
+landing in that cycle still counts), records the rebuild tail (the fill
+row and its slot count) and marks every row in the list as not yet
+counted. It then walks the list from the head to the rebuild tail, reads
+each row, and for each live slot, one per cycle, hashes the key in its own
+hash unit (``u_rehash``) and adds one at each index of both filters. In
+the rebuild tail row only the slots filled before the rebuild started are
+counted, because later inserts count for themselves. A scan command stops
+the walk, and the walk resumes at the same slot when the scan ends. While
+the rebuild runs, the bank flags every post, and rows are not returned to
+the pool.
+
+A removal during a rebuild subtracts one only if its entry was already
+counted: its row is marked counted, or it is the row being walked and its
+slot lies behind the walk. Otherwise only its valid bit is cleared, so a
+live entry whose key shares a counter with it is never left unfindable.
+A removal may subtract from a counter whose increment from the rebuild is
+still in flight. The counter then ends one too high, which flags falsely
+and is safe.
+
+5 Bank
+======
+
+5.1 Rows and slots
+------------------
+
+A bank has 64 rows of eight slots. Entry index ``e = row * 8 + slot``
+(9 bits) names a slot. The rows in use form a doubly linked list in arrival
+order, from the head (oldest) to the tail. The tail is the fill row, whose
+keys are in the staging row. Rows not in use are in the free pool, a
+64-bit map from which the lowest free row is taken.
+
+After a reset the fill row is row 0, the list holds row 0 alone, the pool
+holds rows 1 to 63, and the staging row is empty.
+
+5.2 Inserts
+-----------
+
+An insert lands in cycle 3 in slot ``staged`` of the fill row. The key
+goes into the staging row, the descriptor and sequence go to the
+descriptor store at entry ``e``, the valid bit of ``e`` is set, the bank's
+live count rises, and both filters count the insert's indices.
+
+When the eighth key has landed, the row write waits. It writes the staging
+row into both key SRAMs at the fill row's address. Between scans it goes
+in the next cycle. During a scan it takes one cycle of the scan, at most
+once a scan. A row write that is still waiting goes before the next scan.
+Once the row is written and the pool has a free row, the bank takes the
+lowest free row as the new fill row, links it at the tail, sets ``staged``
+to 0 and sends one ``credit_grant`` to the top.
+
+The top holds eight insert credits for each bank, and eight more arrive
+with each ``credit_grant``. It sends an insert only to a bank that holds a
+credit. After a reset each bank's credit count is 8.
+
+5.3 Post records
+----------------
+
+In a post's cycle 3 each bank reads its counters and, if it flags, pushes
+a record of its tail onto its record queue: the fill row and the number of
+slots filled before this cycle. A bank's records are in post order. A
+record queue holds ten records, as many as the top's flagged-post queue.
+
+5.4 Scans
+---------
+
+A scan command carries the post's key and mask. The bank pops the oldest
+record and walks the list from the head, one row each cycle, to the
+recorded tail row. Each row is read from the key SRAMs, or from the
+staging row when it is the current fill row. Eight compare lanes test the
+row's slots against the post's key and mask. A slot takes part when its
+valid bit is set and, in the recorded tail row, when it lies below the
+recorded count. The scan stops at the first row with a match, and takes
+its lowest matching slot. The bank then reads that entry's descriptor and
+sequence and reports hit, entry, key, descriptor and sequence. A scan that
+reaches past the tail without a match reports a miss. A record that points
+to no row (section 5.5) gives a miss at once.
+
+The bank's scan hold ``H`` runs from the cycle in which the bank's input
+register holds the scan command to the cycle in which its output register
+takes the report. It is at most 70 cycles: 64 rows, one cycle lent to a
+row write, two cycles of SRAM read and compare, and three of candidate
+read and report.
+
+======================  ======
+Part of the scan hold   Cycles
+======================  ======
+rows (63 written rows and the tail row)   64
+row write lent          1
+key SRAM read and compare   2
+candidate read and report   3
+total                   70
+======================  ======
+
+5.5 Removals and free rows
+--------------------------
+
+A removal command names the entry and its four filter indices. The bank
+clears the valid bit, lowers its live count and subtracts one at each
+index (section 4.4 during a rebuild). A row other than the fill row that
+holds no live entry is returned to the pool while the bank is neither
+scanning nor rebuilding, one row a cycle, lowest row first. Returning a row
+unlinks it from the list. Every record, and the rebuild tail, that points
+to that row then points to its predecessor with a count of 8, or to no row
+when it was the head. The result of the pending scan is the same, because
+the row held no live entry.
+
+5.6 Sequence window guard
+-------------------------
+
+The top counts live entries by the top five bits of their sequence, in 32
+buckets of 2,048 sequences. Let ``E`` be the sequence that the next insert
+must carry. ``ins_ready`` is held low, and ``STATUS.WINDOW_STALL`` is set,
+while bucket ``(E[15:11] - 16) mod 32`` or bucket ``((E + 1)[15:11] - 16)
+mod 32`` holds a live entry. Every live entry then stays within 32,767
+arrivals of every accepted insert. The guard is conservative by up to
+2,048 arrivals: it may stall once the oldest live entry is 30,720 arrivals
+old. The NIC drains the oldest entry with a post whose mask is all ones.
+
+5.7 Bank ports
+--------------
+
+Every bank input is registered at the bank's input and every bank output
+is driven by a flop. ``IW`` is the filter index width. The times are the
+cycles in which a value is on the bank's pins, for a command on the pins in
+cycle ``t``.
+
+====================================  ====  ====  ===========================================================
+Port                                  Dir   Bits  Meaning
+====================================  ====  ====  ===========================================================
+clk                                   in    1     core clock
+reset_n                               in    1     synchronous reset from the top's synchronizer, active low
+scan_en, test_mode                    in    1     scan shift and test mode
+scan_in, scan_out                     in/out 4    four scan chains; outputs are tied low until stitching
+ins_valid                             in    1     an insert for this bank, landing in ``t + 1``
+ins_key, ins_desc, ins_seq            in    64, 48, 16   the insert's fields
+ins_cst_index_a, ins_cst_index_b      in    IW    the insert's cst filter indices
+ins_cs_index_a, ins_cs_index_b        in    IW    the insert's cs filter indices
+post_valid                            in    1     a post probe; the bank answers with ``flag`` in ``t + 2``
+post_filter                           in    2     0 cst, 1 cs, 2 or 3 no filter
+post_index_a, post_index_b            in    IW    the chosen filter's indices
+scan_start                            in    1     start a scan for the oldest record; the report leaves in ``t + 1 + H``
+post_key, post_mask                   in    64, 64  the scanned post's key and mask, with ``scan_start``
+remove_valid                          in    1     remove an entry, applied in ``t + 1``
+remove_entry                          in    9     the entry to remove
+remove_cst_index_a, remove_cst_index_b  in  IW    its cst filter indices
+remove_cs_index_a, remove_cs_index_b  in    IW    its cs filter indices
+flag                                  out   1     the bank flags the post probed in ``t - 2``
+report_valid                          out   1     one-cycle pulse: a scan has ended
+report_hit, report_entry              out   1, 9  hit and entry; held until the next scan command
+report_key, report_desc, report_seq   out   64, 48, 16  the candidate's fields; held likewise
+credit_grant                          out   1     one-cycle pulse: eight more insert credits
+rebuilding                            out   1     the bank's filters are being rebuilt
+====================================  ====  ====  ===========================================================
+
+The top never sends ``scan_start`` and ``remove_valid`` to one bank in the
+same cycle, and never sends a command to a bank whose scan has not yet
+reported.
+
+6 Top
+=====
+
+6.1 Allocation
+--------------
+
+The allocator sends each insert to the bank with the fewest live entries
+among the banks that hold a credit, and to the lowest-numbered of those on
+a tie. Live counts at the top are exact: they rise when an insert is
+allocated and fall when the top sends a removal.
+
+6.2 Post sequencing
+-------------------
+
+A post that no bank flags is written to the result queue in cycle 5 as a
+miss. A flagged post enters the flagged-post queue of ten places, with its
+key, mask, tag and the eight banks' flags. The post at the head of the
+queue is served as follows.
+
+1. A scan command goes to every bank that flagged it.
+2. The top waits for a report from each of those banks.
+3. The selector picks the oldest hit by sequence, over two cycles.
+4. The answer is written to the result queue, and a removal command with
+   the hashes of the answer's key goes to the bank that holds it.
+5. The next post's scan commands leave after the removal command.
+
+On a block with no scan pending, a flagged post accepted in cycle 0 has its
+scan commands in the banks' input registers in cycle 7 and its answer on
+the result port in cycle ``H + 10``, where ``H`` is the longest scan hold
+among its banks.
+
+``post_ready`` is a registered output. It stays high while the
+flagged-post queue and the result queue have room for every post already
+accepted and the next one. With ``res_ready`` high and at most four
+flagged posts waiting, the block accepts one post per cycle.
+
+6.3 Register unit
+-----------------
+
+The AHB-Lite registers run on hclk. The control register reaches clk
+through a four-phase request and acknowledge handshake with two-flop
+synchronizers, and its value is held stable while the request is up.
+Statistics are copied into snapshot registers in the clk domain when a
+snapshot request arrives by the same kind of handshake, and the hclk side
+reads them only while no request is up. Status bits from the clk domain
+pass through two-flop synchronizers. The register map is in the interface
+document (Gilding-UMQ Interface, section 4).
+
+7 Memories
+==========
+
+The 32 macros are the platform's single-port SRAMs, without write mask.
+Their timing views are typical only (218 ps clock to output, 50 ps setup
+and hold), so every figure that rests on them is an estimate.
+
+===========  ================  ============  ========  =====  =============
+Role         Macro             Words x bits  Per bank  Total  Size (um)
+===========  ================  ============  ========  =====  =============
+keys         fakeram7_64x256   64 x 256      2         16     33.25 x 46.80
+descriptors  fakeram_256x64    256 x 64      2         16     16.72 x 42.00
+===========  ================  ============  ========  =====  =============
+
+Key SRAM 0 holds slots 0 to 3 of a row and key SRAM 1 slots 4 to 7, at the
+row's address. Descriptor SRAM ``e[0]`` holds entry ``e`` at address
+``e[8:1]``, as ``{descriptor, sequence}``, so that consecutive inserts
+alternate between the two. A descriptor write that meets a candidate read
+in the same SRAM waits one cycle in the write buffer, and a read of the
+buffered entry is answered from the buffer. Every SRAM output is registered
+before any logic. Every SRAM sits behind a wrapper (``umq_key_ram``,
+``umq_desc_ram``).
+
+8 Sizing
+========
+
+FILTER_COUNTERS is 128, within the accepted range of 96 to 192. The counts
+of the first synthesis, and the choice they support, are recorded in the
+run records.
+
+9 Floorplan
+===========
+
+The top is about 465 um by 232 um. Banks 0 to 3 stand above the spine from
+west to east in R0, and banks 4 to 7 below it in MX, so that every bank's
+ports face the spine. The spine is about 25 um high. Channels between banks
+and to the die edge are 5 um and never over 10 um. Inserts and posts enter
+on the west edge within the spine's height, results leave on the east edge,
+and AHB-Lite, clocks, resets and test ports are on the south edge at the
+central channel. The top routes signals on M2 to M7.
+
+A bank is about 110 um by 95 um, with standard cells at 50% of the core
+area outside the macros at the start. The key SRAMs sit in the two corners
+on the spine edge, KEY0 in MY and KEY1 in R0, with their pin edges facing a
+central column that holds the staging row, the compare lanes and the
+bank's ports. The descriptor SRAMs sit in the far corners, facing the
+centre. Bank signals use M2 to M6. The third of the bank nearest the spine
+is kept free of bank signals on M6 for the top's buses, and the bank's M6
+straps there run at a wider pitch, so that at least a third of its M6
+tracks stay free. Placement in the compare column is held below 60% to
+leave room for hold repair and the ECO.
+
+10 Power and clock
+==================
+
+A bank has M1 and M2 rails, M5 straps over the whole bank and the SRAMs'
+M4 supply pins, and M6 straps, which are its supply pins. The top has M7,
+M8 and M9 straps and joins the banks' M6 pins from M7. Static drop is held
+to 1.0% in a bank and 2.0% at the top, 3% together, at 3 mW per SRAM.
+
+clk enters at the south edge, runs up the central channel to the spine's
+centre and is distributed along the spine as a balanced tree to the eight
+bank clock pins and the top's registers. The top's tree allows for the
+bank insertion delay that the banks' timing views give. Clock gates are
+the platform's ICG behind a wrapper (``umq_clock_gate``), enabled in test
+by ``test_mode`` or ``scan_en``.
+
+11 Test
+=======
+
+Scan flops replace every flop but the reset synchronizers, by the project's
+own script. Each bank has four chains with pins on its spine edge. The top
+joins bank chain ``k`` of every bank, in bank order, after its own clk
+flops of chain ``k`` (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3), and
+puts its hclk flops on chain 4.
+
+12 ECO
+======
+
+Traffic-class matching is delivered as an ECO on the routed banks. The
+base bank receives the post's whole key, class included, and stores every
+entry's class, so no pin changes. The ECO adds the post's class register
+(four flops) and the class compare in the eight lanes, on existing clock
+leaves and scan chains, within 2% of the bank's cells. Macros, pins, clock
+tree and power grid stay frozen.
