@@ -1,0 +1,87 @@
+.. ==========================================================================
+.. design_review.rst : review findings on the plan and their cover
+.. ==========================================================================
+
+=====================
+Design Review Record
+=====================
+
+1 Findings on the plan
+======================
+
+The plan was reviewed once before design work by reviewers who had no part
+in it, each working concrete cases through it. The table keeps every
+finding, its fix, and the bench run (``+test=NAME``) or sign-off check that
+covers it.
+
+====  ========  ==========================================================  ==============================================================  ==================================
+Id    Severity  Failing case                                                Fix or reason for none                                          Covered by
+====  ========  ==========================================================  ==============================================================  ==================================
+R1    high      A post one cycle after an insert of its key recorded the    The tail and the counters are read in the post's cycle 3,       order; cases; pipeline model
+                bank's tail before the insert landed and missed it.         the cycle in which an insert lands (specification 3.2).
+R2    high      A staging row waiting to be written during a 70-cycle       The top holds exact insert credits per bank and skips a bank    workload (insert_per_kcycle)
+                scan left later inserts with no slot.                       without one; a waiting row write takes one cycle of a scan
+                                                                            (specification 5.2).
+R3    high      Unflagged posts behind a flagged one waited for its         Unflagged posts are answered in cycle 6, ahead of scans;        workload (unflagged_latency)
+                answer, 13 to 80 cycles.                                    res_tag returns post_tag (specification 1.3).
+R4    high      One old entry in each bank's head row blocked the ring,     Rows form a linked list with a pool of free rows; empty rows    capacity
+                and ins_ready stayed low at 8 live entries.                 return to the pool (specification 5.5).
+R5    medium    Saturated counters never fall in steady traffic, so every   Filters are rebuilt from the stored keys; the marking rule      rebuild
+                post flags every bank.                                      is in finding S3 below (specification 4.4).
+R6    high      Modulo-2^16 sequence comparison returned a newer entry      The top holds ins_ready low while the next insert could lie     window; order
+                once an old entry fell outside the window.                  32,768 past a live entry (specification 5.6).
+R7    medium    Registered ready outputs stayed high to the next edge      Superseded by S5: reset assertion is synchronized, and the      resets
+                after rst_n fell, and the NIC counted dropped transfers.    outputs fall at a clk edge (specification 2.2).
+R8    medium    A write in the first address phase after the fabric reset   ahb_hresetn is released on an hclk edge and resets the hclk     resets
+                was lost by a two-flop release.                             domain synchronously (specification 2.2).
+R9    medium    A short skid buffer lost answers when res_ready fell.       A result queue of eight, with post_ready from the posts in       backpressure
+                                                                            flight (specification 6.2).
+R10   none      Output budget of 550 ps against a clock tree of 400 ps.     No fault: budgets count from the mean clock arrival.            signoff timing at the top
+R11   medium    Bank M6 straps kept out of the spine band left a drop of    Wider-pitch M6 straps in the band and sized M5 straps           signoff ir at the bank; own IR sum
+                about 5% there against 1.0%.                                (specification 10).
+====  ========  ==========================================================  ==============================================================  ==================================
+
+2 Cases from the second review
+==============================
+
+A second reading of the plan and the requirements, without runs, gave five
+cases. Each was worked through the specification before the RTL.
+
+====  ========  ==========================================================  ==============================================================  ==================================
+Id    Severity  Failing case                                                Fix or reason for none                                          Covered by
+====  ========  ==========================================================  ==============================================================  ==================================
+S1    high      A removal during a rebuild subtracted from a counter that   A removal during a rebuild subtracts only for an entry that     rebuild; pipeline model
+                the rebuild had not yet refilled, and a live entry sharing  the rebuild has counted; the rebuild stops at the tail
+                that counter became unfindable.                             recorded at its start (specification 4.4).
+S2    high      With gaps in ins_seq a new entry compared older than a      ins_seq must rise by one per accepted insert; a break sets      window
+                live one, and the guard based on the last value missed it.  SEQ_ERROR; the guard counts from the expected sequence
+                                                                            (specification 1.2, 5.6).
+S3    medium    Eight entries of one source saturated its counters in       A rebuild is marked only after eight removals met a             rebuild
+                every bank; each rebuild saturated them again, and every    saturated counter (specification 4.4).
+                post flagged every bank.
+S4    high      A queue of four flagged posts was smaller than the five     The flagged-post queue and each bank's record queue hold ten;   flagged_burst; workload
+                posts still undecided in the pipeline, so post_ready        post_ready counts every post in flight (specification 6.2).
+                capped posts at 800 per 1,000 cycles.
+S5    medium    An asynchronously asserted reset changed ins_ready inside   Both edges of rst_n are synchronized; the outputs and the       resets
+                the NIC's setup window.                                     internal reset change on clk edges (specification 2.2).
+====  ========  ==========================================================  ==============================================================  ==================================
+
+3 Changes to the plan
+=====================
+
+The specification departs from the plan in the following points. They are
+recorded here so that a later review can take them up; none has had an
+independent review yet.
+
+====  ==============================================================  ==============================================================
+Id    Change                                                          Reason
+====  ==============================================================  ==============================================================
+C1    Each bank hashes its rebuild keys with its own hash unit.       Sharing the top's removal hash unit among eight banks needs an
+                                                                      arbiter and a return path across the spine.
+C2    A freed row re-points the records that name it to its           Holding a recorded row out of the pool needs a later sweep to
+      predecessor, in place of holding the row.                       free it; re-pointing frees it at once with the same scan result.
+C3    The window guard counts live entries by sequence bucket at      A bank cannot know its oldest live sequence without a descriptor
+      the top, in place of each bank reporting its oldest sequence.   read at every change of its head entry.
+C4    Insert credits from the banks replace the allocator's           Credits are exact at any latency of the bank's row write.
+      shadow of staged keys and free rows.
+====  ==============================================================  ==============================================================
