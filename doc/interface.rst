@@ -157,9 +157,12 @@ SNAP_BUSY      a snapshot is being taken; the statistics registers may change
 
 CTRL reaches the core through a handshake, within 12 hclk cycles when clk
 runs. After a core reset the core uses the reset value of CTRL until the
-register's value arrives again. A snapshot completes within 12 hclk cycles;
-software writes SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the
-statistics.
+register's value arrives again, within about 10 hclk cycles of the reset's
+end. A snapshot completes within 6 hclk cycles from an idle handshake and
+within 15 when an earlier snapshot is still in flight. Software writes
+SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the statistics, which
+read 0 while ``SNAP_BUSY`` is set. After a fabric reset no handshake starts
+for three hclk cycles, and ``SNAP_BUSY`` stays set meanwhile.
 
 5 Test ports
 ============

@@ -111,8 +111,10 @@ which the synchronizer's output is low. Right after ``R``, ``ins_ready``,
 flop. At edge ``R + 1`` every clk-domain flop takes its reset value.
 Transfers completed at edge ``R`` or earlier were made before the reset
 and are dropped with everything else. No transfer completes after ``R``
-until the reset ends. ``rst_n`` must be held low for at least three clk
-cycles.
+until the reset ends. ``rst_n`` must be held low for at least four clk
+cycles, so that the register unit sees the core reset on hclk. At power-up
+both resets must be low together for at least four hclk cycles while both
+clocks run.
 
 A core reset alone empties the block. Entries, filters, rows, pending posts
 and queued answers are dropped, and the statistics return to zero. While the
