@@ -85,3 +85,36 @@ C3    The window guard counts live entries by sequence bucket at      A bank can
 C4    Insert credits from the banks replace the allocator's           Credits are exact at any latency of the bank's row write.
       shadow of staged keys and free rows.
 ====  ==============================================================  ==============================================================
+
+4 Review of the specification
+=============================
+
+The specification, with changes C1 to C4, was reviewed by a reviewer who
+had no part in it and read only the requirements, the plan and the
+specification. The findings and their fixes follow.
+
+====  ========  ==========================================================  ==============================================================  ==================================
+Id    Severity  Failing case                                                Fix or reason for none                                          Covered by
+====  ========  ==========================================================  ==============================================================  ==================================
+D1    high      Only one bank held two credits; ins_ready, a flop, stayed   ins_ready looks ahead: the credits must cover the insert in      capacity; workload
+                high for two cycles after they were taken, and a fourth     the ingress register and one accepted this cycle
+                insert found no bank.                                       (specification 5.2).
+D2    medium    The rebuild stopped flagging posts one cycle before its     The rebuild ends in the cycle after its last increment is       rebuild
+                last increment was written, and a post missed that entry.   written (specification 4.4).
+D3    medium    With one write port and misses first, a stream of misses    Two write ports, misses ahead; a flagged answer is written       backpressure; flagged_burst
+                starved a flagged answer; with two ports and no limit,      only while the queue has room for every post in flight
+                the queue overflowed.                                       (specification 6.2).
+D4    medium    A busy source kept its cs counters at 7 while its entries   A held bit per counter: a counter that a rebuild left at 7       rebuild
+                were replaced; every eight removals marked a rebuild.       no longer counts lost decrements (specification 4.4).
+D5    medium    Entries leaving out of order left one live entry in every   No compaction: the minimum capacity, 504 entries, is stated,     capacity
+                row; ins_ready fell at 504 live entries with no status.     with STATUS.INSERT_STALL and the all-ones drain
+                                                                            (specification 5.1).
+D6    medium    After CTRL = 0 and a core reset, the core ran with the      The core's copy of CTRL resets to 0 and the streams wait for    resets
+                default controls until the handshake delivered CTRL.        the register's value (specification 2.2).
+D7    low       A core reset cleared the snapshot registers while an AHB    Snapshot registers are not reset by the core; the hclk side     resets
+                read of them was in its data phase.                         reads 0 until the next snapshot (specification 6.3).
+D8    low       After a fabric reset a fixed three-cycle wait had no        A handshake starts only once the core's acknowledge is seen      ahb
+                margin against a late acknowledge.                          low (interface section 4).
+D9    low       The bank's port rules read as forbidding inserts during a   Reworded: only scan and removal commands wait for the report    bank assertions
+                scan.                                                       (specification 5.7).
+====  ========  ==========================================================  ==============================================================  ==================================

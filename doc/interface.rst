@@ -71,9 +71,11 @@ answer is taken.
 ``ins_ready`` is low while any of these holds:
 
 * the core is in reset, or ``CTRL.INSERT_EN`` is 0;
-* no bank holds an insert credit, which happens only when the banks are
-  full (4,096 live entries) or every bank with free room still waits for a
-  row write or a free row;
+* the banks' insert credits could not cover the inserts already accepted
+  and the next one: the block is full, or no bank has a free slot in its
+  fill row and a free row (specification 5.1: the capacity is 4,096 when
+  entries leave in arrival order and at least 504 in any order), and
+  ``STATUS.INSERT_STALL`` is set;
 * the sequence window guard stalls (specification, section 5.6).
 
 Otherwise the block takes one insert per cycle.
@@ -116,7 +118,7 @@ two AHB writes to CTRL in a row                 both are taken; the core ends wi
 an AHB write to CTRL during a core reset        the value is kept and sent to the core once its reset ends
 an AHB read of statistics during a core reset   it returns 0, and ``STATUS.CORE_RESET`` is 1
 the first AHB transfer after ahb_hresetn rises  it is taken in its first address phase
-the first stream transfer after a core reset    it is taken as soon as ``ins_ready`` or ``post_ready`` is high
+the first stream transfer after a core reset    it is taken as soon as ``ins_ready`` or ``post_ready`` is high, once CTRL has reached the core
 rst_n asserted in mid-traffic                   transfers up to the edge at which the ready outputs fall were made before the reset and are dropped with every entry; none is taken after that edge
 ==============================================  ===============================================================
 
@@ -133,7 +135,7 @@ Offset   Name           Access  Reset        Fields
 =======  =============  ======  ===========  =========================================================
 0x000    ID             RO      0x554D5100   block identifier
 0x004    CTRL           RW      0x00000003   [0] INSERT_EN, [1] POST_EN, [2] FILTER_BYPASS
-0x008    STATUS         RO      --           [0] CORE_RESET, [1] WINDOW_STALL, [2] SEQ_ERROR, [3] REBUILDING, [4] CTRL_BUSY, [5] SNAP_BUSY
+0x008    STATUS         RO      --           [0] CORE_RESET, [1] WINDOW_STALL, [2] SEQ_ERROR, [3] REBUILDING, [4] CTRL_BUSY, [5] SNAP_BUSY, [6] INSERT_STALL
 0x00C    SNAPSHOT       WO      --           a write of any value takes a snapshot of the statistics
 0x010    INSERT_COUNT   RO      0 (snap)     inserts accepted since the core reset, modulo 2^32
 0x014    POST_COUNT     RO      0 (snap)     posts accepted, modulo 2^32
@@ -153,16 +155,19 @@ SEQ_ERROR      an accepted insert broke the sequence rule; cleared by a core res
 REBUILDING     some bank is rebuilding its filters
 CTRL_BUSY      a CTRL value is on its way to the core
 SNAP_BUSY      a snapshot is being taken; the statistics registers may change
+INSERT_STALL   no bank can take an insert; drain with a post whose mask is all ones
 =============  ===========================================================================
 
 CTRL reaches the core through a handshake, within 12 hclk cycles when clk
 runs. After a core reset the core uses the reset value of CTRL until the
 register's value arrives again, within about 10 hclk cycles of the reset's
-end. A snapshot completes within 6 hclk cycles from an idle handshake and
+end. That copy resets to zero, so both ready outputs stay low until then. A snapshot completes within 6 hclk cycles from an idle handshake and
 within 15 when an earlier snapshot is still in flight. Software writes
 SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the statistics, which
-read 0 while ``SNAP_BUSY`` is set. After a fabric reset no handshake starts
-for three hclk cycles, and ``SNAP_BUSY`` stays set meanwhile.
+read 0 while ``SNAP_BUSY`` is set, and from a core reset until the next
+snapshot completes. After a fabric reset no handshake starts until the
+core's acknowledge of any earlier request has been seen low, which needs
+clk running, and ``SNAP_BUSY`` stays set meanwhile.
 
 5 Test ports
 ============

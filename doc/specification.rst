@@ -120,7 +120,11 @@ A core reset alone empties the block. Entries, filters, rows, pending posts
 and queued answers are dropped, and the statistics return to zero. While the
 core is in reset, AHB reads of statistics return zero and
 ``STATUS.CORE_RESET`` is set. The AHB registers keep their values, and the
-control register is sent to the core again once the core leaves reset.
+control register is sent to the core again once the core leaves reset. The
+core's copy of the control register resets to zero, so ``ins_ready`` and
+``post_ready`` stay low after a core reset until that copy arrives, within
+about ten hclk cycles; a core reset never lets the streams run against the
+register's value. This needs hclk running.
 
 ``ahb_hresetn`` resets the hclk domain synchronously. It is released on an
 hclk edge, as AHB-Lite requires, so the first address phase after its
@@ -250,8 +254,8 @@ pair are equal the counter moves by one. A counter that reaches 7 is
 saturated and is held at 7, since its true count is then unknown. A
 decrement that meets a saturated counter is lost, and the bank counts it
 (section 4.4). A decrement never takes a counter below 0. When a bank
-holds no live entry, its counters and its lost count are cleared; an insert
-landing in that cycle still counts.
+holds no live entry, its counters, their held bits and its lost count are
+cleared; an insert landing in that cycle still counts.
 
 4.3 Filter choice and flags
 ---------------------------
@@ -276,10 +280,15 @@ flag every post.
 -----------
 
 A saturated counter can only fall again when the bank empties or its
-filters are rebuilt. A bank marks its filters for a rebuild when its lost
-count reaches 8 removals whose decrement met a saturated counter in either
-filter. Saturation alone does not mark a rebuild, so a bank whose live
-entries keep a counter at 7 does not rebuild over and over.
+filters are rebuilt. Each counter has a held bit, set when a rebuild ends
+with the counter at 7 and cleared with the counter. A lost decrement counts
+towards a rebuild only when it meets a saturated counter whose held bit is
+clear. A bank marks its filters for a rebuild when its lost count reaches 8
+such removals, in either filter. Saturation alone does not mark a rebuild,
+and a counter that the last rebuild left at 7 can no longer mark one, so a
+bank whose live entries keep a counter at 7, even while they are replaced,
+does not rebuild over and over. Such a counter stays at 7 until the bank
+empties, which can only flag falsely.
 
 A marked bank starts the rebuild between scans, once no row write waits.
 In the first cycle it clears both filters and the lost count (an insert
@@ -299,8 +308,10 @@ counted: its row is marked counted, or it is the row being walked and its
 slot lies behind the walk. Otherwise only its valid bit is cleared, so a
 live entry whose key shares a counter with it is never left unfindable.
 A removal may subtract from a counter whose increment from the rebuild is
-still in flight. The counter then ends one too high, which flags falsely
-and is safe.
+still in flight. The counter can then read one too low for a cycle, which
+is safe only while every post is flagged, so the rebuild ends, and the
+bank stops flagging every post, in the cycle after the last rebuild
+increment has been written.
 
 5 Bank
 ======
@@ -316,6 +327,14 @@ keys are in the staging row. Rows not in use are in the free pool, a
 
 After a reset the fill row is row 0, the list holds row 0 alone, the pool
 holds rows 1 to 63, and the staging row is empty.
+
+A row returns to the pool only when all of its entries are gone, so the
+capacity depends on the order in which entries leave. A bank holds 512
+entries when they leave in arrival order, and at least 63 in any order
+(one live entry in each written row, with an empty fill row). While no
+bank can take an insert, ``ins_ready`` is low and ``STATUS.INSERT_STALL``
+is set; a post with an all-ones mask removes the oldest entry and, in the
+worst case, frees the head row.
 
 5.2 Inserts
 -----------
@@ -335,7 +354,11 @@ to 0 and sends one ``credit_grant`` to the top.
 
 The top holds eight insert credits for each bank, and eight more arrive
 with each ``credit_grant``. It sends an insert only to a bank that holds a
-credit. After a reset each bank's credit count is 8.
+credit. After a reset each bank's credit count is 8. Because ``ins_ready``
+is a flop and credits are taken at allocation, ``ins_ready`` for the next
+cycle is high only if the total credits, less one for an insert in the
+ingress register and one for an insert accepted in this cycle, is at least
+one. Every accepted insert then finds a bank in its cycle 1.
 
 5.3 Post records
 ----------------
@@ -438,8 +461,8 @@ rebuilding                            out   1     the bank's filters are being r
 ====================================  ====  ====  ===========================================================
 
 The top never sends ``scan_start`` and ``remove_valid`` to one bank in the
-same cycle, and never sends a command to a bank whose scan has not yet
-reported.
+same cycle, and never sends a scan or removal command to a bank whose scan
+has not yet reported. Inserts and post probes may arrive during a scan.
 
 6 Top
 =====
@@ -472,10 +495,18 @@ scan commands in the banks' input registers in cycle 7 and its answer on
 the result port in cycle ``H + 10``, where ``H`` is the longest scan hold
 among its banks.
 
-``post_ready`` is a registered output. It stays high while the
-flagged-post queue and the result queue have room for every post already
-accepted and the next one. With ``res_ready`` high and at most four
-flagged posts waiting, the block accepts one post per cycle.
+The result queue has two write ports. A cycle-5 miss is written ahead of
+a flagged answer of the same cycle, so a miss is always on the result port
+in cycle 6 when the queue was empty. A flagged answer is written only while
+the queue's occupancy, plus the posts in cycles 0 to 4, plus one, is at
+most eight; otherwise it waits. ``post_ready`` is a registered output. It
+is high for the next cycle only while the result queue's occupancy plus
+every post in cycles 0 to 4 plus the post that may be accepted in this
+cycle fits in the result queue, and the flagged-post queue likewise has
+room for every post in cycles 0 to 4 and that one. With ``res_ready``
+high and at most four flagged posts waiting, the block accepts one post per
+cycle, and a flagged answer waits at most until the stream of misses
+leaves a place.
 
 6.3 Register unit
 -----------------
@@ -485,7 +516,10 @@ through a four-phase request and acknowledge handshake with two-flop
 synchronizers, and its value is held stable while the request is up.
 Statistics are copied into snapshot registers in the clk domain when a
 snapshot request arrives by the same kind of handshake, and the hclk side
-reads them only while no request is up. Status bits from the clk domain
+reads them only while no request is up. A core reset clears the counters
+but not the snapshot registers, because those are read on hclk at any time.
+The hclk side returns zero for the statistics from the cycle it sees the
+core reset until the next snapshot completes. Status bits from the clk domain
 pass through two-flop synchronizers. The register map is in the interface
 document (Gilding-UMQ Interface, section 4).
 
