@@ -30,7 +30,8 @@ module umq_regs (
   input  logic [12:0] live_count,
   input  logic        window_stall,
   input  logic        seq_error,
-  input  logic        rebuilding
+  input  logic        rebuilding,
+  input  logic        insert_stall
 );
 
   // ==========================================================================
@@ -50,8 +51,8 @@ module umq_regs (
   localparam logic [31:0] ID_VALUE             = 32'h554D_5100;
   localparam logic [2:0]  CTRL_RESET           = 3'b011;
 
-  // Quiet time after a fabric reset, see the settle counter
-  localparam logic [1:0]  SETTLE_CYCLES        = 2'd3;
+  // Acknowledge quiet time after a fabric reset, see the settle guard
+  localparam logic [2:0]  SETTLE_CYCLES        = 3'd6;
 
   // ==========================================================================
   // hclk domain
@@ -64,7 +65,7 @@ module umq_regs (
   logic        write_ctrl;
   logic        write_snapshot;
 
-  logic [1:0]  settle_count;
+  logic [2:0]  settle_count;
   logic        settling;
 
   logic [2:0]  ctrl_value;
@@ -82,13 +83,15 @@ module umq_regs (
   logic        snap_request;
   logic        snap_acknowledge_hclk;
   logic        snap_busy;
+  logic        statistics_cleared;
 
   logic        core_reset_n_hclk;
   logic        core_reset_hclk;
   logic        window_stall_hclk;
   logic        seq_error_hclk;
   logic        rebuilding_hclk;
-  logic [5:0]  status;
+  logic        insert_stall_hclk;
+  logic [6:0]  status;
   logic        statistics_open;
   logic [31:0] read_value;
 
@@ -98,6 +101,7 @@ module umq_regs (
   logic        window_stall_core;
   logic        seq_error_core;
   logic        rebuilding_core;
+  logic        insert_stall_core;
   logic [31:0] insert_snapshot;
   logic [31:0] post_snapshot;
   logic [31:0] hit_snapshot;
@@ -129,11 +133,11 @@ module umq_regs (
 
   // Clock-domain status
   umq_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk (hclk),
-    .d   ({rebuilding_core, seq_error_core, window_stall_core, core_reset_n}),
-    .q   ({rebuilding_hclk, seq_error_hclk, window_stall_hclk, core_reset_n_hclk})
+    .d   ({insert_stall_core, rebuilding_core, seq_error_core, window_stall_core, core_reset_n}),
+    .q   ({insert_stall_hclk, rebuilding_hclk, seq_error_hclk, window_stall_hclk, core_reset_n_hclk})
   );
 
   assign core_reset_hclk = ~core_reset_n_hclk;
@@ -146,19 +150,26 @@ module umq_regs (
     .q   ({snap_acknowledge_hclk, ctrl_acknowledge_hclk})
   );
 
-  // Settle counter
-  // A fabric reset drops a request that the clk side may still be taking,
-  // and its acknowledge may still arrive. No request starts until that
-  // acknowledge has had time to show, so it is never taken for a new one.
+  // Settle guard
+  // A fabric reset drops a request that the clk side may not have taken
+  // yet. Its acknowledge can still rise, and the four-phase rule alone would
+  // take it for that of a new request. Once the request is low, no
+  // acknowledge is high after four more clk cycles (two synchronizer flops,
+  // one metastable cycle, the acknowledge flop), 4 ns. No handshake starts
+  // until both acknowledges have been seen low for six hclk cycles in a
+  // row, 12 ns, so a late one ends before the count does while clk runs at
+  // 333 MHz or faster. One that shows restarts the count.
   always_ff @(posedge hclk) begin
     if (!ahb_hresetn) begin
       settle_count <= SETTLE_CYCLES;
+    end else if (settling & (ctrl_acknowledge_hclk | snap_acknowledge_hclk)) begin
+      settle_count <= SETTLE_CYCLES;
     end else if (settling) begin
-      settle_count <= settle_count - 2'd1;
+      settle_count <= settle_count - 3'd1;
     end
   end
 
-  assign settling = settle_count != 2'd0;
+  assign settling = settle_count != 3'd0;
 
   // CTRL register
   always_ff @(posedge hclk) begin
@@ -203,7 +214,9 @@ module umq_regs (
   assign ctrl_busy = ctrl_dirty | ctrl_request;
 
   // Snapshot handshake
-  assign snap_idle  = ~snap_request & ~snap_acknowledge_hclk & ~settling;
+  // Held off during a core reset, so a snapshot started after it always
+  // copies counters that the reset has cleared
+  assign snap_idle  = ~snap_request & ~snap_acknowledge_hclk & ~settling & ~core_reset_hclk;
   assign snap_start = snap_pending & snap_idle;
 
   always_ff @(posedge hclk) begin
@@ -228,20 +241,31 @@ module umq_regs (
 
   assign snap_busy = snap_pending | snap_request | settling;
 
-  // Read data
-  // The snapshot registers are clk flops, read only while no snapshot
-  // request can change them and the core is out of reset. A read that meets
-  // the first hclk cycles of a core reset, before CORE_RESET shows, can
-  // still see them clearing.
-  assign status = {snap_busy, ctrl_busy, rebuilding_hclk, seq_error_hclk, window_stall_hclk, core_reset_hclk};
+  // Cleared statistics
+  // Set by either reset and cleared by the first snapshot started after
+  // it. A snapshot in flight across a core reset may hold counts from
+  // before it, so its completion does not clear the flag.
+  always_ff @(posedge hclk) begin
+    if (!ahb_hresetn | core_reset_hclk) begin
+      statistics_cleared <= 1'b1;
+    end else if (snap_start) begin
+      statistics_cleared <= 1'b0;
+    end
+  end
 
-  assign statistics_open = ~snap_busy & ~core_reset_hclk;
+  // Read data
+  // The snapshot registers are clk flops with no reset. They are read only
+  // while no snapshot request can change them and they hold counts taken
+  // after the last reset.
+  assign status = {insert_stall_hclk, snap_busy, ctrl_busy, rebuilding_hclk, seq_error_hclk, window_stall_hclk, core_reset_hclk};
+
+  assign statistics_open = ~snap_busy & ~core_reset_hclk & ~statistics_cleared;
 
   always_comb begin
     case (phase_word)
       ID_OFFSET[11:2]:            read_value = ID_VALUE;
       CTRL_OFFSET[11:2]:          read_value = {29'd0, ctrl_value};
-      STATUS_OFFSET[11:2]:        read_value = {26'd0, status};
+      STATUS_OFFSET[11:2]:        read_value = {25'd0, status};
       INSERT_COUNT_OFFSET[11:2]:  read_value = {32{statistics_open}} & insert_snapshot;
       POST_COUNT_OFFSET[11:2]:    read_value = {32{statistics_open}} & post_snapshot;
       HIT_COUNT_OFFSET[11:2]:     read_value = {32{statistics_open}} & hit_snapshot;
@@ -290,9 +314,11 @@ module umq_regs (
   assign snap_take = snap_request_clk & ~snap_acknowledge;
 
   // Control outputs
+  // Zero in reset, so the streams wait for the register's value, which the
+  // hclk side sends again after every reset
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      ctrl_core <= CTRL_RESET;
+      ctrl_core <= 3'b000;
     end else if (ctrl_take) begin
       ctrl_core <= ctrl_sent;
     end
@@ -318,14 +344,9 @@ module umq_regs (
   end
 
   // Snapshot registers
+  // No reset, so a core reset never changes them under an AHB read
   always_ff @(posedge clk) begin
-    if (!core_reset_n) begin
-      insert_snapshot  <= 32'd0;
-      post_snapshot    <= 32'd0;
-      hit_snapshot     <= 32'd0;
-      flagged_snapshot <= 32'd0;
-      live_snapshot    <= 13'd0;
-    end else if (snap_take) begin
+    if (snap_take) begin
       insert_snapshot  <= insert_count;
       post_snapshot    <= post_count;
       hit_snapshot     <= hit_count;
@@ -342,10 +363,12 @@ module umq_regs (
       window_stall_core <= 1'b0;
       seq_error_core    <= 1'b0;
       rebuilding_core   <= 1'b0;
+      insert_stall_core <= 1'b0;
     end else begin
       window_stall_core <= window_stall;
       seq_error_core    <= seq_error;
       rebuilding_core   <= rebuilding;
+      insert_stall_core <= insert_stall;
     end
   end
 
