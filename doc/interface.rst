@@ -159,9 +159,10 @@ INSERT_STALL   no bank can take an insert; drain with a post whose mask is all o
 =============  ===========================================================================
 
 CTRL reaches the core through a handshake, within 12 hclk cycles when clk
-runs. After a core reset the core uses the reset value of CTRL until the
-register's value arrives again, within about 10 hclk cycles of the reset's
-end. That copy resets to zero, so both ready outputs stay low until then. A snapshot completes within 6 hclk cycles from an idle handshake and
+runs. The core's copy of CTRL resets to zero with the core, so after a core
+reset both ready outputs stay low until the register's value arrives again,
+within about 10 hclk cycles of the reset's end. A fabric reset, like a core
+reset, makes the statistics read 0 until the next snapshot completes. A snapshot completes within 6 hclk cycles from an idle handshake and
 within 15 when an earlier snapshot is still in flight. Software writes
 SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the statistics, which
 read 0 while ``SNAP_BUSY`` is set, and from a core reset until the next
