@@ -32,16 +32,17 @@
   "more_resets": [{"port": "ahb_hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "umq_tb",
-    "files": ["model/umq_ref_pkg.sv", "tb/umq_tb.sv"],
+    "files": ["model/umq_ref_pkg.sv", "tb/umq_tb_pkg.sv", "tb/umq_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=order", "+test=window", "+test=resets", "+test=ahb",
+                 "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases"]
   },
   "spec": "doc/specification.rst",
   "model": "model/umq_ref_pkg.sv",
-  "macros": ["fakeram7_64x256", "fakeram_256x64"],
+  "macros": ["umq_bank", "fakeram7_64x256", "fakeram_256x64"],
   "platform": "asap7",
   "flow": {"config": "flow/umq/config.mk", "sdc": ["flow/umq/umq.func.sdc"]},
   "goal": {"figure": null, "claimed": null},

@@ -1,0 +1,131 @@
+// ============================================================================
+// umq_tb_pkg.sv : testbench random source, keys and scenario reader
+// ============================================================================
+
+package umq_tb_pkg;
+
+  import umq_pkg::*;
+
+  // Masks of each filter class
+  localparam logic [KEY_W-1:0] MASK_EXACT  = 64'h0000_0000_0000_0000;
+  localparam logic [KEY_W-1:0] MASK_TAG    = 64'h0000_0000_0FFF_FFF0;
+  localparam logic [KEY_W-1:0] MASK_SOURCE = 64'h0000_FFFF_F000_0000;
+  localparam logic [KEY_W-1:0] MASK_ALL    = 64'hFFFF_FFFF_FFFF_FFFF;
+
+  // Register map
+  localparam logic [11:0] REG_ID        = 12'h000;
+  localparam logic [11:0] REG_CTRL      = 12'h004;
+  localparam logic [11:0] REG_STATUS    = 12'h008;
+  localparam logic [11:0] REG_SNAPSHOT  = 12'h00C;
+  localparam logic [11:0] REG_INSERTS   = 12'h010;
+  localparam logic [11:0] REG_POSTS     = 12'h014;
+  localparam logic [11:0] REG_HITS      = 12'h018;
+  localparam logic [11:0] REG_FLAGGED   = 12'h01C;
+  localparam logic [11:0] REG_LIVE      = 12'h020;
+
+  localparam int STATUS_CORE_RESET   = 0;
+  localparam int STATUS_WINDOW_STALL = 1;
+  localparam int STATUS_SEQ_ERROR    = 2;
+  localparam int STATUS_REBUILDING   = 3;
+  localparam int STATUS_CTRL_BUSY    = 4;
+  localparam int STATUS_SNAP_BUSY    = 5;
+
+  localparam logic [31:0] ID_VALUE   = 32'h554D_5100;
+  localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
+
+  function automatic logic [KEY_W-1:0] make_key(logic [15:0] context_id, logic [19:0] source, logic [23:0] tag,
+                                                logic [3:0] traffic_class);
+    return {context_id, source, tag, traffic_class};
+  endfunction
+
+  // xorshift64*, so that a run repeats whatever seeds the simulator's own generator
+  class umq_random;
+
+    logic [63:0] state;
+
+    function new(longint seed);
+      state = 64'(seed) ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == '0) begin
+        state = 64'd1;
+      end
+    endfunction
+
+    function logic [63:0] next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return state * 64'h2545_F491_4F6C_DD1D;
+    endfunction
+
+    function int below(int limit);
+      logic [63:0] value;
+      value = next();
+      return int'(value[62:31] % 32'(limit));
+    endfunction
+
+    function bit chance(int percent);
+      return below(100) < percent;
+    endfunction
+
+  endclass
+
+  // One line of a scenario file
+  typedef struct {
+    int                delay;
+    bit                is_post;
+    logic [KEY_W-1:0]  key;
+    logic [KEY_W-1:0]  mask;
+    logic [DESC_W-1:0] desc;
+  } scenario_op_t;
+
+  // Reads "<delay> ins <key> <desc>" and "<delay> post <key> <mask>" lines; '#' starts a comment
+  function automatic int read_scenario(string path, ref scenario_op_t ops[$], output string complaint);
+    int           file;
+    int           line_number;
+    int           fields;
+    string        line;
+    string        body;
+    string        kind;
+    int           delay;
+    logic [63:0]  first;
+    logic [63:0]  second;
+    scenario_op_t op;
+    complaint = "";
+    ops.delete();
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      complaint = $sformatf("cannot open %s", path);
+      return 0;
+    end
+    line_number = 0;
+    while ($fgets(line, file) > 0) begin
+      line_number++;
+      body = "";
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] == "#") begin
+          break;
+        end
+        body = {body, string'(line[i])};
+      end
+      kind   = "";
+      fields = $sscanf(body, "%d %s %h %h", delay, kind, first, second);
+      if (fields <= 0 || kind == "") begin
+        continue;
+      end
+      if (fields != 4 || delay < 0 || (kind != "ins" && kind != "post")) begin
+        complaint = $sformatf("%s:%0d: cannot read '%s'", path, line_number, body);
+        $fclose(file);
+        return 0;
+      end
+      op.delay   = delay;
+      op.is_post = kind == "post";
+      op.key     = first;
+      op.mask    = op.is_post ? second : '0;
+      op.desc    = op.is_post ? '0 : second[DESC_W-1:0];
+      ops.push_back(op);
+    end
+    $fclose(file);
+    return ops.size();
+  endfunction
+
+endpackage
