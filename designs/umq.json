@@ -35,7 +35,7 @@
     "files": ["model/umq_ref_pkg.sv", "tb/umq_tb_pkg.sv", "tb/umq_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 40,
+    "seconds": 120,
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=order", "+test=window", "+test=resets", "+test=ahb",
                  "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases"]

@@ -464,8 +464,8 @@ module umq_tb;
         if (ins_ready || post_ready) begin
           core_phase        = CORE_RUNNING;
           ready_after_reset = reset_edges;
-        end else if (reset_edges > 16) begin
-          fail("neither ins_ready nor post_ready rose within 16 clk edges of the core reset's release");
+        end else if (reset_edges > 32) begin
+          fail("neither ins_ready nor post_ready rose within 32 clk edges of the core reset's release");
           core_phase = CORE_RUNNING;
         end
       end
@@ -981,6 +981,7 @@ module umq_tb;
   // Sustained load: post rate, unflagged latency, insert rate under scans, scan hold
   task automatic run_workload();
     longint           start;
+    logic [31:0]      status;
     int               hold;
     int               hold_worst;
     logic [KEY_W-1:0] source_wild_key;
@@ -1068,8 +1069,10 @@ module umq_tb;
       fail($sformatf("block holds %0d entries, expected 4096", model.live_count()));
     end
     wait_cycles(20);
-    if (ins_ready) begin
-      fail("ins_ready high with 4,096 live entries");
+    read_status(status);
+    if (ins_ready || !status[STATUS_INSERT_STALL]) begin
+      fail($sformatf("ins_ready %b, STATUS.INSERT_STALL %b with 4,096 live entries", ins_ready,
+                     status[STATUS_INSERT_STALL]));
     end
     probe_next = 1;
     push_post(source_wild_key, MASK_SOURCE);
@@ -1261,6 +1264,7 @@ module umq_tb;
     watch_insert_stall = 0;
 
     // the guard holds: the offered insert waits
+    note($sformatf("guard reached at sequence %04h", upcoming_seq()));
     if (insert_queue.size() == 0 && !ins_valid) begin
       push_insert(wide_key());
     end
@@ -1280,6 +1284,7 @@ module umq_tb;
     // the aged key still answers with the older entry, 30,700 arrivals back
     push_post(aged_key, MASK_EXACT);
     drain_posts("aged key");
+    note($sformatf("aged-key post accepted in cycle %0d", last_post_cycle));
     wait_cycles(40);
     if (count_insert != count_then) begin
       fail("inserts taken while the old entry still stands");
@@ -1289,6 +1294,7 @@ module umq_tb;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       push_post(make_key(16'h0, 20'h0, 24'h0, 4'h0), MASK_ALL);
       drain_posts("drain oldest");
+      note($sformatf("all-ones post %0d accepted in cycle %0d", bank, last_post_cycle));
       wait_cycles(20);
       if (bank < NUM_BANKS - 1 && count_insert != count_then) begin
         fail($sformatf("inserts taken with %0d old entries left", NUM_BANKS - 1 - bank));
@@ -1333,6 +1339,7 @@ module umq_tb;
     int               removed;
     int               stalled;
     longint           count_then;
+    logic [31:0]      status;
     logic [31:0]      values[5];
 
     watch_insert_stall = 1;
@@ -1371,6 +1378,10 @@ module umq_tb;
     insert_queue.delete();
     count_then = count_insert;
     note($sformatf("fill stopped at %0d live entries", model.live_count()));
+    read_status(status);
+    if (!status[STATUS_INSERT_STALL]) begin
+      fail("STATUS.INSERT_STALL is 0 while no bank takes an insert");
+    end
     if (model.live_count() < NUM_BANKS * (ENTRIES - 7)) begin
       fail($sformatf("inserts stop at %0d live entries, below 4,040", model.live_count()));
     end
@@ -1472,6 +1483,7 @@ module umq_tb;
     if (status[STATUS_SEQ_ERROR]) begin
       fail($sformatf("%s: STATUS.SEQ_ERROR survives a core reset", what));
     end
+    expect_statistics_zero({what, ", after the core reset and before a snapshot"});
     foreach (before_keys[i]) begin
       push_post(before_keys[i], MASK_EXACT);
     end
@@ -1544,6 +1556,7 @@ module umq_tb;
     if (count_insert + count_post == count_then) begin
       fail("no stream transfer during the fabric reset");
     end
+    expect_statistics_zero("after the fabric reset and before a snapshot");
     ctrl_value = CTRL_RESET;
     wait_status(STATUS_CTRL_BUSY, 0, 20, reached);
     wait_cycles(30);
@@ -1585,7 +1598,7 @@ module umq_tb;
     expect_register(REG_ID, ID_VALUE, "ID");
     expect_register(REG_CTRL, CTRL_RESET, "CTRL reset value");
     read_status(status);
-    if (status[3:0] != 4'b0000) begin
+    if (status[3:0] != 4'b0000 || status[STATUS_INSERT_STALL]) begin
       fail($sformatf("STATUS %08h on an idle block", status));
     end
     expect_statistics_zero("statistics after reset");

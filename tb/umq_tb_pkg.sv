@@ -29,6 +29,7 @@ package umq_tb_pkg;
   localparam int STATUS_REBUILDING   = 3;
   localparam int STATUS_CTRL_BUSY    = 4;
   localparam int STATUS_SNAP_BUSY    = 5;
+  localparam int STATUS_INSERT_STALL = 6;
 
   localparam logic [31:0] ID_VALUE   = 32'h554D_5100;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
