@@ -464,6 +464,19 @@ The top never sends ``scan_start`` and ``remove_valid`` to one bank in the
 same cycle, and never sends a scan or removal command to a bank whose scan
 has not yet reported. Inserts and post probes may arrive during a scan.
 
+Every bank port is registered on both sides, so each path across a bank pin
+runs from a flop of the top over the spine wire to a flop of the bank, or
+back. The bank is closed alone against budgets at its pins, counted from
+the mean clock arrival at its registers. The 1,000 ps cycle less 30 ps of
+setup uncertainty leaves 970 ps, which is split at the pin: the top takes
+500 ps for its clock to output and up to about 175 um of buffered spine
+wire to the farthest bank, and the bank keeps 470 ps between pin and flop.
+Outputs are split the same way. The hold budget is 0 ps, so hold repair at
+the ports is done inside the bank. Each input is driven by
+BUFx2_ASAP7_75t_R, and each output is loaded with 10 fF, about 50 um of
+M4 to M6 wire at 0.18 fF/um up to the first top cell and one input pin. In
+scan shift every bank port has 4 ns each way.
+
 6 Top
 =====
 
