@@ -112,11 +112,11 @@ module umq_tb;
     end
   end
 
-  // The odd offset keeps hclk edges off clk edges; the two never lock
+  // hclk runs 0.3% slow from an odd offset, so its edges sweep across the clk cycle
   initial begin
     #0.37;
     forever begin
-      #1.0;
+      #1.003;
       hclk = ~hclk;
     end
   end
@@ -984,11 +984,11 @@ module umq_tb;
     logic [31:0]      status;
     int               hold;
     int               hold_worst;
-    logic [KEY_W-1:0] source_wild_key;
+    logic [KEY_W-1:0] any_source_key;
 
     watch_post_rate = 1;
     res_percent     = 100;
-    source_wild_key        = make_key(16'hFFFF, 20'h0, 24'h0, 4'h0);
+    any_source_key  = make_key(16'hFFFF, 20'h0, 24'h0, 4'h0);
 
     // low occupancy
     for (int i = 0; i < 32; i++) begin
@@ -1024,7 +1024,7 @@ module umq_tb;
     drain("unflagged latency");
     watch_post_rate = 0;
 
-    // inserts every cycle while source_wild_key posts keep all eight banks scanning
+    // inserts every cycle while source wildcard posts keep all eight banks scanning
     while (model.live_count() < 96) begin
       push_insert(wide_key());
       wait_inserts_taken();
@@ -1037,7 +1037,7 @@ module umq_tb;
         push_insert(wide_key());
       end
       if (post_queue.size() < 2) begin
-        push_post(source_wild_key, MASK_SOURCE);
+        push_post(any_source_key, MASK_SOURCE);
       end
     end
     drain("insert rate", 8000);
@@ -1056,7 +1056,7 @@ module umq_tb;
 
     // scan hold with a row write lent: eight inserts land during the scan
     probe_next = 1;
-    push_post(source_wild_key, MASK_SOURCE, cycle + 1);
+    push_post(any_source_key, MASK_SOURCE, cycle + 1);
     for (int i = 0; i < NUM_BANKS; i++) begin
       push_insert(wide_key(), cycle + 2 + longint'(i));
     end
@@ -1075,7 +1075,7 @@ module umq_tb;
                      status[STATUS_INSERT_STALL]));
     end
     probe_next = 1;
-    push_post(source_wild_key, MASK_SOURCE);
+    push_post(any_source_key, MASK_SOURCE);
     while (outstanding > 0 || post_queue.size() > 0 || post_valid) begin
       @(negedge clk);
     end
@@ -1234,7 +1234,7 @@ module umq_tb;
     keep_accepted = 0;
   endtask
 
-  // An old entry held across the sequence window
+  // Old entries held across the sequence window
   task automatic run_window();
     logic [KEY_W-1:0] aged_key;
     logic [31:0]      status;
@@ -1333,7 +1333,7 @@ module umq_tb;
     end
   endtask
 
-  // One old entry per bank while many inserts pass, then a full block
+  // One old entry per bank while many inserts pass, then a fill after the block empties
   task automatic run_capacity();
     logic [KEY_W-1:0] old_keys[NUM_BANKS];
     int               removed;
@@ -1484,6 +1484,11 @@ module umq_tb;
       fail($sformatf("%s: STATUS.SEQ_ERROR survives a core reset", what));
     end
     expect_statistics_zero({what, ", after the core reset and before a snapshot"});
+
+    // the first insert after the reset was taken, not dropped
+    if (model.live_count() > 0) begin
+      push_post(model.live[0].key, MASK_EXACT);
+    end
     foreach (before_keys[i]) begin
       push_post(before_keys[i], MASK_EXACT);
     end
@@ -2038,7 +2043,7 @@ module umq_tb;
       test_name = plusarg;
     end
     void'($value$plusargs("seed=%d", seed));
-    model = new(RULE_BASE);
+    model = new($test$plusargs("eco") ? RULE_ECO : RULE_BASE);
     rng   = new(seed);
     for (int i = 0; i < test_name.len(); i++) begin
       void'(rng.next());
