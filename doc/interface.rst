@@ -87,7 +87,8 @@ Every accepted post gets exactly one answer. ``post_ready`` is low while the
 core is in reset or ``CTRL.POST_EN`` is 0, or while the flagged-post queue
 or the result queue could not take every post already accepted. A post that
 no bank flags is answered as a miss with ``res_valid`` high in the sixth
-cycle after its acceptance, if ``res_ready`` has been high. Flagged posts
+cycle after its acceptance when no earlier answer waits, and within eight
+cycles while ``res_ready`` is high. Flagged posts
 are answered in acceptance order among themselves, and may be overtaken by
 later unflagged posts.
 

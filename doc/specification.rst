@@ -72,8 +72,9 @@ such an error the answer order is undefined.
 ----------------
 
 A post that no bank flags (section 4.3) is a certain miss. It is answered
-in the sixth cycle after the cycle in which it was accepted, ahead of any
-post still being scanned, while ``res_ready`` is high. Flagged posts are
+in the sixth cycle after the cycle in which it was accepted when no earlier
+answer waits in the result queue, and within eight cycles while
+``res_ready`` is high, ahead of any post still being scanned. Flagged posts are
 answered in acceptance order among themselves. The NIC restores post order
 from ``res_tag``, which returns the post's ``post_tag``. Answering an
 unflagged post early is safe, because a removal can never create a match.

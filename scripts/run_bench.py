@@ -57,7 +57,8 @@ def run(out, plusargs, period, seconds):
     elapsed = time.time() - start
     with open(os.path.join(out, f"{name}.log"), "w") as handle:
         handle.write(text)
-    lines = [line for line in text.splitlines() if line.strip()]
+    # Verilator's own trailer lines start with "- "
+    lines = [line for line in text.splitlines() if line.strip() and not line.startswith("- ")]
     passed = bool(lines) and lines[-1].strip() == "BENCH PASS" and "BENCH FAIL" not in text
     figures = [line for line in lines if line.startswith("FIGURE")]
     return name, passed, elapsed, figures, lines[-5:]
