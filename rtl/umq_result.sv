@@ -51,7 +51,6 @@ module umq_result
   localparam int POINTER_W      = $clog2(BUFFER_DEPTH);
   localparam int BUFFER_COUNT_W = $clog2(BUFFER_DEPTH + 1);
 
-  answer_t                    miss_answer;
   answer_t                    scanned_answer;
   answer_t                    first_write;
   answer_t [BUFFER_DEPTH-1:0] buffer;
@@ -77,10 +76,13 @@ module umq_result
   logic [SEQ_W-1:0]           port_seq;
 
   // Writes of this cycle
-  // A miss and a scanned answer may arrive together, the miss first.
-  assign miss_answer    = '{hit: 1'b0, tag: miss_tag, key: '0, desc: '0, seq: '0};
+  // A miss and a scanned answer may arrive together, the miss first. A miss
+  // carries the selector's fields as they stand, and the port register
+  // clears the fields of every answer without a hit, so that miss_write
+  // selects only the tag and the hit bit of a place.
   assign scanned_answer = '{hit: answer_hit, tag: answer_tag, key: answer_key, desc: answer_desc, seq: answer_seq};
-  assign first_write    = miss_write ? miss_answer : scanned_answer;
+  assign first_write    = '{hit: answer_hit & ~miss_write, tag: miss_write ? miss_tag : answer_tag,
+                            key: answer_key, desc: answer_desc, seq: answer_seq};
   assign write_count    = 2'(miss_write) + 2'(answer_write);
   assign buffer_empty   = buffer_count == '0;
 
@@ -151,9 +153,9 @@ module umq_result
   always_ff @(posedge clk) begin
     if (port_load) begin
       port_tag  <= port_next.tag;
-      port_key  <= port_next.key;
-      port_desc <= port_next.desc;
-      port_seq  <= port_next.seq;
+      port_key  <= port_next.hit ? port_next.key : '0;
+      port_desc <= port_next.hit ? port_next.desc : '0;
+      port_seq  <= port_next.hit ? port_next.seq : '0;
     end
   end
 
