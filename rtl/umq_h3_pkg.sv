@@ -6,7 +6,7 @@
 package umq_h3_pkg;
 
   // CST_A: row i is XORed in when input bit i is set
-  localparam logic [59:0][15:0] CST_A = {
+  localparam logic [959:0] CST_A = {
     16'h00DD, 16'h8F8E, 16'h9EA0, 16'h70ED, 16'hC80F, 16'hAAC4, 16'h28EF, 16'h9331,
     16'h7E9C, 16'h7D89, 16'h50D1, 16'hD907, 16'h48B3, 16'h8C7C, 16'h21BB, 16'hD884,
     16'h3242, 16'h1598, 16'h79C8, 16'hBBFA, 16'h3F86, 16'h4D85, 16'h4646, 16'hEAA2,
@@ -18,7 +18,7 @@ package umq_h3_pkg;
   };
 
   // CST_B: row i is XORed in when input bit i is set
-  localparam logic [59:0][15:0] CST_B = {
+  localparam logic [959:0] CST_B = {
     16'h82B6, 16'h88EC, 16'h3E55, 16'h3760, 16'h5384, 16'h1851, 16'h5856, 16'hD5A6,
     16'hD7A5, 16'hD56A, 16'h7724, 16'hCF6D, 16'h9082, 16'h85E0, 16'hF79C, 16'h3A17,
     16'h0F0A, 16'h0766, 16'h5E05, 16'h8F0D, 16'hD039, 16'h04F2, 16'hEA13, 16'h2CF4,
@@ -30,7 +30,7 @@ package umq_h3_pkg;
   };
 
   // CS_A: row i is XORed in when input bit i is set
-  localparam logic [35:0][15:0] CS_A = {
+  localparam logic [575:0] CS_A = {
     16'h3946, 16'hF7AD, 16'hC045, 16'h8654, 16'h11BD, 16'hB466, 16'hD33B, 16'hABB5,
     16'h79AF, 16'hF53D, 16'hE056, 16'h9235, 16'hFC3F, 16'hAA4D, 16'h6FD1, 16'h823D,
     16'h8073, 16'hB66F, 16'h6C0E, 16'h6789, 16'h0F44, 16'h3D70, 16'h7A03, 16'hC477,
@@ -39,7 +39,7 @@ package umq_h3_pkg;
   };
 
   // CS_B: row i is XORed in when input bit i is set
-  localparam logic [35:0][15:0] CS_B = {
+  localparam logic [575:0] CS_B = {
     16'h580E, 16'h825C, 16'h517C, 16'h7977, 16'hDF34, 16'h5719, 16'hF8E4, 16'h49BA,
     16'h4362, 16'h438F, 16'hE3C4, 16'h4B26, 16'h885D, 16'h89B3, 16'hECBF, 16'hA895,
     16'hADC6, 16'h12F4, 16'h9650, 16'h6775, 16'h07FB, 16'h0E10, 16'h90E7, 16'hC453,

@@ -39,8 +39,9 @@ def main():
         for _ in range(width):
             state = xorshift32(state)
             rows.append(state >> 16)
+        # Flat vector, row i in bits 16i+15:16i, for simulators without packed array parameters
         out.append(f"  // {name}: row i is XORed in when input bit i is set")
-        out.append(f"  localparam logic [{width - 1}:0][15:0] {name} = {{")
+        out.append(f"  localparam logic [{width * 16 - 1}:0] {name} = {{")
         body = [f"16'h{value:04X}" for value in reversed(rows)]
         for start in range(0, width, 8):
             chunk = ", ".join(body[start:start + 8])
