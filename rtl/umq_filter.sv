@@ -31,40 +31,37 @@ module umq_filter
 
   localparam int LOW_W  = 4;
   localparam int HIGH_W = IW - LOW_W;
+  localparam int LOWS   = 1 << LOW_W;
+  localparam int HIGHS  = 1 << HIGH_W;
   localparam int SPAN   = 1 << IW;
 
   // Two-level decode, one AND per counter
   function automatic logic [FILTER_COUNTERS-1:0] decode(input logic [IW-1:0] index, input logic enable);
-    logic [(1<<LOW_W)-1:0]  low;
-    logic [(1<<HIGH_W)-1:0] high;
+    logic [LOWS-1:0]            low;
+    logic [HIGHS-1:0]           high;
     logic [FILTER_COUNTERS-1:0] select;
-    for (int i = 0; i < (1 << LOW_W); i++) begin
-      low[i] = index[LOW_W-1:0] == LOW_W'(i);
-    end
-    for (int i = 0; i < (1 << HIGH_W); i++) begin
-      high[i] = enable & (index[IW-1:LOW_W] == HIGH_W'(i));
-    end
-    for (int i = 0; i < FILTER_COUNTERS; i++) begin
-      select[i] = low[i % (1 << LOW_W)] & high[i / (1 << LOW_W)];
+    low  = LOWS'(1) << index[LOW_W-1:0];
+    high = HIGHS'(enable) << index[IW-1:LOW_W];
+    for (int i = 0; i < HIGHS; i++) begin
+      select[i*LOWS +: LOWS] = low & {LOWS{high[i]}};
     end
     return select;
   endfunction
 
-  logic [2:0]                 counter [FILTER_COUNTERS];
-  logic [SPAN-1:0]            nonzero;
-  logic [FILTER_COUNTERS-1:0] saturated;
-  logic [FILTER_COUNTERS-1:0] held;
-  logic [FILTER_COUNTERS-1:0] increment_hit;
-  logic [FILTER_COUNTERS-1:0] remove_hit;
+  // Counters as three bit planes, so every step is a vector operation
+  logic [2:0][FILTER_COUNTERS-1:0] count;
+  logic [SPAN-1:0]                 nonzero;
+  logic [FILTER_COUNTERS-1:0]      saturated;
+  logic [FILTER_COUNTERS-1:0]      held;
+  logic [FILTER_COUNTERS-1:0]      increment_hit;
+  logic [FILTER_COUNTERS-1:0]      remove_hit;
+  logic [FILTER_COUNTERS-1:0]      count_up;
+  logic [FILTER_COUNTERS-1:0]      count_down;
+  logic [2:0][FILTER_COUNTERS-1:0] toggle;
 
   // Counter state, padded with zeros to the full index range
-  always_comb begin
-    nonzero = '0;
-    for (int i = 0; i < FILTER_COUNTERS; i++) begin
-      nonzero[i]   = |counter[i];
-      saturated[i] = &counter[i];
-    end
-  end
+  assign nonzero   = SPAN'(count[0] | count[1] | count[2]);
+  assign saturated = count[0] & count[1] & count[2];
 
   // Index decode
   assign increment_hit = decode(increment_index_a, increment_valid) | decode(increment_index_b, increment_valid);
@@ -74,29 +71,31 @@ module umq_filter
   assign probe_hit   = nonzero[probe_index_a] & nonzero[probe_index_b];
   assign remove_lost = |(remove_hit & saturated & ~held) & ~clear;
 
-  // Counter update; a saturated counter holds, and a counter at 0 never falls
+  // Steps; a saturated counter holds, and a counter at 0 never falls
+  assign count_up   = increment_hit & ~remove_hit & ~saturated;
+  assign count_down = remove_hit & ~increment_hit & ~saturated & nonzero[FILTER_COUNTERS-1:0];
+
+  // Bits that flip for +1 and for -1
+  assign toggle[0] = count_up | count_down;
+  assign toggle[1] = (count_up & count[0]) | (count_down & ~count[0]);
+  assign toggle[2] = (count_up & count[0] & count[1]) | (count_down & ~count[0] & ~count[1]);
+
   always_ff @(posedge clk) begin
-    for (int i = 0; i < FILTER_COUNTERS; i++) begin
-      if (reset) begin
-        counter[i] <= 3'd0;
-      end else if (clear) begin
-        counter[i] <= {2'b00, increment_hit[i]};
-      end else if (!saturated[i] && increment_hit[i] && !remove_hit[i]) begin
-        counter[i] <= counter[i] + 3'd1;
-      end else if (!saturated[i] && nonzero[i] && remove_hit[i] && !increment_hit[i]) begin
-        counter[i] <= counter[i] - 3'd1;
-      end
+    if (reset) begin
+      count <= '0;
+    end else if (clear) begin
+      count <= {{(2*FILTER_COUNTERS){1'b0}}, increment_hit};
+    end else begin
+      count <= count ^ toggle;
     end
   end
 
   // Held bits clear with their counters
   always_ff @(posedge clk) begin
-    for (int i = 0; i < FILTER_COUNTERS; i++) begin
-      if (reset || clear) begin
-        held[i] <= 1'b0;
-      end else if (hold && saturated[i]) begin
-        held[i] <= 1'b1;
-      end
+    if (reset || clear) begin
+      held <= '0;
+    end else if (hold) begin
+      held <= held | saturated;
     end
   end
 
