@@ -64,11 +64,7 @@ module umq_rows
 
   // One-hot decodes, rows through two eight-way groups
   function automatic logic [SLOTS-1:0] slot_select(input logic [SLOT_W-1:0] slot, input logic enable);
-    logic [SLOTS-1:0] select;
-    for (int i = 0; i < SLOTS; i++) begin
-      select[i] = enable & (slot == SLOT_W'(i));
-    end
-    return select;
+    return SLOTS'(enable) << slot;
   endfunction
 
   function automatic logic [ROWS-1:0] row_select(input logic [ROW_W-1:0] row, input logic enable);
@@ -77,8 +73,8 @@ module umq_rows
     logic [ROWS-1:0]   select;
     high = slot_select(row[ROW_W-1:SLOT_W], enable);
     low  = slot_select(row[SLOT_W-1:0], 1'b1);
-    for (int r = 0; r < ROWS; r++) begin
-      select[r] = high[r / SLOTS] & low[r % SLOTS];
+    for (int g = 0; g < GROUPS; g++) begin
+      select[g*SLOTS +: SLOTS] = low & {SLOTS{high[g]}};
     end
     return select;
   endfunction
@@ -145,16 +141,15 @@ module umq_rows
   assign removal_row_select  = row_select(removal_entry[ENTRY_W-1:SLOT_W], 1'b1);
   assign removal_slot_select = slot_select(removal_entry[SLOT_W-1:0], removal_valid);
 
+  // The insert wins over a removal of the same slot. The row loop runs only
+  // on an insert or a removal, which keeps it out of the simulator's idle cycles.
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        if (reset) begin
-          valid[r*SLOTS+s] <= 1'b0;
-        end else if (fill_select[r] && insert_slot_select[s]) begin
-          valid[r*SLOTS+s] <= 1'b1;
-        end else if (removal_row_select[r] && removal_slot_select[s]) begin
-          valid[r*SLOTS+s] <= 1'b0;
-        end
+    if (reset) begin
+      valid <= '0;
+    end else if (insert_valid || removal_valid) begin
+      for (int r = 0; r < ROWS; r++) begin
+        valid[r*SLOTS +: SLOTS] <= (valid[r*SLOTS +: SLOTS] & ~(removal_slot_select & {SLOTS{removal_row_select[r]}}))
+                                 | (insert_slot_select & {SLOTS{fill_select[r]}});
       end
     end
   end
@@ -247,29 +242,29 @@ module umq_rows
   end
 
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (reset) begin
-        pool[r] <= r != 0;
-      end else if (new_select[r]) begin
-        pool[r] <= 1'b0;
-      end else if (free_select[r]) begin
-        pool[r] <= 1'b1;
-      end
+    if (reset) begin
+      pool <= ~ROWS'(1);
+    end else begin
+      pool <= (pool | free_select) & ~new_select;
     end
   end
 
-  // Links of rows outside the list are never read
+  // Links of rows outside the list are never read. Links change only on a
+  // new fill row or a free, and the outer test keeps the row loop out of
+  // the simulator's other cycles.
   always_ff @(posedge clk) begin
-    for (int r = 0; r < ROWS; r++) begin
-      if (new_fill && fill_select[r]) begin
-        successor[r] <= new_row;
-      end else if (predecessor_select[r]) begin
-        successor[r] <= free_successor;
-      end
-      if (new_select[r]) begin
-        predecessor[r] <= fill_row;
-      end else if (successor_select[r]) begin
-        predecessor[r] <= free_predecessor;
+    if (new_fill || free_fire) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (new_fill && fill_select[r]) begin
+          successor[r] <= new_row;
+        end else if (predecessor_select[r]) begin
+          successor[r] <= free_successor;
+        end
+        if (new_select[r]) begin
+          predecessor[r] <= fill_row;
+        end else if (successor_select[r]) begin
+          predecessor[r] <= free_predecessor;
+        end
       end
     end
   end
