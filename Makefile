@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all sim lint model hash ci signoff-function signoff-early clean
+.PHONY: all sim lint model hash ci signoff-function signoff-early check-floorplan check-floorplan-fault clean
 
 all: sim
 
@@ -34,6 +34,28 @@ model:
 signoff-function:
 	signoff run signoff/umq.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq
 	signoff run signoff/umq_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+BANK_RESULTS ?= $(BUILD)/flow/umq_bank/results/asap7/umq_bank/base
+CHECK_ODB    ?= $(BANK_RESULTS)/3_place.odb
+OPENROAD     := openroad -exit -no_splash -threads 4
+
+check-floorplan:
+	UMQ_STAGE=start UMQ_ODB=$(BANK_RESULTS)/2_floorplan.odb UMQ_CONFIG=flow/umq_bank/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+	UMQ_STAGE=placed UMQ_ODB=$(CHECK_ODB) UMQ_CONFIG=flow/umq_bank/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must fail on a key SRAM turned away from the compare column
+check-floorplan-fault:
+	mkdir -p $(BUILD)/check
+	UMQ_ODB=$(CHECK_ODB) UMQ_BAD_ODB=$(BUILD)/check/rotated.odb $(OPENROAD) tests/faults/rotate_key_ram.tcl
+	! UMQ_STAGE=placed UMQ_ODB=$(BUILD)/check/rotated.odb UMQ_CONFIG=flow/umq_bank/config.mk \
+	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/rotated.log 2>&1
+	grep -q "^FAIL macro " $(BUILD)/check/rotated.log
+	echo "floorplan check failed on the rotated key SRAM, as it must"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/signoff
