@@ -243,7 +243,7 @@ first, hashes in the order cst A,
 cst B, cs A, cs B). A hash ``h`` selects counter ``(h * N) >> 16``, where
 ``N`` is FILTER_COUNTERS. The index width is ``ceil(log2(N))`` bits.
 
-FILTER_COUNTERS is set to 128 (section 8). Any value from 96 to 192 is
+FILTER_COUNTERS is set to 96 (section 8). Any value from 96 to 192 is
 supported.
 
 4.2 Counters
@@ -563,9 +563,14 @@ before any logic. Every SRAM sits behind a wrapper (``umq_key_ram``,
 8 Sizing
 ========
 
-FILTER_COUNTERS is 128, within the accepted range of 96 to 192. The counts
-of the first synthesis, and the choice they support, are recorded in the
-run records.
+FILTER_COUNTERS is 96, the lower end of the accepted range of 96 to 192.
+The first synthesis of the bank in the flow gave 31,247 cells at 128
+counters, 10,757 of them in the two filters, and the top about 18,400, so
+the block came to about 268,000 cells against the 198,000 planned. Fewer
+counters is the only step the range allows toward the plan's total, and
+96 brings the estimate to about 246,000. The run record of the first
+synthesis gives the counts. At 32 entries per bank a filter then flags
+falsely about 24% of the time, against 16% at 128 counters.
 
 9 Floorplan
 ===========

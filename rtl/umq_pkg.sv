@@ -23,7 +23,7 @@ package umq_pkg;
   localparam int TAG_W           = 8;
 
   // Filters
-  localparam int FILTER_COUNTERS = 128;
+  localparam int FILTER_COUNTERS = 96;
   localparam int IW              = $clog2(FILTER_COUNTERS);
   localparam int REBUILD_LOSSES  = 8;
 
