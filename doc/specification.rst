@@ -300,9 +300,11 @@ each row, and for each live slot, one per cycle, hashes the key in its own
 hash unit (``u_rehash``) and adds one at each index of both filters. In
 the rebuild tail row only the slots filled before the rebuild started are
 counted, because later inserts count for themselves. A scan command stops
-the walk, and the walk resumes at the same slot when the scan ends. While
-the rebuild runs, the bank flags every post, and rows are not returned to
-the pool.
+the walk, and the walk resumes at the same slot when the scan ends. The
+rebuild ends in the cycle in which the increment of the last key counted by
+the walk is applied to the counters. Until then, also after the walk has
+passed the rebuild tail, the bank flags every post, and rows are not
+returned to the pool.
 
 A removal during a rebuild subtracts one only if its entry was already
 counted: its row is marked counted, or it is the row being walked and its
@@ -501,7 +503,12 @@ queue is served as follows.
 2. The top waits for a report from each of those banks.
 3. The selector picks the oldest hit by sequence, over two cycles.
 4. The answer is written to the result queue, and a removal command with
-   the hashes of the answer's key goes to the bank that holds it.
+   the hashes of the answer's key goes to the bank that holds it. A
+   flagged answer, and its removal command, wait while the result queue
+   has no free place beyond one for every post between acceptance and its
+   cycle 5. The result queue takes a miss and a flagged answer in the same
+   cycle, so a stream of misses never holds a flagged answer back for
+   long.
 5. The next post's scan commands leave after the removal command.
 
 On a block with no scan pending, a flagged post accepted in cycle 0 has its
