@@ -536,7 +536,9 @@ module umq_tb;
     insert_op_t insert_op;
     post_op_t   post_op;
     while (scenario_next < scenario.size() && cycle >= scenario_planned) begin
-      if (scenario[scenario_next].is_post) begin
+      if (scenario[scenario_next].is_stall) begin
+        res_stall = scenario[scenario_next].stall;
+      end else if (scenario[scenario_next].is_post) begin
         if (!post_free) begin
           break;
         end
@@ -2010,10 +2012,17 @@ module umq_tb;
 
   // Scenario files written by the project, each from an empty block
   task automatic run_cases();
-    string        files[2];
+    string        files[8];
     string        complaint;
     scenario_op_t ops[$];
-    files = '{"tests/cases/visibility.txt", "tests/cases/two_posts_one_entry.txt"};
+    files = '{"tests/cases/visibility.txt",
+              "tests/cases/two_posts_one_entry.txt",
+              "tests/cases/same_cycle_insert_post.txt",
+              "tests/cases/insert_then_post_next_cycle.txt",
+              "tests/cases/posts_compete_for_entry.txt",
+              "tests/cases/post_behind_flagged_post.txt",
+              "tests/cases/rebuild_end_last_increment.txt",
+              "tests/cases/flagged_answer_result_places.txt"};
     res_percent = 100;
     foreach (files[i]) begin
       if (read_scenario(files[i], ops, complaint) == 0) begin

@@ -73,13 +73,16 @@ package umq_tb_pkg;
   // One line of a scenario file
   typedef struct {
     int                delay;
+    bit                is_stall;
+    int                stall;
     bit                is_post;
     logic [KEY_W-1:0]  key;
     logic [KEY_W-1:0]  mask;
     logic [DESC_W-1:0] desc;
   } scenario_op_t;
 
-  // Reads "<delay> ins <key> <desc>" and "<delay> post <key> <mask>" lines; '#' starts a comment
+  // Reads "<delay> ins <key> <desc>", "<delay> post <key> <mask>" and
+  // "<delay> stall <cycles>" lines; '#' starts a comment
   function automatic int read_scenario(string path, ref scenario_op_t ops[$], output string complaint);
     int           file;
     int           line_number;
@@ -111,6 +114,23 @@ package umq_tb_pkg;
       kind   = "";
       fields = $sscanf(body, "%d %s %h %h", delay, kind, first, second);
       if (fields <= 0 || kind == "") begin
+        continue;
+      end
+      op.is_stall = kind == "stall";
+      op.stall    = 0;
+      if (op.is_stall) begin
+        fields = $sscanf(body, "%d %s %d", delay, kind, op.stall);
+        if (fields != 3 || delay < 0 || op.stall <= 0) begin
+          complaint = $sformatf("%s:%0d: cannot read '%s'", path, line_number, body);
+          $fclose(file);
+          return 0;
+        end
+        op.delay   = delay;
+        op.is_post = 0;
+        op.key     = '0;
+        op.mask    = '0;
+        op.desc    = '0;
+        ops.push_back(op);
         continue;
       end
       if (fields != 4 || delay < 0 || (kind != "ins" && kind != "post")) begin
