@@ -238,20 +238,32 @@ module umq_alloc
   endfunction
 
   // Checks
-  allocation_has_credit : assert property (@(posedge clk) disable iff (!core_reset_n)
+  // They start after a core reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= !core_reset_n;
+    if (!core_reset_n && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  allocation_has_credit : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     !(insert_valid && !(|has_credit)));
 
   for (genvar i = 0; i < NUM_BANKS; i++) begin : g_order_check
     for (genvar j = i + 1; j < NUM_BANKS; j++) begin : g_pair
-      order_matches_counts : assert property (@(posedge clk) disable iff (!core_reset_n)
+      order_matches_counts : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
         order[pair(i, j)] == (live_count[i] <= live_count[j]));
     end
   end
 
   for (genvar k = 0; k < NUM_BANKS; k++) begin : g_check
-    credit_in_range : assert property (@(posedge clk) disable iff (!core_reset_n)
+    credit_in_range : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
       credit_count[k] <= CREDIT_W'(SLOTS));
-    credit_flag_matches : assert property (@(posedge clk) disable iff (!core_reset_n)
+    credit_flag_matches : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
       has_credit[k] == (credit_count[k] != '0));
   end
 

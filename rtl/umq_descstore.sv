@@ -119,9 +119,21 @@ module umq_descstore
 
   assign read_data = stored[read_select];
 
+  // Checks start after a reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= reset;
+    if (reset && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Reads come once a scan, so the buffer drains in the next cycle and is never read
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       buffer_drains : assert (!(buffer_valid && read_valid));
       buffer_alone  : assert (!(buffer_valid && write_valid && write_entry[0] == buffer_select));
     end

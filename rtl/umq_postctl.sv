@@ -345,12 +345,14 @@ module umq_postctl
   // Sequencer phase
   // The selector registers its winner in the cycle that scan_done rises, and
   // the answer leaves from PHASE_SELECT once the result queue has room. The
-  // next scan leaves a cycle after the removal, never beside it.
+  // next scan leaves a cycle after the removal, never beside it. The case is
+  // not unique, because a unique case is checked before the reset has acted;
+  // phase_known below makes the same check once it has.
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       phase <= PHASE_IDLE;
     end else begin
-      unique case (phase)
+      case (phase)
         PHASE_IDLE: begin
           if (issue) begin
             phase <= PHASE_SCAN;
@@ -525,19 +527,34 @@ module umq_postctl
   // Checks
   // ==========================================================================
 
-  flagged_queue_no_overflow : assert property (@(posedge clk) disable iff (!core_reset_n)
+  // Checks start after a core reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= !core_reset_n;
+    if (!core_reset_n && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  flagged_queue_no_overflow : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     !(flagged && queue_full));
 
-  result_places_held : assert property (@(posedge clk) disable iff (!core_reset_n)
+  result_places_held : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     result_occupancy <= ROOM_W'(RESQ_DEPTH));
 
-  flag_places_held : assert property (@(posedge clk) disable iff (!core_reset_n)
+  flag_places_held : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     flag_occupancy <= ROOM_W'(FLAGQ_DEPTH));
 
-  answer_has_post : assert property (@(posedge clk) disable iff (!core_reset_n)
+  answer_has_post : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     !(answer_write && queue_empty));
 
-  scan_apart_from_removal : assert property (@(posedge clk) disable iff (!core_reset_n)
+  scan_apart_from_removal : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     (bank_scan_start & bank_remove_valid) == '0);
+
+  phase_known : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    phase == PHASE_IDLE || phase == PHASE_SCAN || phase == PHASE_SELECT);
 
 endmodule

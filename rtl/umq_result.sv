@@ -191,7 +191,19 @@ module umq_result
   endfunction
 
   // Checks
-  result_no_overflow : assert property (@(posedge clk) disable iff (!core_reset_n)
+  // They start after a core reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= !core_reset_n;
+    if (!core_reset_n && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  result_no_overflow : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     result_count + RESULT_COUNT_W'(write_count) - RESULT_COUNT_W'(result_pop) <= RESULT_COUNT_W'(RESQ_DEPTH));
 
 endmodule

@@ -335,8 +335,20 @@ module umq_rows
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
+  // Checks start after a reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    reset_last <= reset;
+    if (reset && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && !reset) begin
       record_overflow  : assert (!(flag_next && !record_pop && record_used == USED_W'(RECORDS)));
       record_underflow : assert (!(record_pop && record_used == '0));
       live_underflow   : assert (!(removal_valid && !insert_valid && live_count == '0));

@@ -433,6 +433,18 @@ module umq_scan
   // --------------------------------------------------------------------------
   // Invariants
   // --------------------------------------------------------------------------
+  // Checks start after a reset of two cycles or more. Flops may
+  // power up at any value, and so may the reset path for a single cycle.
+  logic reset_last = 1'b0;
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    reset_last <= reset;
+    if (reset && reset_last) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (scan_command) begin
       walk_rows <= '0;
@@ -442,7 +454,7 @@ module umq_scan
   end
 
   always_ff @(posedge clk) begin
-    if (!reset) begin
+    if (reset_seen && !reset) begin
       scan_alone   : assert (!(scan_command && scan_busy));
       walk_bounded : assert (!(walk_issue && walk_rows == WALK_W'(ROWS)));
       walk_listed  : assert (!(walk_issue && !tail_none && pool[walk_row]));
