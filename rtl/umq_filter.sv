@@ -35,17 +35,17 @@ module umq_filter
   localparam int HIGHS  = 1 << HIGH_W;
   localparam int SPAN   = 1 << IW;
 
-  // Two-level decode, one AND per counter
+  // Two-level decode over the full index range, one AND per counter
   function automatic logic [FILTER_COUNTERS-1:0] decode(input logic [IW-1:0] index, input logic enable);
-    logic [LOWS-1:0]            low;
-    logic [HIGHS-1:0]           high;
-    logic [FILTER_COUNTERS-1:0] select;
+    logic [LOWS-1:0]  low;
+    logic [HIGHS-1:0] high;
+    logic [SPAN-1:0]  select;
     low  = LOWS'(1) << index[LOW_W-1:0];
     high = HIGHS'(enable) << index[IW-1:LOW_W];
     for (int i = 0; i < HIGHS; i++) begin
       select[i*LOWS +: LOWS] = low & {LOWS{high[i]}};
     end
-    return select;
+    return FILTER_COUNTERS'(select);
   endfunction
 
   // Counters as three bit planes, so every step is a vector operation
@@ -60,7 +60,11 @@ module umq_filter
   logic [2:0][FILTER_COUNTERS-1:0] toggle;
 
   // Counter state, padded with zeros to the full index range
-  assign nonzero   = SPAN'(count[0] | count[1] | count[2]);
+  always_comb begin
+    nonzero                      = '0;
+    nonzero[FILTER_COUNTERS-1:0] = count[0] | count[1] | count[2];
+  end
+
   assign saturated = count[0] & count[1] & count[2];
 
   // Index decode
