@@ -1,0 +1,39 @@
+# ============================================================================
+# flow.mk : bank partition runs through ORFS
+# ============================================================================
+
+BANK_WORK     ?= $(BUILD)/flow/umq_bank
+BANK_RESULTS   = $(BANK_WORK)/results/asap7/umq_bank/base
+BANK_THREADS  ?= 8
+BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+# The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan
+# twin, can only be barred from make's command line.
+BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
+              DESIGN_CONFIG=$(abspath flow/umq_bank/config.mk) \
+              WORK_HOME=$(abspath $(BANK_WORK)) \
+              NUM_CORES=$(BANK_THREADS) \
+              DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-place-image
+
+bank-synth:
+	$(BANK_ORFS) synth
+
+bank-floorplan:
+	$(BANK_ORFS) floorplan
+
+bank-place:
+	$(BANK_ORFS) place
+
+# Setup at the slow corner and hold at the fast one, each read alone
+bank-place-report:
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_report.tcl) \
+	  CORNERS=slow RUN_LOG_NAME_STEM=3_place_report_slow
+	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_report.tcl) \
+	  CORNERS=fast RUN_LOG_NAME_STEM=3_place_report_fast
+
+# Layout picture of the placed bank
+bank-place-image:
+	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_PNG=runs/umq_bank_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl

@@ -1,0 +1,11 @@
+# ============================================================================
+# umq_bank.flow.sdc : functional constraints for the layout flow
+# ============================================================================
+
+# The flow repairs a single set of constraints: the functional ones, with
+# scan_en and test_mode left free. The scan enable then gets its buffer tree
+# and the shift paths their hold repair, which case analysis would hide.
+# Sign-off holds both inputs constant in each mode.
+source $::env(BANK_FUNC_SDC)
+
+unset_case_analysis [get_ports {scan_en test_mode}]
