@@ -7,9 +7,11 @@ BUILD        ?= build
 THREADS      ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all sim lint model hash ci signoff-function signoff-early check-floorplan check-floorplan-fault clean
+.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault clean
 
 all: sim
+
+include flow/umq_bank/flow.mk
 
 # ----------------------------------------------------------------------------
 # RTL and bench
@@ -32,8 +34,13 @@ model:
 # Sign-off in CI
 # ----------------------------------------------------------------------------
 signoff-function:
-	signoff run signoff/umq.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq
+	signoff run signoff/umq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
 	signoff run signoff/umq_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank
+
+signoff-early-bank:
+	signoff run signoff/umq_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_umq_bank
+
+ci: signoff-function bank-place check-floorplan check-floorplan-fault signoff-early-bank
 
 # ----------------------------------------------------------------------------
 # Own checks

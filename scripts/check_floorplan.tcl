@@ -362,6 +362,24 @@ for {set chain 0} {$chain < 4} {incr chain} {
 report scan_coverage [expr {$chained == $scan_flops}] "$chained of $scan_flops scan flops on the four chains"
 
 # ----------------------------------------------------------------------------
+# Supplies
+# ----------------------------------------------------------------------------
+set open_supply 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply
+    }
+  }
+}
+report supply_pins [expr {$open_supply == 0}] "$open_supply supply pins on no net"
+foreach supply {VDD VSS} {
+  set net [$block findNet $supply]
+  set wired [expr {$net ne "NULL" && [llength [$net getSWires]] > 0 && [llength [$net getBTerms]] > 0}]
+  report "supply_grid $supply" $wired [expr {$wired ? "straps and pins" : "no straps or no pin"}]
+}
+
+# ----------------------------------------------------------------------------
 # Threshold voltage mix
 # ----------------------------------------------------------------------------
 set cells 0

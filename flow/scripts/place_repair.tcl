@@ -8,3 +8,6 @@
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+
+# Buffers added by repair join the supplies
+global_connect

@@ -86,6 +86,21 @@ export PRE_DETAIL_PLACE_TCL  = $(UMQ_FLOW)/place_repair.tcl
 export PLACE_DENSITY         = 0.62
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The SRAM clock pins join the register tree after it is built, and the
+# port budgets need the built tree, so timing repair runs in the post hook
+# with the constraints read again.
+export PRE_CTS_TCL            = $(UMQ_FLOW)/bank_cts_pre.tcl
+export POST_CTS_TCL           = $(UMQ_FLOW)/bank_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BANK_FLOW_SDC          = $(UMQ_ROOT)/flow/umq_bank/umq_bank.flow.sdc
+
+# Flat timing inside the top reads hold 4 to 6 ps worse than the bank alone
+export HOLD_SLACK_MARGIN  = 12
+export SETUP_SLACK_MARGIN = 0
+
+# ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2

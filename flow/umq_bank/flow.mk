@@ -2,6 +2,7 @@
 # flow.mk : bank partition runs through ORFS
 # ============================================================================
 
+FLOW_HOME     ?= /opt/orfs/flow
 BANK_WORK     ?= $(BUILD)/flow/umq_bank
 BANK_RESULTS   = $(BANK_WORK)/results/asap7/umq_bank/base
 BANK_THREADS  ?= 8
@@ -15,7 +16,7 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
               NUM_CORES=$(BANK_THREADS) \
               DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-place-image
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-place-image
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -37,3 +38,12 @@ bank-place-report:
 bank-place-image:
 	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_PNG=runs/umq_bank_place.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
+
+bank-cts:
+	$(BANK_ORFS) cts
+
+bank-route:
+	$(BANK_ORFS) route
+
+bank-final:
+	$(BANK_ORFS) finish
