@@ -1056,14 +1056,20 @@ module umq_tb;
     end
     drain("fill", 8000);
 
-    // scan hold with a row write lent: eight inserts land during the scan
-    probe_next = 1;
-    push_post(any_source_key, MASK_SOURCE, cycle + 1);
-    for (int i = 0; i < NUM_BANKS; i++) begin
-      push_insert(wide_key(), cycle + 2 + longint'(i));
+    // scan hold with a row write lent, bank by bank: the last key of one bank's fill row lands
+    // in mid-walk; 64 rows, the lent cycle, 2 of read and compare, 3 of report
+    hold_worst = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      probe_next = 1;
+      push_post(any_source_key, MASK_SOURCE, cycle + 1);
+      push_insert(wide_key(), cycle + 20);
+      drain("scan hold with an insert");
+      hold = int'(probe_valid - probe_accepted) - 10;
+      hold_worst = hold > hold_worst ? hold : hold_worst;
+      if (hold != 70) begin
+        fail($sformatf("scan hold %0d over 64 rows with the row write of insert %0d lent, expected 70", hold, bank));
+      end
     end
-    drain("scan hold with inserts");
-    hold_worst = int'(probe_valid - probe_accepted) - 10;
     note($sformatf("scan hold with a row write lent: %0d", hold_worst));
 
     // full block: 64 rows in every bank
@@ -1083,6 +1089,9 @@ module umq_tb;
     end
     hold = int'(probe_valid - probe_accepted) - 10;
     note($sformatf("scan hold on a full block: %0d", hold));
+    if (hold != 69) begin
+      fail($sformatf("scan hold %0d over 64 rows with no row write waiting, expected 69", hold));
+    end
     hold_worst = hold > hold_worst ? hold : hold_worst;
     if (hold_worst > 70) begin
       fail($sformatf("scan hold %0d exceeds the specification's 70 cycles", hold_worst));
@@ -1321,6 +1330,79 @@ module umq_tb;
     if (!reached) begin
       fail("STATUS.SEQ_ERROR not set after an insert whose sequence skipped one");
     end
+
+    // the guard's exact trip point at every bucket
+    for (int bucket = 0; bucket < 32; bucket++) begin
+      guard_bucket(bucket);
+    end
+  endtask
+
+  // Guard at one bucket. The jump in ins_seq sets SEQ_ERROR, so every post here matches one
+  // entry alone and no answer rests on the order.
+  task automatic guard_bucket(int bucket);
+    logic [KEY_W-1:0] old_key;
+    logic [KEY_W-1:0] churned[$];
+    logic [SEQ_W-1:0] trip;
+    logic [31:0]      status;
+    longint           count_then;
+    longint           first;
+    longint           base;
+    int               waited;
+    bit               reached;
+
+    restart_core();
+    next_seq = 16'(bucket * 2048);
+    old_key  = wide_key();
+    push_insert(old_key);
+    wait_inserts_taken();
+
+    // inserts every cycle while the posts of the earlier ones are answered
+    base = cycle + 2;
+    for (int i = 0; i < 40; i++) begin
+      churned.push_back(wide_key());
+      push_insert(churned[i], base);
+      push_post(churned[i], MASK_EXACT, base + 4 + longint'(i));
+    end
+    drain($sformatf("bucket %0d churn", bucket));
+    while (model.live_count() > 1) begin
+      push_post(model.live[1].key, MASK_EXACT);
+      drain($sformatf("bucket %0d churn left over", bucket));
+    end
+
+    // E + 1 reaches the bucket 16 ahead at the trip point: the insert before it is taken in
+    // the next cycle, the one at it waits while the old entry stands
+    trip       = 16'(((bucket + 16) % 32) * 2048) - 16'd1;
+    next_seq   = trip - 16'd2;
+    count_then = count_insert;
+    for (int i = 0; i < 3; i++) begin
+      push_insert(wide_key());
+    end
+    waited = 0;
+    while (count_insert == count_then && waited < 100) begin
+      @(negedge clk);
+      waited++;
+    end
+    first = last_insert_cycle;
+    wait_cycles(40);
+    if (count_insert != count_then + 2 || last_insert_cycle != first + 1) begin
+      fail($sformatf("bucket %0d: %0d of the two inserts below the trip point %04h taken, the second %0d cycles after the first",
+                     bucket, count_insert - count_then, trip, last_insert_cycle - first));
+    end
+    read_status(status);
+    if (!status[STATUS_WINDOW_STALL]) begin
+      fail($sformatf("bucket %0d: STATUS.WINDOW_STALL is 0 at the trip point", bucket));
+    end
+
+    // the old entry leaves, the waiting insert is taken and the stall ends
+    push_post(old_key, MASK_EXACT);
+    drain($sformatf("bucket %0d release", bucket));
+    if (count_insert != count_then + 3) begin
+      fail($sformatf("bucket %0d: the insert at the trip point was not taken after the old entry left", bucket));
+    end
+    wait_status(STATUS_WINDOW_STALL, 0, 20, reached);
+    if (!reached) begin
+      fail($sformatf("bucket %0d: STATUS.WINDOW_STALL stays 1 after the old entry left", bucket));
+    end
   endtask
 
   task automatic drain_posts(string what);
@@ -1405,6 +1487,115 @@ module umq_tb;
       fail("the waiting insert was not taken after 64 of the oldest entries left");
     end
     drain("capacity end", 2000);
+  endtask
+
+  // Keys of the rows run. The allocator deals a group's 64 inserts out one per bank in turn,
+  // so a group fills one row in every bank; the rank orders the removals within that row.
+  localparam logic [KEY_W-1:0] RANK_BITS  = 64'h0000_0000_0000_0700;
+  localparam logic [KEY_W-1:0] GROUP_BITS = 64'h0000_FFFF_F000_0000;
+
+  // The slot removed last from row r of bank b is (r + 3b) mod 8, so it moves with row and bank
+  function automatic logic [KEY_W-1:0] row_group_key(int group, int index);
+    int bank;
+    int slot;
+    int last;
+    int rank;
+    bank = index % NUM_BANKS;
+    slot = index / NUM_BANKS;
+    last = (group % ROWS + 3 * bank) % SLOTS;
+    rank = (slot - last - 1 + 2 * SLOTS) % SLOTS;
+    return make_key(16'h5300, 20'(group), {10'h15A, 6'(index), 1'b0, 3'(rank), 4'h0}, 4'(index));
+  endfunction
+
+  // A group of 64 inserts, one row in every bank; the pause lets every bank's credit return
+  task automatic insert_group(int group);
+    longint count_then;
+    count_then = count_insert;
+    for (int i = 0; i < NUM_BANKS * SLOTS; i++) begin
+      push_insert(row_group_key(group, i));
+    end
+    wait_inserts_taken(2000);
+    if (count_insert - count_then != longint'(NUM_BANKS * SLOTS)) begin
+      fail($sformatf("group %0d: %0d of 64 inserts taken", group, count_insert - count_then));
+    end
+    wait_cycles(16);
+  endtask
+
+  // Rows go back to the pool only between rebuilds
+  task automatic wait_rebuilds(string what);
+    bit reached;
+    wait_cycles(16);
+    wait_status(STATUS_REBUILDING, 0, 400, reached);
+    if (!reached) begin
+      fail($sformatf("%s: STATUS.REBUILDING stays set", what));
+    end
+    wait_cycles(32);
+  endtask
+
+  // A full block takes no insert
+  task automatic expect_full(string what);
+    logic [31:0] status;
+    wait_cycles(8);
+    read_status(status);
+    if (ins_ready || !status[STATUS_INSERT_STALL]) begin
+      fail($sformatf("%s: ins_ready %b, STATUS.INSERT_STALL %b with %0d live entries", what, ins_ready,
+                     status[STATUS_INSERT_STALL], model.live_count()));
+    end
+  endtask
+
+  // Full block cycled row by row, rows freed from the middle of the list and the list walked again
+  task automatic run_rows();
+    // fill: group g in row g of every bank
+    for (int group = 0; group < ROWS; group++) begin
+      insert_group(group);
+    end
+    if (model.live_count() != NUM_BANKS * ENTRIES) begin
+      fail($sformatf("rows: block holds %0d entries after the fill, expected 4096", model.live_count()));
+    end
+    expect_full("full block");
+    note("rows: block filled");
+
+    // the oldest row of every bank leaves, rank by rank, and exactly one row per bank returns;
+    // after 64 rounds every row of every bank was emptied and refilled on a full block
+    for (int round = 0; round < ROWS; round++) begin
+      for (int rank = 0; rank < SLOTS; rank++) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          push_post(64'(rank) << 8, ~RANK_BITS);
+        end
+      end
+      drain($sformatf("row round %0d", round), 8000);
+      wait_rebuilds($sformatf("row round %0d", round));
+      insert_group(ROWS + round);
+      expect_full($sformatf("row round %0d", round));
+    end
+    note("rows: every row of every bank emptied and refilled");
+
+    // every fourth row from the middle of the list leaves, group by group, and its rows return
+    for (int row = 1; row < ROWS; row += 4) begin
+      for (int i = 0; i < NUM_BANKS * SLOTS; i++) begin
+        push_post(64'(ROWS + row) << 28, ~GROUP_BITS);
+      end
+      drain($sformatf("middle row %0d", row), 8000);
+    end
+    wait_rebuilds("middle rows");
+    for (int row = 1; row < ROWS; row += 4) begin
+      insert_group(2 * ROWS + row);
+    end
+    expect_full("middle rows refilled");
+    note("rows: middle rows emptied and refilled");
+
+    // every row of every bank is still linked: the oldest entry of each bank's row leaves,
+    // group by group, through the relinked list
+    for (int group = ROWS; group < 3 * ROWS; group++) begin
+      if (group < 2 * ROWS ? (group - ROWS) % 4 == 1 : (group - 2 * ROWS) % 4 != 1) begin
+        continue;
+      end
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_post(64'(group) << 28, ~GROUP_BITS);
+      end
+    end
+    drain("groups after the relink", 60000);
+    check_statistics("rows");
   endtask
 
   // Background traffic for the reset runs; unique keys keep answers free of order
@@ -1722,6 +1913,23 @@ module umq_tb;
     end
     set_ctrl(CTRL_RESET);
     check_statistics("ahb after bypass");
+
+    // a fabric reset: no handshake starts before the core's acknowledge has been seen low, so
+    // SNAP_BUSY and CTRL_BUSY are set in the first address phase after it
+    beats.delete();
+    beats.push_back(idle_beat(0));
+    beats.push_back(beat(0, REG_STATUS));
+    ahb_run(beats, reads);
+    status = reads.size() > 0 ? reads[0] : 32'h0;
+    if (!status[STATUS_SNAP_BUSY] || !status[STATUS_CTRL_BUSY]) begin
+      fail($sformatf("STATUS %08h in the first address phase after a fabric reset: SNAP_BUSY and CTRL_BUSY must be set",
+                     status));
+    end
+    wait_status(STATUS_SNAP_BUSY, 0, 20, reached);
+    if (!reached) begin
+      fail("STATUS.SNAP_BUSY did not clear after a fabric reset");
+    end
+    check_statistics("ahb after a fabric reset");
   endtask
 
   // Answers stalled in short and long runs at full post rate
@@ -1906,8 +2114,11 @@ module umq_tb;
     logic [KEY_W-1:0] leader[NUM_BANKS];
     logic [KEY_W-1:0] saturate[NUM_BANKS][8];
     logic [KEY_W-1:0] trailer[NUM_BANKS];
+    logic [KEY_W-1:0] witness[$];
+    logic [KEY_W-1:0] key;
     indices_t         group_index;
     indices_t         filler_index;
+    indices_t         index;
     int               waited;
 
     // one context and source for the group, another key for the fillers, on separate cs counters
@@ -1930,6 +2141,19 @@ module umq_tb;
       end
     end
 
+    // witnesses: keys of their own counters, eight in each bank over every slot position, which
+    // only the rebuild's count keeps findable
+    while (witness.size() < 8 * NUM_BANKS) begin
+      key   = wide_key();
+      index = indices_of(key);
+      if (index.cst_a != filler_index.cst_a && index.cst_a != filler_index.cst_b
+          && index.cst_b != filler_index.cst_a && index.cst_b != filler_index.cst_b
+          && index.cs_a != group_index.cs_a && index.cs_a != group_index.cs_b
+          && index.cs_b != group_index.cs_a && index.cs_b != group_index.cs_b) begin
+        witness.push_back(key);
+      end
+    end
+
     // round robin from an empty block: layer by layer, one entry per bank
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       push_insert(leader[bank]);
@@ -1942,6 +2166,11 @@ module umq_tb;
     for (int layer = 0; layer < 24; layer++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         push_insert({filler_key[63:4], 4'(bank)});
+      end
+      if (layer == 11) begin
+        foreach (witness[i]) begin
+          push_insert(witness[i]);
+        end
       end
     end
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
@@ -1957,19 +2186,35 @@ module umq_tb;
     join_none
     unrelated_posts(300, 0);
 
-    // lost decrements: seven rounds, then the eighth bank by bank
-    rebuilding_allowed = 1;
+    // lost decrements: seven rounds mark no rebuild, then the eighth bank by bank
     for (int k = 0; k < 7; k++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         push_post(saturate[bank][k], MASK_EXACT);
       end
     end
     drain("lost decrements");
+    wait_cycles(100);
+    rebuilding_allowed = 1;
 
-    // the trailer is removed while its bank's rebuild has not reached it
+    // the eighth lost decrement marks the bank, which starts its rebuild between scans; the
+    // trailer is removed while that rebuild has not reached it
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      waited = 0;
+      while (quiet_reads < 3 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      rebuilding_seen = 0;
       push_post(saturate[bank][7], MASK_EXACT);
       drain("eighth lost decrement");
+      waited = 0;
+      while (!rebuilding_seen && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!rebuilding_seen) begin
+        fail($sformatf("STATUS.REBUILDING not set within 60 cycles of the eighth lost decrement in bank %0d", bank));
+      end
       push_post(trailer[bank], MASK_EXACT);
       push_post(filler_key, MASK_EXACT);
       drain("trailer during the rebuild");
@@ -1989,11 +2234,28 @@ module umq_tb;
       fail("STATUS.REBUILDING never seen after eight lost decrements in every bank");
     end
 
+    // each witness is still found, so the rebuild counted every slot
+    foreach (witness[i]) begin
+      push_post(witness[i], MASK_EXACT);
+    end
+    drain("witnesses after the rebuild");
+
     // each leader is found through the cs filter
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       push_post(group_key, MASK_TAG);
     end
     drain("leaders after the rebuild");
+
+    // every bank rebuilt, so the leaders' removals cleared the group's cs counters exactly and
+    // no bank flags the group again: a miss in the sixth cycle
+    wait_cycles(20);
+    probe_next = 1;
+    push_post(group_key, MASK_TAG);
+    drain("group after its last entry");
+    if (probe_valid - probe_accepted != 6) begin
+      fail($sformatf("group post after every rebuild and the last removal answered in cycle %0d, expected 6",
+                     probe_valid - probe_accepted));
+    end
     wait_cycles(60);
     poll_stop = 1;
     wait_cycles(20);
@@ -2006,6 +2268,69 @@ module umq_tb;
       poll_rebuilding();
     join_none
     unrelated_posts(600, 1);
+    poll_stop = 1;
+    wait_cycles(20);
+
+    // again from an empty block, with the lost decrements one at a time
+    restart_core();
+    for (int k = 0; k < 8; k++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_insert(saturate[bank][k]);
+      end
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      push_insert(leader[bank]);
+    end
+    drain("second preload");
+    rebuilding_allowed = 0;
+    poll_stop          = 0;
+    fork
+      poll_rebuilding();
+    join_none
+    for (int k = 0; k < 7; k++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_post(saturate[bank][k], MASK_EXACT);
+        drain("spaced lost decrement");
+      end
+    end
+    wait_cycles(100);
+    rebuilding_allowed = 1;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      waited = 0;
+      while (quiet_reads < 3 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      rebuilding_seen = 0;
+      push_post(saturate[bank][7], MASK_EXACT);
+      drain("spaced eighth lost decrement");
+      waited = 0;
+      while (!rebuilding_seen && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!rebuilding_seen) begin
+        fail($sformatf("STATUS.REBUILDING not set within 60 cycles of the eighth spaced lost decrement in bank %0d",
+                       bank));
+      end
+    end
+    waited = 0;
+    while (quiet_reads < 12 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      push_post(group_key, MASK_TAG);
+    end
+    drain("leaders after the second rebuild");
+    wait_cycles(20);
+    probe_next = 1;
+    push_post(group_key, MASK_TAG);
+    drain("group after the second rebuild");
+    if (probe_valid - probe_accepted != 6) begin
+      fail($sformatf("group post after the second rebuild answered in cycle %0d, expected 6",
+                     probe_valid - probe_accepted));
+    end
     poll_stop = 1;
     wait_cycles(20);
   endtask
@@ -2071,6 +2396,7 @@ module umq_tb;
       "capacity":      watchdog_cycles = 300000;
       "rebuild":       watchdog_cycles = 30000;
       "flagged_burst": watchdog_cycles = 30000;
+      "rows":          watchdog_cycles = 500000;
       "cases":         watchdog_cycles = 60000;
       default:         watchdog_cycles = 1000;
     endcase
@@ -2094,6 +2420,7 @@ module umq_tb;
       "capacity":      run_capacity();
       "rebuild":       run_rebuild();
       "flagged_burst": run_flagged_burst();
+      "rows":          run_rows();
       "cases":         run_cases();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
