@@ -5,7 +5,43 @@
 # ----------------------------------------------------------------------------
 # SRAM clock pins onto the nearest register leaf
 # ----------------------------------------------------------------------------
+# A leaf qualifies only when buffers alone lead from it back to the clk
+# port: a leaf behind a clock gate would stop the SRAM with its enable.
+proc ungated_leaf {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq "clk"} {
+        return 1
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match "BUF*" $master] && ![string match "INV*" $master] && ![string match "CKINV*" $master]} {
+      return 0
+    }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal]} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+  }
+  return 0
+}
+
 set block [ord::get_db_block]
+set leaf_ok [dict create]
 foreach entry $::umq_sram_clock_pins {
   lassign $entry inst_name net_name
   set sram [$block findInst $inst_name]
@@ -24,6 +60,13 @@ foreach entry $::umq_sram_clock_pins {
     set clock_iterm [$inst findITerm CLK]
     set leaf [$clock_iterm getNet]
     if {$leaf eq "NULL"} {
+      continue
+    }
+    set leaf_name [$leaf getName]
+    if {![dict exists $leaf_ok $leaf_name]} {
+      dict set leaf_ok $leaf_name [ungated_leaf $leaf]
+    }
+    if {![dict get $leaf_ok $leaf_name]} {
       continue
     }
     lassign [$inst getLocation] x y

@@ -97,7 +97,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_FLOW_SDC          = $(UMQ_ROOT)/flow/umq_bank/umq_bank.flow.sdc
 
 # Flat timing inside the top reads hold 4 to 6 ps worse than the bank alone
-export HOLD_SLACK_MARGIN  = 12
+export HOLD_SLACK_MARGIN  = 8
 export SETUP_SLACK_MARGIN = 0
 
 # ----------------------------------------------------------------------------
