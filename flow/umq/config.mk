@@ -1,0 +1,92 @@
+# ============================================================================
+# config.mk : top-level flow settings
+# ============================================================================
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+export DESIGN_NAME     = umq
+export DESIGN_NICKNAME = umq
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# DONT_USE_CELLS must also bar DFFHQx4*, which has no scan twin. The
+# platform sets that variable itself, so only make's command line can.
+
+# ============================================================================
+# Bank views
+# ============================================================================
+# The banks are hard macros, read as the abstract and timing views that the
+# bank's own flow writes, one session per corner. These plain view lists
+# stand in for the flow's BLOCKS mechanism, which would build the bank inside
+# this flow's work area from a configuration beside this one.
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/umq_bank/results/asap7/umq_bank/base
+
+export ADDITIONAL_LEFS = $(BANK_VIEWS)/umq_bank.lef
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/umq_bank_slow.lib
+
+# ============================================================================
+# Corners
+# ============================================================================
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(BANK_VIEWS)/umq_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(BANK_VIEWS)/umq_bank_fast.lib
+
+# LVT, named first, gives the flops and clock buffers. SLVT is counted
+# against its cap of 28% of cells after placement.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# The top's RTL is the design's file list without the bank's own units. The
+# Liberty view then makes umq_bank a black box.
+BANK_RTL = $(addprefix rtl/,umq_key_ram.sv umq_desc_ram.sv umq_filter.sv \
+             umq_keystore.sv umq_rows.sv umq_scan.sv umq_descstore.sv \
+             umq_report.sv umq_bank.sv)
+DESIGN_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
+                $(PROJECT_ROOT)/designs/umq.json)
+
+export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(BANK_RTL),$(DESIGN_RTL)))
+export SDC_FILE                = $(PROJECT_ROOT)/flow/umq/umq.func.sdc
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE          =
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The floorplan script replaces this outline with one derived from the bank
+# abstract; these are the planned figures.
+export DIE_AREA           = 0 0 465 232
+export CORE_AREA          = 0 0 465 232
+export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/top_pins.tcl
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export PDN_TCL            = $(FLOW_SCRIPTS)/top_pdn.tcl
+
+# Scan flops replace every flop but the reset synchronizer's two
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_insert.tcl
+export SCAN_KEEP          = u_rst_sync/*
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_scan.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_repair.tcl
+
+# Pins go into the pin script's regions once the cells have a first place,
+# one track apart on two layers each, as the 5 um channel takes about 100.
+export IO_PLACER_H     = M4 M6
+export IO_PLACER_V     = M3 M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
