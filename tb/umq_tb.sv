@@ -2333,6 +2333,60 @@ module umq_tb;
     end
     poll_stop = 1;
     wait_cycles(20);
+
+    // inserts streaming into a rebuilding bank, started at several offsets from its mark
+    for (int target = 0; target < NUM_BANKS; target++) begin
+      for (int delay = 0; delay < 6; delay++) begin
+        rebuild_with_inserts(target, delay);
+      end
+    end
+  endtask
+
+  // A rebuild that steps through the fill row while inserts stream into its bank: the slots
+  // filled before it started are counted, even when the row fills up meanwhile
+  task automatic rebuild_with_inserts(int target, int delay);
+    logic [KEY_W-1:0] saturating[8];
+    logic [KEY_W-1:0] counted[$];
+    logic [KEY_W-1:0] key;
+    bit               reached;
+
+    restart_core();
+    for (int layer = 0; layer < 8; layer++) begin
+      saturating[layer] = make_key(16'h6A00 + 16'(target), 20'h6A000, 24'(layer), 4'h0);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_insert(bank == target ? saturating[layer] : wide_key());
+      end
+    end
+    for (int layer = 0; layer < 6; layer++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        key = wide_key();
+        push_insert(key);
+        if (bank == target) begin
+          counted.push_back(key);
+        end
+      end
+    end
+    drain("preload of a rebuild with inserts");
+
+    // eight lost decrements mark the bank, whose fill row then holds six keys to count
+    for (int layer = 0; layer < 8; layer++) begin
+      push_post(saturating[layer], MASK_EXACT);
+    end
+    drain_posts("lost decrements of a rebuild with inserts");
+    wait_cycles(delay);
+    for (int i = 0; i < 24; i++) begin
+      push_insert(wide_key());
+    end
+    drain("inserts into a rebuilding bank");
+    wait_cycles(16);
+    wait_status(STATUS_REBUILDING, 0, 100, reached);
+    if (!reached) begin
+      fail($sformatf("rebuild of bank %0d with inserts: STATUS.REBUILDING stays set", target));
+    end
+    foreach (counted[i]) begin
+      push_post(counted[i], MASK_EXACT);
+    end
+    drain("keys counted by a rebuild with inserts");
   endtask
 
   // Scenario files written by the project, each from an empty block
@@ -2394,7 +2448,7 @@ module umq_tb;
       "ahb":           watchdog_cycles = 30000;
       "backpressure":  watchdog_cycles = 30000;
       "capacity":      watchdog_cycles = 300000;
-      "rebuild":       watchdog_cycles = 30000;
+      "rebuild":       watchdog_cycles = 60000;
       "flagged_burst": watchdog_cycles = 30000;
       "rows":          watchdog_cycles = 500000;
       "cases":         watchdog_cycles = 60000;
