@@ -1,0 +1,29 @@
+.. ==========================================================================
+.. index.rst : table of flow runs
+.. ==========================================================================
+
+=========
+Flow Runs
+=========
+
+Every run of the layout flow is listed below, at the slow corner (SS,
+0.63 V, 100 C) for setup and the fast corner for hold, with 5% OCV, the
+SRAMs' 10% derate and the specification's uncertainties. Slack before the
+clock tree uses ideal clocks. Cell area excludes the SRAMs, taps and fill.
+Runs that decided something have a record of their own.
+
+=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
+No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    Overflow  DRC    Area um2   Record
+=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
+1      bank    (RTL in work)    placement    -12.2     -180        -9.7 ideal   0 trial   --     --         first placement, FILTER_COUNTERS 128
+2      bank    169c0bd          placement    -2.5      -8.3        -9.7 ideal   0 trial   --     3,916      bank_place.rst
+3      bank    c465cc6          clock tree   --        --          met          --        --     --         bank_cts.rst (discarded: SRAM on a gated leaf)
+4      bank    633dcc2          clock tree   +2.3      0           met (+8)     --        --     --         bank_cts.rst
+5      bank    633dcc2          global route +1.4      0           met (+8)     0         --     4,441      bank_cts.rst
+6      top     012a6fe          placement    +0.2      0           --           --        --     --         top flow through placement
+=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
+
+Run 1 used the RTL while its last changes were still being made, with 128
+filter counters; its figures are kept only as the starting point of run 2.
+Run 6 used bank views written from the placed bank of run 2, so its paths
+into the banks are estimates until the routed bank's views exist.
