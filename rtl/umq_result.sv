@@ -80,9 +80,9 @@ module umq_result
   // carries the selector's fields as they stand, and the port register
   // clears the fields of every answer without a hit, so that miss_write
   // selects only the tag and the hit bit of a place.
-  assign scanned_answer = '{hit: answer_hit, tag: answer_tag, key: answer_key, desc: answer_desc, seq: answer_seq};
-  assign first_write    = '{hit: answer_hit & ~miss_write, tag: miss_write ? miss_tag : answer_tag,
-                            key: answer_key, desc: answer_desc, seq: answer_seq};
+  assign scanned_answer = {answer_hit, answer_tag, answer_key, answer_desc, answer_seq};
+  assign first_write    = {answer_hit & ~miss_write, miss_write ? miss_tag : answer_tag,
+                           answer_key, answer_desc, answer_seq};
   assign write_count    = 2'(miss_write) + 2'(answer_write);
   assign buffer_empty   = buffer_count == '0;
 
