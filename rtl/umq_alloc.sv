@@ -53,10 +53,8 @@ module umq_alloc
   logic [PAIRS-1:0]                    order;
   logic [PAIRS-1:0]                    order_next;
   logic [PAIRS-1:0][DIFFERENCE_W-1:0]  difference;
-  logic [PAIRS-1:0][4:0]               shifted_order;
   logic [2:0]                          idle_index;
   logic [2:0]                          shift_index;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] beats;
   logic [NUM_BANKS-1:0]                choice;
   logic [NUM_BANKS-1:0]                allocate;
   logic [3:0]                          grant_count;
@@ -65,6 +63,10 @@ module umq_alloc
   logic [NUM_BANKS-1:0][CREDIT_W-1:0]  credit_down;
   logic [NUM_BANKS-1:0][CREDIT_W-1:0]  credit_up;
   logic [NUM_BANKS-1:0][CREDIT_W-1:0]  credit_swap;
+
+  // Unpacked, as Icarus cannot index a packed array twice by loop variables
+  logic [4:0]                          shifted_order [PAIRS];
+  logic [NUM_BANKS-1:0]                beats         [NUM_BANKS];
 
   // Pairwise order
   // Bank i beats bank j when it holds fewer live entries, or as many with a

@@ -30,9 +30,11 @@ module umq_select
   logic [NUM_BANKS-1:0][DESC_W-1:0]    desc_held;
   logic [NUM_BANKS-1:0][SEQ_W-1:0]     seq_held;
   logic [NUM_BANKS-1:0]                candidate;
-  logic [NUM_BANKS-1:0][NUM_BANKS-1:0] beats;
   logic [NUM_BANKS-1:0]                winner;
   logic [NUM_BANKS-1:0]                winner_held;
+
+  // Unpacked, as Icarus cannot index a packed array twice by loop variables
+  logic [NUM_BANKS-1:0]                beats [NUM_BANKS];
 
   // Report input registers
   // Reports hold until the next scan command, so these follow the pins
@@ -54,7 +56,6 @@ module umq_select
   // sequences go to the lower bank, so exactly one candidate wins while the
   // sequences lie within the guarded window.
   always_comb begin
-    beats = '0;
     for (int i = 0; i < NUM_BANKS; i++) begin
       beats[i][i] = 1'b1;
       for (int j = i + 1; j < NUM_BANKS; j++) begin
