@@ -36,13 +36,16 @@ module umq_filter
   localparam int SPAN   = 1 << IW;
 
   // Two-level decode over the full index range, one AND per counter
+  // The enable gates each upper compare rather than a shifted bit, so an
+  // unknown index with the enable low decodes to zero in a four-state
+  // simulation. The bank's idle increment index can be unknown after power-up.
   function automatic logic [FILTER_COUNTERS-1:0] decode(input logic [IW-1:0] index, input logic enable);
     logic [LOWS-1:0]  low;
     logic [HIGHS-1:0] high;
     logic [SPAN-1:0]  select;
-    low  = LOWS'(1) << index[LOW_W-1:0];
-    high = HIGHS'(enable) << index[IW-1:LOW_W];
+    low = LOWS'(1) << index[LOW_W-1:0];
     for (int i = 0; i < HIGHS; i++) begin
+      high[i]                = enable & (index[IW-1:LOW_W] == HIGH_W'(i));
       select[i*LOWS +: LOWS] = low & {LOWS{high[i]}};
     end
     return FILTER_COUNTERS'(select);
