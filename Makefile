@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault clean
+.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault xcheck xcheck-fault clean
 
 all: sim
 
@@ -63,6 +63,21 @@ check-floorplan-fault:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/rotated.log 2>&1
 	grep -q "^FAIL macro " $(BUILD)/check/rotated.log
 	echo "floorplan check failed on the rotated key SRAM, as it must"
+
+# Four-state reset check of the control outputs in Icarus
+xcheck:
+	bash scripts/xcheck.sh $(BUILD)/xcheck
+
+# The check must fail on a result port valid flop without reset, in a patched copy
+xcheck-fault:
+	rm -rf $(BUILD)/xcheck/fault
+	mkdir -p $(BUILD)/xcheck/fault
+	cp -r designs rtl sim scripts tests $(BUILD)/xcheck/fault/
+	patch -d $(BUILD)/xcheck/fault -p1 < tests/faults/xcheck_lost_reset.patch
+	! (cd $(BUILD)/xcheck/fault && bash scripts/xcheck.sh out)
+	tail -n 1 $(BUILD)/xcheck/fault/out/xcheck.log | \
+	  grep -Eq "^XCHECK FAIL (ins_ready|post_ready|res_valid|res_hit|ahb_hreadyout|ahb_hresp) is "
+	echo "xcheck failed on the result port valid flop without reset, as it must"
 
 clean:
 	rm -rf $(BUILD)/sim $(BUILD)/signoff
