@@ -40,7 +40,7 @@ signoff-function:
 signoff-early-bank:
 	signoff run signoff/umq_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_umq_bank
 
-ci: signoff-function bank-place check-floorplan check-floorplan-fault signoff-early-bank
+ci: signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault signoff-early-bank
 
 # ----------------------------------------------------------------------------
 # Own checks
