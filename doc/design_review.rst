@@ -24,13 +24,13 @@ R2    high      A staging row waiting to be written during a 70-cycle       The 
                                                                             (specification 5.2).
 R3    high      Unflagged posts behind a flagged one waited for its         Unflagged posts are answered in cycle 6, ahead of scans;        workload (unflagged_latency)
                 answer, 13 to 80 cycles.                                    res_tag returns post_tag (specification 1.3).
-R4    high      One old entry in each bank's head row blocked the ring,     Rows form a linked list with a pool of free rows; empty rows    capacity
+R4    high      One old entry in each bank's head row blocked the ring,     Rows form a linked list with a pool of free rows; empty rows    capacity; rows; window
                 and ins_ready stayed low at 8 live entries.                 return to the pool (specification 5.5).
 R5    medium    Saturated counters never fall in steady traffic, so every   Filters are rebuilt from the stored keys; the marking rule      rebuild
                 post flags every bank.                                      is in finding S3 below (specification 4.4).
 R6    high      Modulo-2^16 sequence comparison returned a newer entry      The top holds ins_ready low while the next insert could lie     window; order
                 once an old entry fell outside the window.                  32,768 past a live entry (specification 5.6).
-R7    medium    Registered ready outputs stayed high to the next edge      Superseded by S5: reset assertion is synchronized, and the      resets
+R7    medium    Registered ready outputs stayed high to the next edge       Superseded by S5: reset assertion is synchronized, and the      resets
                 after rst_n fell, and the NIC counted dropped transfers.    outputs fall at a clk edge (specification 2.2).
 R8    medium    A write in the first address phase after the fabric reset   ahb_hresetn is released on an hclk edge and resets the hclk     resets
                 was lost by a two-flop release.                             domain synchronously (specification 2.2).
@@ -96,17 +96,17 @@ specification. The findings and their fixes follow.
 ====  ========  ==========================================================  ==============================================================  ==================================
 Id    Severity  Failing case                                                Fix or reason for none                                          Covered by
 ====  ========  ==========================================================  ==============================================================  ==================================
-D1    high      Only one bank held two credits; ins_ready, a flop, stayed   ins_ready looks ahead: the credits must cover the insert in      capacity; workload
+D1    high      Only one bank held two credits; ins_ready, a flop, stayed   ins_ready looks ahead: the credits must cover the insert in      capacity; workload; rows
                 high for two cycles after they were taken, and a fourth     the ingress register and one accepted this cycle
                 insert found no bank.                                       (specification 5.2).
-D2    medium    The rebuild stopped flagging posts one cycle before its     The rebuild ends in the cycle after its last increment is       rebuild
+D2    medium    The rebuild stopped flagging posts one cycle before its     The rebuild ends in the cycle after its last increment is       rebuild; cases
                 last increment was written, and a post missed that entry.   written (specification 4.4).
-D3    medium    With one write port and misses first, a stream of misses    Two write ports, misses ahead; a flagged answer is written       backpressure; flagged_burst
+D3    medium    With one write port and misses first, a stream of misses    Two write ports, misses ahead; a flagged answer is written       backpressure; flagged_burst; cases
                 starved a flagged answer; with two ports and no limit,      only while the queue has room for every post in flight
                 the queue overflowed.                                       (specification 6.2).
 D4    medium    A busy source kept its cs counters at 7 while its entries   A held bit per counter: a counter that a rebuild left at 7       rebuild
                 were replaced; every eight removals marked a rebuild.       no longer counts lost decrements (specification 4.4).
-D5    medium    Entries leaving out of order left one live entry in every   No compaction: the minimum capacity, 504 entries, is stated,     capacity
+D5    medium    Entries leaving out of order left one live entry in every   No compaction: the minimum capacity, 504 entries, is stated,     capacity; rows
                 row; ins_ready fell at 504 live entries with no status.     with STATUS.INSERT_STALL and the all-ones drain
                                                                             (specification 5.1).
 D6    medium    After CTRL = 0 and a core reset, the core ran with the      The core's copy of CTRL resets to 0 and the streams wait for    resets
@@ -115,6 +115,6 @@ D7    low       A core reset cleared the snapshot registers while an AHB    Snap
                 read of them was in its data phase.                         reads 0 until the next snapshot (specification 6.3).
 D8    low       After a fabric reset a fixed three-cycle wait had no        A handshake starts only once the core's acknowledge is seen      ahb
                 margin against a late acknowledge.                          low (interface section 4).
-D9    low       The bank's port rules read as forbidding inserts during a   Reworded: only scan and removal commands wait for the report    bank assertions
+D9    low       The bank's port rules read as forbidding inserts during a   Reworded: only scan and removal commands wait for the report    RTL assertions in umq_postctl
                 scan.                                                       (specification 5.7).
 ====  ========  ==========================================================  ==============================================================  ==================================

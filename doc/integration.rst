@@ -42,14 +42,14 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The following table gives the time the block leaves to the NIC
 in mode func.
 
-=====================================  ========  ===========
-Ports                                  Direction Budget
-=====================================  ========  ===========
-ins_*                                  in        450 ps
-post_*, res_ready                      in        500 ps
-res_*, ins_ready, post_ready           out       550 ps
-ahb_*                                  in, out   900 ps (hclk)
-=====================================  ========  ===========
+=====================================  =========  =============
+Ports                                  Direction  Budget
+=====================================  =========  =============
+ins_*                                  in         450 ps
+post_*, res_ready                      in         500 ps
+res_*, ins_ready, post_ready           out        550 ps
+ahb_*                                  in, out    900 ps (hclk)
+=====================================  =========  =============
 
 Every port is timed with a BUFx2_ASAP7_75t_R driver and a 5 fF load. The
 stream outputs come from flops, and ``ins_ready``, ``post_ready`` and

@@ -227,12 +227,12 @@ start of that cycle.
 Each bank holds two counting Bloom filters. Each filter uses two H3 hashes
 of 16 bits.
 
-=========  =============  ===========================  ==================
-Filter     Hashes         Input                        Input width
-=========  =============  ===========================  ==================
-cst        A and B        key[63:4] (context, source, tag)   60 bits
-cs         A and B        key[63:28] (context, source)       36 bits
-=========  =============  ===========================  ==================
+=========  =============  ==================================  ============
+Filter     Hashes         Input                               Input width
+=========  =============  ==================================  ============
+cst        A and B        key[63:4] (context, source, tag)    60 bits
+cs         A and B        key[63:28] (context, source)        36 bits
+=========  =============  ==================================  ============
 
 An H3 hash of input ``x`` is the XOR of the rows ``Q[i]`` of its matrix for
 every bit ``i`` of ``x`` that is set, where bit 0 of ``x`` is the lowest key
@@ -392,15 +392,15 @@ takes the report. It is at most 70 cycles: 64 rows, one cycle lent to a
 row write, two cycles of SRAM read and compare, and three of candidate
 read and report.
 
-======================  ======
-Part of the scan hold   Cycles
-======================  ======
-rows (63 written rows and the tail row)   64
-row write lent          1
-key SRAM read and compare   2
-candidate read and report   3
-total                   70
-======================  ======
+=========================================  ======
+Part of the scan hold                      Cycles
+=========================================  ======
+rows (63 written rows and the tail row)    64
+row write lent                             1
+key SRAM read and compare                  2
+candidate read and report                  3
+total                                      70
+=========================================  ======
 
 5.5 Removals and free rows
 --------------------------
@@ -435,33 +435,33 @@ is driven by a flop. ``IW`` is the filter index width. The times are the
 cycles in which a value is on the bank's pins, for a command on the pins in
 cycle ``t``.
 
-====================================  ====  ====  ===========================================================
-Port                                  Dir   Bits  Meaning
-====================================  ====  ====  ===========================================================
-clk                                   in    1     core clock
-reset_n                               in    1     synchronous reset from the top's synchronizer, active low
-scan_en, test_mode                    in    1     scan shift and test mode
-scan_in, scan_out                     in/out 4    four scan chains; outputs are tied low until stitching
-ins_valid                             in    1     an insert for this bank, landing in ``t + 1``
-ins_key, ins_desc, ins_seq            in    64, 48, 16   the insert's fields
-ins_cst_index_a, ins_cst_index_b      in    IW    the insert's cst filter indices
-ins_cs_index_a, ins_cs_index_b        in    IW    the insert's cs filter indices
-post_valid                            in    1     a post probe; the bank answers with ``flag`` in ``t + 2``
-post_filter                           in    2     0 cst, 1 cs, 2 or 3 no filter
-post_index_a, post_index_b            in    IW    the chosen filter's indices
-scan_start                            in    1     start a scan for the oldest record; the report leaves in ``t + 1 + H``
-post_key, post_mask                   in    64, 64  the scanned post's key and mask, with ``scan_start``
-remove_valid                          in    1     remove an entry, applied in ``t + 1``
-remove_entry                          in    9     the entry to remove
-remove_cst_index_a, remove_cst_index_b  in  IW    its cst filter indices
-remove_cs_index_a, remove_cs_index_b  in    IW    its cs filter indices
-flag                                  out   1     the bank flags the post probed in ``t - 2``
-report_valid                          out   1     one-cycle pulse: a scan has ended
-report_hit, report_entry              out   1, 9  hit and entry; held until the next scan command
-report_key, report_desc, report_seq   out   64, 48, 16  the candidate's fields; held likewise
-credit_grant                          out   1     one-cycle pulse: eight more insert credits
-rebuilding                            out   1     the bank's filters are being rebuilt
-====================================  ====  ====  ===========================================================
+======================================  ======  ==========  ======================================================================
+Port                                    Dir     Bits        Meaning
+======================================  ======  ==========  ======================================================================
+clk                                     in      1           core clock
+reset_n                                 in      1           synchronous reset from the top's synchronizer, active low
+scan_en, test_mode                      in      1           scan shift and test mode
+scan_in, scan_out                       in/out  4           four scan chains; outputs are tied low until stitching
+ins_valid                               in      1           an insert for this bank, landing in ``t + 1``
+ins_key, ins_desc, ins_seq              in      64, 48, 16  the insert's fields
+ins_cst_index_a, ins_cst_index_b        in      IW          the insert's cst filter indices
+ins_cs_index_a, ins_cs_index_b          in      IW          the insert's cs filter indices
+post_valid                              in      1           a post probe; the bank answers with ``flag`` in ``t + 2``
+post_filter                             in      2           0 cst, 1 cs, 2 or 3 no filter
+post_index_a, post_index_b              in      IW          the chosen filter's indices
+scan_start                              in      1           start a scan for the oldest record; the report leaves in ``t + 1 + H``
+post_key, post_mask                     in      64, 64      the scanned post's key and mask, with ``scan_start``
+remove_valid                            in      1           remove an entry, applied in ``t + 1``
+remove_entry                            in      9           the entry to remove
+remove_cst_index_a, remove_cst_index_b  in      IW          its cst filter indices
+remove_cs_index_a, remove_cs_index_b    in      IW          its cs filter indices
+flag                                    out     1           the bank flags the post probed in ``t - 2``
+report_valid                            out     1           one-cycle pulse: a scan has ended
+report_hit, report_entry                out     1, 9        hit and entry; held until the next scan command
+report_key, report_desc, report_seq     out     64, 48, 16  the candidate's fields; held likewise
+credit_grant                            out     1           one-cycle pulse: eight more insert credits
+rebuilding                              out     1           the bank's filters are being rebuilt
+======================================  ======  ==========  ======================================================================
 
 The top never sends ``scan_start`` and ``remove_valid`` to one bank in the
 same cycle, and never sends a scan or removal command to a bank whose scan
