@@ -13,6 +13,7 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 
 # OpenROAD's scan_replace fails on ASAP7 and SDFH has pins that DFFHQN lacks,
 # so each flop is rebuilt under its own name. Both drive QN = !D.
+set keep_pattern [expr {[info exists ::env(SCAN_KEEP)] ? $::env(SCAN_KEEP) : "*sync*"}]
 set swapped 0
 set kept    {}
 foreach inst [$block getInsts] {
@@ -22,7 +23,7 @@ foreach inst [$block getInsts] {
   }
 
   # Reset synchronizers stay plain flops
-  if {[string match -nocase *sync* $name]} {
+  if {[string match -nocase $keep_pattern $name]} {
     lappend kept $name
     continue
   }
@@ -53,7 +54,7 @@ puts "Scan swap: $swapped flops to SDFH, [llength $kept] kept: $kept"
 set unscanned 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && [lsearch $kept [$inst getName]] < 0} {
+  if {[regexp {^(DFF|DHL|DLL|SDFL)} $master] && [lsearch -exact $kept [$inst getName]] < 0} {
     puts "Scan swap: [$inst getName] ($master) has no scan twin"
     incr unscanned
   }
