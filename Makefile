@@ -7,11 +7,27 @@ BUILD        ?= build
 THREADS      ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault xcheck xcheck-fault clean
+.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault xcheck xcheck-fault scan-shift scan-shift-fault clean
 
 all: sim
 
 include flow/umq_bank/flow.mk
+
+TOP_WORK    ?= $(BUILD)/flow/umq
+TOP_RESULTS  = $(TOP_WORK)/results/asap7/umq/base
+TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
+                 DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
+                 WORK_HOME=$(abspath $(TOP_WORK)) \
+                 NUM_CORES=$(BANK_THREADS) \
+                 DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+.PHONY: top-synth top-place signoff-early-top
+
+top-synth:
+	$(TOP_ORFS) synth
+
+top-place:
+	$(TOP_ORFS) place
 
 # ----------------------------------------------------------------------------
 # RTL and bench
@@ -40,7 +56,11 @@ signoff-function:
 signoff-early-bank:
 	signoff run signoff/umq_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_umq_bank
 
-ci: signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault signoff-early-bank
+signoff-early-top:
+	signoff run signoff/umq.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
+
+ci: signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault signoff-early-bank \
+    bank-views-place top-synth signoff-early-top
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -63,6 +83,21 @@ check-floorplan-fault:
 	  $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/rotated.log 2>&1
 	grep -q "^FAIL macro " $(BUILD)/check/rotated.log
 	echo "floorplan check failed on the rotated key SRAM, as it must"
+
+scan-shift:
+	SCAN_WORK=$(BUILD)/scan scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v \
+	  $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt
+
+# The shift must fail on two neighbouring flops that swap scan inputs
+scan-shift-fault:
+	mkdir -p $(BUILD)/scan/fault
+	UMQ_NETLIST=$(BANK_RESULTS)/6_final.v UMQ_BAD_NETLIST=$(BUILD)/scan/fault/umq_bank.v \
+	  UMQ_CHAIN_REPORT=$(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt \
+	  openroad -exit -no_splash -threads 2 tests/faults/swap_scan_inputs.tcl
+	! SCAN_WORK=$(BUILD)/scan/fault scripts/scan_shift.sh $(BUILD)/scan/fault/umq_bank.v \
+	  $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt > $(BUILD)/scan/fault/run.log 2>&1
+	grep -q "^SCAN FAIL chain 2 cycle " $(BUILD)/scan/fault/run.log
+	echo "scan shift failed on the swapped scan inputs, as it must"
 
 # Four-state reset check of the control outputs in Icarus
 xcheck:

@@ -16,7 +16,7 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
               NUM_CORES=$(BANK_THREADS) \
               DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-place-image
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-views-place bank-place-image
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -47,3 +47,10 @@ bank-route:
 
 bank-final:
 	$(BANK_ORFS) finish
+
+# Abstract and timing views of the placed bank, for the top's synthesis and
+# its early check. One session a corner: with both loaded, the fast view
+# takes the slow clock-to-output.
+bank-views-place:
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
