@@ -21,7 +21,7 @@ TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                  NUM_CORES=$(BANK_THREADS) \
                  DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: top-synth top-place signoff-early-top
+.PHONY: top-synth top-place signoff-early-top print-ci-steps
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -59,8 +59,13 @@ signoff-early-bank:
 signoff-early-top:
 	signoff run signoff/umq.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
 
-ci: signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault signoff-early-bank \
-    bank-views-place top-synth signoff-early-top
+CI_STEPS := signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault \
+            signoff-early-bank bank-views-place top-synth signoff-early-top
+
+ci: $(CI_STEPS)
+
+print-ci-steps:
+	@echo $(CI_STEPS)
 
 # ----------------------------------------------------------------------------
 # Own checks
