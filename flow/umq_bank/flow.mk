@@ -16,7 +16,7 @@ BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
               NUM_CORES=$(BANK_THREADS) \
               DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-views-place bank-place-image
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-views-place bank-final-only bank-place-image
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -47,6 +47,12 @@ bank-route:
 
 bank-final:
 	$(BANK_ORFS) finish
+
+# The finish steps alone, on the routed database as it stands, without
+# make's check of earlier stages against newer sources
+bank-final-only:
+	$(BANK_ORFS) do-finish
+	$(BANK_ORFS) do-gds
 
 # Abstract and timing views of the placed bank, for the top's synthesis and
 # its early check. One session a corner: with both loaded, the fast view
