@@ -22,6 +22,7 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 5      bank    633dcc2          route (glb)  +1.4      0           met (+8)     0         --     4,441      bank_cts.rst
 6      top     012a6fe          placement    +0.2      0           -2.3 ideal   n/a       --     4,624      top_place.rst
 7      bank    633dcc2          route, GDS   -20.6     -1,072      -5.7 (14)    0         0      --         bank_route.rst
+8      bank    633dcc2          sign-off     -20.6     -1,072      -4.1 (10)    --        0      4,441      bank_signoff.rst
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128

@@ -18,11 +18,12 @@ The RTL, its specification, the ordering models, the reference model and the
 self-checking testbench are complete, and the function sign-off (lock,
 design, bench, coverage, mutants) passes at both levels. Both levels are
 placed within 5% of the period at the slow corner. The bank is routed with
-no router violations and has a GDS (`runs/umq_bank_route.png`), but its
-routed timing still misses (setup -20.6 ps, 14 hold misses) and wants a
-repair round; its hand-off views and the top's clock tree, routing and GDS
-are not done, so no level has a passing `signoff run` and nothing is signed
-off. The figures below come from the
+no router violations and has a GDS (`runs/umq_bank_route.png`), and its
+first whole `signoff run` passes 23 checks, DRC, LVS, equivalence and gate
+simulation among them, and fails on slack, slew, VSS drop, the bank-level
+mutant draw and the missing run record (`runs/bank_signoff.rst`). Its
+hand-off views and the top's clock tree, routing and GDS are not done, so
+nothing is signed off. The figures below come from the
 runs named beside them; the function figures are from commit c843b26, the
 layout figures from the commits given in `runs/index.rst`.
 
@@ -42,8 +43,11 @@ layout figures from the commits given in `runs/index.rst`.
 | Top channels at most 10 um | 4.9 to 5.0 um | run 6 |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | Static IR drop 1.0% bank, 2.0% top | not run (a flow estimate at the top read 1.69%) | run 6 |
-| Setup and hold at SS and FF with parasitics, both modes | bank after route (flow's report): setup -20.6 ps, hold -5.7 ps (14); top not routed | run 7 |
-| Bank detailed route | 0 router violations, 203,739 um of wire | run 7 |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup -20.6 ps (SS), hold -4.1 ps (FF); top not routed | run 8, bank sign-off |
+| Slew, capacitance, fanout | bank: slew over 0.32 ns on up to 44 pins by at most 17 ps | run 8 |
+| Bank DRC, LVS, routing, power grid | pass | run 8 |
+| Bank static IR drop at most 1.0% | VDD passes, VSS 1.088% | run 8 |
+| Clock skew at the bank's registers | 25.9 ps, latency 265 ps, slew 46 ps | run 8 |
 | DRC, LVS, antennas, power grid | not run | |
 
 The ordering models (`make model`) check both Murphi models in about two
@@ -54,9 +58,10 @@ minutes; `doc/ordering_model.rst` gives their scope and findings.
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* A scripted repair round on the bank's routed database for its setup and
-  hold misses, the bank's hand-off views (LEF, Liberty per corner, netlist,
-  SPEF, SDC), then its whole `signoff run` in modes func and shift.
+* A scripted repair round on the bank's routed database for its setup,
+  hold and slew misses, denser straps for its VSS drop, better tests for the
+  bank-level mutants, its hand-off views (LEF, Liberty per corner, netlist,
+  SPEF, SDC), and a passing whole `signoff run` recorded with `--record`.
 * The top's clock tree, routing and GDS on the routed bank's views, with the
   bank's M6 band left open in the abstract (the stock abstract blocks all of
   M6 over the bank), and its whole `signoff run`.
