@@ -26,6 +26,14 @@ Three things decided the settings of this run.
   (``umq_bank.flow.sdc``), so the enable gets a buffer tree and shift paths
   get hold repair; sign-off holds both inputs in each mode.
 
+As the reference document Recommendations for fixing hold violations during
+Pnr advises for memories with large hold times (Pre-CTS stage), room for
+the SRAMs' hold buffers was planned before the tree: the compare column
+between the key SRAMs, where their data pins open, has its placement
+density capped at 55% by a partial blockage, and the clock tree stage
+hangs the SRAM clock pins on the register tree so that the SRAMs are not
+clocked ahead of the flops that feed them.
+
 The die is 125.874 um by 104.94 um, larger than the plan's 110 um by 95 um,
 because the bank has about 29,000 cells against the 23,000 planned; standard
 cells fill 49.9% of the core outside the SRAMs at the start. The compare
