@@ -113,7 +113,8 @@ module umq_bank
   logic                 read_valid;
   logic [ROW_W-1:0]     read_row;
   logic                 capture;
-  logic                 use_staging;
+  logic                 stage_load;
+  logic                 stage_select;
   logic [SLOTS-1:0][KEY_W-1:0] row_keys;
   logic                 candidate_done;
   logic                 candidate_hit;
@@ -256,7 +257,8 @@ module umq_bank
     .read_valid   (read_valid),
     .read_row     (read_row),
     .capture      (capture),
-    .use_staging  (use_staging),
+    .stage_load   (stage_load),
+    .stage_select (stage_select),
     .row_keys     (row_keys)
   );
 
@@ -324,7 +326,8 @@ module umq_bank
     .read_valid          (read_valid),
     .read_row            (read_row),
     .capture             (capture),
-    .use_staging         (use_staging),
+    .stage_load          (stage_load),
+    .stage_select        (stage_select),
     .row_keys            (row_keys),
     .candidate_done      (candidate_done),
     .candidate_hit       (candidate_hit),

@@ -94,8 +94,10 @@ module umq_descstore
     end
   end
 
+  // The buffer loads on every write, so that its enable never waits for
+  // the candidate read. Only buffer_valid records that the write was held.
   always_ff @(posedge clk) begin
-    if (write_blocked) begin
+    if (write_valid) begin
       buffer_select  <= write_entry[0];
       buffer_address <= write_entry[ENTRY_W-1:1];
       buffer_data    <= write_data;

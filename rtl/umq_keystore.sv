@@ -22,7 +22,8 @@ module umq_keystore
 
   // Data register load and lane source
   input  logic                        capture,
-  input  logic                        use_staging,
+  input  logic                        stage_load,
+  input  logic                        stage_select,
   output logic [SLOTS-1:0][KEY_W-1:0] row_keys
 );
 
@@ -90,7 +91,21 @@ module umq_keystore
     stored <= read_data;
   end
 
-  // Lanes: the fill row comes from the staging row
-  assign row_keys = use_staging ? staging : stored;
+  // Lanes: the fill row comes from the staging row. The source stays with
+  // the last row read, for the rebuild's slot steps. Each lane has its own
+  // copy of the select, kept through synthesis, because one register
+  // driving all 512 lane bits set the bank's worst path.
+  for (genvar s = 0; s < SLOTS; s++) begin : g_lane_source
+    logic use_staging;
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (stage_load) begin
+        use_staging <= stage_select;
+      end
+    end
+
+    assign row_keys[s] = use_staging ? staging[s] : stored[s];
+  end
 
 endmodule

@@ -38,7 +38,8 @@ module umq_scan
   output logic                        read_valid,
   output logic [ROW_W-1:0]            read_row,
   output logic                        capture,
-  output logic                        use_staging,
+  output logic                        stage_load,
+  output logic                        stage_select,
   input  logic [SLOTS-1:0][KEY_W-1:0] row_keys,
 
   // Candidate
@@ -237,12 +238,9 @@ module umq_scan
     compare_mask    <= fetch_mask;
   end
 
-  // Lane source stays with the last row read, for the rebuild's slot steps
-  always_ff @(posedge clk) begin
-    if (fetch_valid) begin
-      use_staging <= fetch_staging;
-    end
-  end
+  // Lane source register, kept in the key store beside the lanes
+  assign stage_load   = fetch_valid;
+  assign stage_select = fetch_staging;
 
   // Compare lanes; the class bits take no part
   for (genvar s = 0; s < SLOTS; s++) begin : g_lane

@@ -92,6 +92,9 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The rows stop 1.08 um from each SRAM, so a halo of that size also took the
+# vias of the first rail beside it. That rail then fed 18 um of cells from
+# one end, the bank's worst VSS drop.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $sram_masters \
-  -halo {1.08 1.08 1.08 1.08}
+  -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sram -layers {M4 M5}

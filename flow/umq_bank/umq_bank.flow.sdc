@@ -9,3 +9,7 @@
 source $::env(BANK_FUNC_SDC)
 
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Repair works to a transition limit 40 ps inside the sign-off's 320 ps, so
+# that the lane fan-out in the key store is buffered with room to spare
+set_max_transition 280 [current_design]
