@@ -100,3 +100,10 @@ max    = 8
 [[goal]]
 figure = "bench_max_scan_hold"          # cycles a scan holds its bank
 max    = 70
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                 # 528.5 x 250.0 um: bank outlines, 5 um channels, spine up to 30 um
+max    = 132200

@@ -29,3 +29,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# ----------------------------------------------------------------------------
+# Outline at RTL freeze
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"                 # 125.874 x 104.94 um: 50% utilization at start
+max    = 13210
