@@ -105,3 +105,5 @@ export SETUP_SLACK_MARGIN = 0
 # ----------------------------------------------------------------------------
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+export PRE_GLOBAL_ROUTE_TCL = $(UMQ_FLOW)/bank_grt_pre.tcl

@@ -54,6 +54,13 @@ bank-final-only:
 	$(BANK_ORFS) do-finish
 	$(BANK_ORFS) do-gds
 
+# One stage alone (cts, route or finish) on the previous stage's database,
+# also without that check. A source shared with the top, such as the
+# package, otherwise sends the bank back to synthesis when only the top's
+# use of it changed.
+bank-stage-%:
+	$(BANK_ORFS) do-$*
+
 # Abstract and timing views of the placed bank, for the top's synthesis and
 # its early check. One session a corner: with both loaded, the fast view
 # takes the slow clock-to-output.
