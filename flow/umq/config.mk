@@ -49,7 +49,8 @@ DESIGN_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.ar
                 $(PROJECT_ROOT)/designs/umq.json)
 
 export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(BANK_RTL),$(DESIGN_RTL)))
-export SDC_FILE                = $(PROJECT_ROOT)/flow/umq/umq.func.sdc
+export SDC_FILE                = $(PROJECT_ROOT)/flow/umq/umq.flow.sdc
+export TOP_FUNC_SDC            = $(PROJECT_ROOT)/flow/umq/umq.func.sdc
 export SYNTH_HDL_FRONTEND      = slang
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -86,7 +87,25 @@ export IO_PLACER_V     = M3 M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks -corner_avoidance 0
 
 # ============================================================================
+# Clock tree
+# ============================================================================
+# The port budgets need the built tree, so timing repair runs in the post
+# hook with the constraints read again.
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/top_cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/top_cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TOP_FLOW_SDC           = $(PROJECT_ROOT)/flow/umq/umq.flow.sdc
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 0
+
+# ============================================================================
 # Routing
 # ============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Finish
+# ============================================================================
+export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_pre.tcl
+
