@@ -2,6 +2,8 @@
 # scan_stitch.tcl : stitch the bank's scan chains by location
 # ============================================================================
 
+source [file join [file dirname [info script]] scan_ports.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
@@ -85,37 +87,9 @@ for {set k 0} {$k < $chains} {incr k} {
     set previous [[$flop findITerm QN] getNet]
   }
 
-  # The RTL ties scan_out low: the tie cell, and any buffer after it, give
-  # way to a port buffer
-  set scan_out [$block findBTerm "scan_out\[$k\]"]
-  set out_net  [$scan_out getNet]
-  set net      $out_net
-  while {1} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    set master [[$driver getMaster] getName]
-    if {![string match TIELO* $master] && ![string match BUF* $master]} {
-      utl::error FLW 904 "scan_out\[$k\] is driven by [$driver getName] ($master), not a tie cell"
-    }
-    set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
-    odb::dbInst_destroy $driver
-    if {$net ne $out_net && [llength [$net getITerms]] == 0} {
-      odb::dbNet_destroy $net
-    }
-    if {$input eq "NULL"} {
-      break
-    }
-    set net $input
-  }
-  set buffer [odb::dbInst_create $block $buffer_master scan_out_${k}_port_buffer]
+  # The RTL's tie on scan_out gives way to a port buffer
+  set buffer [scan_out_port_buffer $block "scan_out\[$k\]" $buffer_master scan_out_${k}_port_buffer]
   [$buffer findITerm A] connect $previous
-  [$buffer findITerm Y] connect $out_net
-  set pin [$scan_out getBBox]
-  $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
-  $buffer setPlacementStatus PLACED
 
   # SDFH holds and drives !SI, so every flop inverts the chain
   set length [llength $order]

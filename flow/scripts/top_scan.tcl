@@ -2,6 +2,8 @@
 # top_scan.tcl : top scan flops joined ahead of the bank chains
 # ============================================================================
 
+source [file join [file dirname [info script]] scan_ports.tcl]
+
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
@@ -175,38 +177,7 @@ $buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
 $buffer setPlacementStatus PLACED
 lappend heads $buffered
 
-set scan_out [$block findBTerm "scan_out\[4\]"]
-set out_net  [$scan_out getNet]
-set net      $out_net
-while {1} {
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "NULL"} {
-    break
-  }
-  set master [[$driver getMaster] getName]
-  if {![string match TIELO* $master] && ![string match BUF* $master]} {
-    utl::error FLW 825 "scan_out\[4\] is driven by [$driver getName] ($master), not a tie cell"
-  }
-  set input [expr {[string match BUF* $master] ? [[$driver findITerm A] getNet] : "NULL"}]
-  odb::dbInst_destroy $driver
-  if {$net ne $out_net && [llength [$net getITerms]] == 0} {
-    odb::dbNet_destroy $net
-  }
-  if {$input eq "NULL"} {
-    break
-  }
-  set net $input
-}
-set buffer [odb::dbInst_create $block $buffer_master scan_out_4_port_buffer]
-[$buffer findITerm Y] connect $out_net
-set pin [$scan_out getBBox]
-$buffer setLocation [$pin xMin] [[$block getCoreArea] yMin]
-$buffer setPlacementStatus PLACED
+set buffer [scan_out_port_buffer $block "scan_out\[4\]" $buffer_master scan_out_4_port_buffer]
 lappend tails [$buffer findITerm A]
 
 # ----------------------------------------------------------------------------
