@@ -85,7 +85,11 @@ Otherwise the block takes one insert per cycle.
 
 Every accepted post gets exactly one answer. ``post_ready`` is low while the
 core is in reset or ``CTRL.POST_EN`` is 0, or while the flagged-post queue
-or the result queue could not take every post already accepted. A post that
+or the result queue could not take every post already accepted. The result
+queue holds nine answers. ``post_ready`` takes account of ``res_ready`` one
+cycle late, so a place that an answer frees at a clk edge can raise
+``post_ready`` at the following edge at the earliest (specification,
+section 6.2). A post that
 no bank flags is answered as a miss with ``res_valid`` high in the sixth
 cycle after its acceptance when no earlier answer waits, and within eight
 cycles while ``res_ready`` is high. Flagged posts

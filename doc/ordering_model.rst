@@ -20,14 +20,15 @@ records, scan, filter counters and rebuild. ``make model`` runs both through
 on any error, any unreached cover, a deadlock or the limit. Outputs are
 written to ``build/model``. CI does not run the models.
 
-The runs measured are as follows. Times are those of the verifiers alone;
-generation and compilation add about 10 s for each model.
+The runs measured are as follows, with ``THREADS=3``. Times are those of
+the verifiers alone; generation and compilation add about 10 s for each
+model.
 
 ==================  ===========  ============  ======  ======
 Model               States       Rules fired   Time    Result
 ==================  ===========  ============  ======  ======
-umq_messages.m      5,167,518    15,928,631    27 s    pass
-umq_pipeline.m      9,402,398    27,936,949    71 s    pass
+umq_messages.m      5,167,518    15,928,631    38 s    pass
+umq_pipeline.m      11,045,828   32,524,258    118 s   pass
 ==================  ===========  ============  ======  ======
 
 Both models check deadlock the same way. At any step the NIC (or the top)
@@ -120,16 +121,17 @@ finishing and was cut to the sizes above.
 3.1 Scope
 ---------
 
-The model is one bank on the clock. In each cycle the top's side may land an
-insert (when it holds a credit), a probe (an exact post of key 0 or an
+The model is one bank on the clock. In each cycle the top's side may land
+an insert (when it holds a credit), a probe (an exact post of key 0 or an
 all-ones post) and one command: a scan of the oldest record, or the removal
-of the entry just reported. The bank carries the row list with head, tail
-and links both ways, the pool of free rows, the staging row and the key
-SRAM contents, the valid bits, the post records with re-pointing when a row
-is freed, the scan with its lent row write, a filter of two counters with
-saturation and the lost-decrement count, and the rebuild with its walk,
-counted rows, rebuild tail and the rehash pipeline. A probe reads the
-counters and records the tail as they stood at the start of its cycle.
+of the entry last reported, from the sixth cycle after its report on. The
+bank carries the row list with head, tail and links both ways, the pool of
+free rows, the staging row and the key SRAM contents, the valid bits, the
+post records with re-pointing when a row is freed, the scan with its lent
+row write, a filter of two counters with saturation and the lost-decrement
+count, and the rebuild with its walk, counted rows, rebuild tail and the
+rehash pipeline. A probe reads the counters and records the tail as they
+stood at the start of its cycle.
 
 3.2 Checks
 ----------
@@ -178,8 +180,12 @@ exact posts of key 1. A scan reads and compares one row a cycle and reports
 in the cycle of its last compare, which compresses the two cycles of SRAM
 read and the three of candidate read; nothing a scan compares can change
 within those cycles, since no removal reaches a scanning bank and inserts
-land past the recorded count. A model with a record queue of two ran past
-240 s without finishing and was cut to one.
+land past the recorded count. The bank is free again in the cycle after the
+model's report, as it is in the cycle in which its report is on its pins.
+From there the removal takes five cycles to the bank's input register: the
+top's input register, the selector's pick, the removal stage, the top's
+port register and the bank's input register. A model with a record queue of
+two ran past 240 s without finishing and was cut to one.
 
 4 Decisions
 ===========
@@ -208,8 +214,10 @@ new fill row               linked in the cycle after the row write at the earlie
 freeing rows               not in a cycle whose input register holds a scan command, nor in
                            a rebuild's first cycle
 fill row read              from the staging row while the row is not yet written
-removal timing             in the cycle after the report or never; scans and credits may come
-                           earlier than the top can send them, which only adds behaviour
+removal timing             in the sixth cycle after the report or any later one, as an answer
+                           waits for a result place; never once a scan command shows that
+                           another bank's entry won; scans and credits may come earlier than
+                           the top can send them, which only adds behaviour
 result queue               see section 5.2
 =========================  ==================================================================
 
@@ -275,7 +283,7 @@ Step   Event
 5      B lands unflagged; its miss finds no place
 =====  ==========================================================================
 
-At full size the same happens with ``res_ready`` low once eight misses are
+At full size the same happens with ``res_ready`` low once nine misses are
 queued or in flight and a flagged answer arrives. The model keeps a place
 for every post in flight and passes. The following text is proposed for
 section 6.2, after step 4:
@@ -295,7 +303,8 @@ loss.
   removal), the message model returns one entry to two posts in 23 steps.
 * With every removal subtracting during a rebuild (the case of finding S1
   in the Design Review Record), the pipeline model finds a counter below its
-  live entries in 13 cycles.
+  live entries in 39 cycles (one thread), with the removal in the sixth
+  cycle after its report.
 
 Two other readings were found safe: leaving rows linked during a rebuild
 uncounted, and keeping a rebuild increment that lands in the cycle of a
@@ -322,6 +331,6 @@ post_behind_flagged_post.txt          unflagged posts right behind flagged ones,
                                       acceptance order
 rebuild_end_last_increment.txt        section 5.1: a post of the last key counted, in the cycles after
                                       each bank's rebuild walk
-flagged_answer_result_places.txt      section 5.2: a flagged answer beside eight misses; needs
+flagged_answer_result_places.txt      section 5.2: a flagged answer beside nine misses; needs
                                       ``res_ready`` held low as its header states
 ====================================  =================================================================

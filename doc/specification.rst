@@ -174,7 +174,7 @@ u_hash_remove   the four filter indices of a removed entry's key
 u_alloc         emptiest-bank allocator on live counts and insert credits
 u_postctl       post sequencer: flag collection, flagged-post queue, scan start, report collection, removal, window guard
 u_select        eight-way oldest-match selector, two cycles
-u_result        result queue of eight answers
+u_result        result queue of nine answers and its occupancy register, at the result port
 u_regs          AHB-Lite subordinate on hclk, control and statistics, with the handshake to clk
 ==============  ==============================================================
 
@@ -502,32 +502,75 @@ queue is served as follows.
 1. A scan command goes to every bank that flagged it.
 2. The top waits for a report from each of those banks.
 3. The selector picks the oldest hit by sequence, over two cycles.
-4. The answer is written to the result queue, and a removal command with
-   the hashes of the answer's key goes to the bank that holds it. A
-   flagged answer, and its removal command, wait while the result queue
-   has no free place beyond one for every post between acceptance and its
-   cycle 5. The result queue takes a miss and a flagged answer in the same
-   cycle, so a stream of misses never holds a flagged answer back for
-   long.
-5. The next post's scan commands leave after the removal command.
+4. The answer is written to the result queue. A flagged answer waits while
+   the result queue has no free place beyond one for every post between
+   acceptance and its cycle 5. The result queue takes a miss and a flagged
+   answer in the same cycle, so a stream of misses never holds a flagged
+   answer back for long.
+5. For a hit, the entry's key, entry number and bank are registered in the
+   removal stage, and in the next cycle a removal command with the hashes
+   of that key goes to the bank that holds it.
+6. The next post's scan commands leave one cycle after the removal
+   command, never beside it. After a miss, which sends no removal, they
+   leave one cycle earlier.
+
+The removal stage puts the selector's pick and the removal hash, with its
+index multiply, in different cycles. The answer and its removal take the
+following cycles, counted from the cycle ``r`` in which the last report is
+on the bank pins. An answer that waits for a place moves every later step
+by its wait.
+
+=====  =======================================================================
+Cycle  Step
+=====  =======================================================================
+r      last report on the bank pins
+r + 1  reports in the top's input registers, selector's order and winner
+r + 2  selector's pick, answer written to the result queue
+r + 3  answer on the result port when the queue was empty, removal stage
+r + 4  removal command on the bank pins
+r + 5  removal applied in the bank, next post's scan commands on the bank pins
+=====  =======================================================================
 
 On a block with no scan pending, a flagged post accepted in cycle 0 has its
 scan commands in the banks' input registers in cycle 7 and its answer on
 the result port in cycle ``H + 10``, where ``H`` is the longest scan hold
-among its banks.
+among its banks. When the next flagged post waits in the queue and the
+answer finds a place, the next post's scan commands leave ``H + 6`` cycles
+after those of a post that hit, and ``H + 5`` cycles after those of a post
+that missed.
 
-The result queue has two write ports. A cycle-5 miss is written ahead of
-a flagged answer of the same cycle, so a miss is always on the result port
-in cycle 6 when the queue was empty. A flagged answer is written only while
-the queue's occupancy, plus the posts in cycles 0 to 4, plus one, is at
-most eight; otherwise it waits. ``post_ready`` is a registered output. It
-is high for the next cycle only while the result queue's occupancy plus
-every post in cycles 0 to 4 plus the post that may be accepted in this
-cycle fits in the result queue, and the flagged-post queue likewise has
-room for every post in cycles 0 to 4 and that one. With ``res_ready``
-high and at most four flagged posts waiting, the block accepts one post per
-cycle, and a flagged answer waits at most until the stream of misses
-leaves a place.
+The result queue holds nine answers and has two write ports. A cycle-5 miss
+is written ahead of a flagged answer of the same cycle, so a miss is always
+on the result port in cycle 6 when the queue was empty. A flagged answer is
+written only while the queue holds at most one answer at the start of the
+cycle, so every post between acceptance and its cycle 5 still finds a
+place.
+
+``post_ready`` is a registered output, set for the next cycle from
+registered state and from this cycle's post acceptance only. The result
+unit at the east edge takes ``res_ready`` into its occupancy register, so
+no path from the result port's input budget crosses the die to
+``post_ready``, and an answer taken at the result port in cycle ``t``
+leaves the count in cycle ``t + 1``. ``post_ready`` is high in the next
+cycle only while the following terms add up to at most nine, and the
+flagged-post queue likewise has room for every post in flight and the next
+one.
+
+================================================================  =======
+Term                                                              Range
+================================================================  =======
+occupancy register of the result queue                            0 to 9
+posts in cycles 1 to 4, and a post in cycle 5 that no bank flags  0 to 5
+flagged answer written in this cycle                              0 or 1
+post accepted in this cycle                                       0 or 1
+post that may be accepted in the next cycle                       1
+================================================================  =======
+
+The ninth place holds the answer that the occupancy register still counts
+in the cycle after it was taken. With ``res_ready`` high the rule admits the
+same posts as eight places counted without that delay, so the block accepts
+one post per cycle with at most four flagged posts waiting, and a flagged
+answer waits at most until the stream of misses leaves a place.
 
 6.3 Register unit
 -----------------

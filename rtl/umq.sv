@@ -89,10 +89,11 @@ module umq
   logic [IW-1:0]                        probe_cst_index_b;
   logic [IW-1:0]                        probe_cs_index_a;
   logic [IW-1:0]                        probe_cs_index_b;
-  logic [IW-1:0]                        answer_cst_index_a;
-  logic [IW-1:0]                        answer_cst_index_b;
-  logic [IW-1:0]                        answer_cs_index_a;
-  logic [IW-1:0]                        answer_cs_index_b;
+  logic [KEY_W-1:0]                     removal_key;
+  logic [IW-1:0]                        removal_cst_index_a;
+  logic [IW-1:0]                        removal_cst_index_b;
+  logic [IW-1:0]                        removal_cs_index_a;
+  logic [IW-1:0]                        removal_cs_index_b;
 
   // Bank command buses
   logic [NUM_BANKS-1:0]                 bank_ins_valid;
@@ -142,7 +143,6 @@ module umq
   logic                                 answer_write;
   logic [TAG_W-1:0]                     answer_tag;
   logic [RESULT_COUNT_W-1:0]            result_count;
-  logic                                 result_pop;
 
   // Status
   logic [LIVE_TOTAL_W-1:0]              live_total;
@@ -225,11 +225,11 @@ module umq
   );
 
   umq_hash u_hash_remove (
-    .key         (answer_key),
-    .cst_index_a (answer_cst_index_a),
-    .cst_index_b (answer_cst_index_b),
-    .cs_index_a  (answer_cs_index_a),
-    .cs_index_b  (answer_cs_index_b)
+    .key         (removal_key),
+    .cst_index_a (removal_cst_index_a),
+    .cst_index_b (removal_cst_index_b),
+    .cs_index_a  (removal_cs_index_a),
+    .cs_index_b  (removal_cs_index_b)
   );
 
   // ==========================================================================
@@ -293,11 +293,13 @@ module umq
     .service_banks           (service_banks),
     .answer_bank             (answer_bank),
     .answer_entry            (answer_entry),
+    .answer_key              (answer_key),
     .answer_seq              (answer_seq),
-    .answer_cst_index_a      (answer_cst_index_a),
-    .answer_cst_index_b      (answer_cst_index_b),
-    .answer_cs_index_a       (answer_cs_index_a),
-    .answer_cs_index_b       (answer_cs_index_b),
+    .removal_key             (removal_key),
+    .removal_cst_index_a     (removal_cst_index_a),
+    .removal_cst_index_b     (removal_cst_index_b),
+    .removal_cs_index_a      (removal_cs_index_a),
+    .removal_cs_index_b      (removal_cs_index_b),
     .bank_remove_valid       (bank_remove_valid),
     .bank_remove_entry       (bank_remove_entry),
     .bank_remove_cst_index_a (bank_remove_cst_index_a),
@@ -309,7 +311,6 @@ module umq
     .answer_write            (answer_write),
     .answer_tag              (answer_tag),
     .result_count            (result_count),
-    .result_pop              (result_pop),
     .post_accept             (post_accept),
     .post_room               (post_room),
     .insert_accept           (insert_accept),
@@ -362,7 +363,6 @@ module umq
     .res_desc     (res_desc),
     .res_seq      (res_seq),
     .result_count (result_count),
-    .result_pop   (result_pop),
     .stat_hit     (stat_hit)
   );
 

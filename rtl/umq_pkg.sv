@@ -30,7 +30,7 @@ package umq_pkg;
   // Queues
   localparam int RECORDS         = 10;
   localparam int FLAGQ_DEPTH     = 10;
-  localparam int RESQ_DEPTH      = 8;
+  localparam int RESQ_DEPTH      = 9;
 
   // Filter choice codes
   localparam logic [1:0] FILTER_CST  = 2'd0;

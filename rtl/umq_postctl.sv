@@ -40,11 +40,15 @@ module umq_postctl
   output logic [NUM_BANKS-1:0]      service_banks,
   input  logic [NUM_BANKS-1:0]      answer_bank,
   input  logic [ENTRY_W-1:0]        answer_entry,
+  input  logic [KEY_W-1:0]          answer_key,
   input  logic [SEQ_W-1:0]          answer_seq,
-  input  logic [IW-1:0]             answer_cst_index_a,
-  input  logic [IW-1:0]             answer_cst_index_b,
-  input  logic [IW-1:0]             answer_cs_index_a,
-  input  logic [IW-1:0]             answer_cs_index_b,
+
+  // Removal hash
+  output logic [KEY_W-1:0]          removal_key,
+  input  logic [IW-1:0]             removal_cst_index_a,
+  input  logic [IW-1:0]             removal_cst_index_b,
+  input  logic [IW-1:0]             removal_cs_index_a,
+  input  logic [IW-1:0]             removal_cs_index_b,
 
   // Bank removal port
   output logic [NUM_BANKS-1:0]      bank_remove_valid,
@@ -60,7 +64,6 @@ module umq_postctl
   output logic                      answer_write,
   output logic [TAG_W-1:0]          answer_tag,
   input  logic [RESULT_COUNT_W-1:0] result_count,
-  input  logic                      result_pop,
 
   // Post ready
   input  logic                      post_accept,
@@ -132,13 +135,18 @@ module umq_postctl
   logic [NUM_BANKS-1:0]                    reported;
   logic                                    scan_done;
 
+  // Removal stage
+  logic [NUM_BANKS-1:0]                    removal_banks;
+  logic [ENTRY_W-1:0]                      removal_entry;
+  logic [BUCKET_W-1:0]                     removal_bucket;
+
   // Room accounting
   logic [FLIGHT_W-1:0]                     posts_in_flight;
   logic [ROOM_W-1:0]                       result_occupancy;
   logic [ROOM_W-1:0]                       flag_occupancy;
-  logic [4:0]                              result_space;
+  logic [3:0]                              result_space;
   logic [3:0]                              flag_space;
-  logic [2:0]                              result_index;
+  logic [1:0]                              result_index;
   logic [1:0]                              flag_index;
   logic                                    result_fits;
   logic                                    flag_fits;
@@ -300,7 +308,7 @@ module umq_postctl
     end
   end
 
-  assign issue = (phase == PHASE_IDLE) & (~queue_empty | flagged);
+  assign issue = (phase == PHASE_IDLE) & ~(|removal_banks) & (~queue_empty | flagged);
 
   // Bank scan port
   always_ff @(posedge clk) begin
@@ -344,8 +352,9 @@ module umq_postctl
 
   // Sequencer phase
   // The selector registers its winner in the cycle that scan_done rises, and
-  // the answer leaves from PHASE_SELECT once the result queue has room. The
-  // next scan leaves a cycle after the removal, never beside it. The case is
+  // the answer leaves from PHASE_SELECT once the result queue has room. A
+  // hit's removal waits a cycle in the removal stage, and the next scan
+  // leaves a cycle after the removal, never beside it. The case is
   // not unique, because a unique case is checked before the reset has acted;
   // phase_known below makes the same check once it has.
   always_ff @(posedge clk) begin
@@ -374,23 +383,41 @@ module umq_postctl
 
   assign answer_tag = service_tag;
 
+  // Removal stage
+  // The winner's key is registered before the removal hash, so that the
+  // selector's pick and the hash with its index multiply fall in different
+  // cycles. The fields load every cycle without an enable, because an
+  // unknown entry after a reset makes a bank's valid bits unknown in a
+  // four-state simulation even while remove_valid is low.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      removal_banks <= '0;
+    end else begin
+      removal_banks <= answer_write ? answer_bank : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    removal_key    <= answer_key;
+    removal_entry  <= answer_entry;
+    removal_bucket <= answer_seq[SEQ_W-1 -: BUCKET_W];
+  end
+
   // Bank removal port
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       bank_remove_valid <= '0;
     end else begin
-      bank_remove_valid <= answer_write ? answer_bank : '0;
+      bank_remove_valid <= removal_banks;
     end
   end
 
-  // The selected answer holds until the next scan, so the removal fields
-  // follow it without an enable.
   always_ff @(posedge clk) begin
-    bank_remove_entry       <= answer_entry;
-    bank_remove_cst_index_a <= answer_cst_index_a;
-    bank_remove_cst_index_b <= answer_cst_index_b;
-    bank_remove_cs_index_a  <= answer_cs_index_a;
-    bank_remove_cs_index_b  <= answer_cs_index_b;
+    bank_remove_entry       <= removal_entry;
+    bank_remove_cst_index_a <= removal_cst_index_a;
+    bank_remove_cst_index_b <= removal_cst_index_b;
+    bank_remove_cs_index_a  <= removal_cs_index_a;
+    bank_remove_cs_index_b  <= removal_cs_index_b;
   end
 
   // ==========================================================================
@@ -423,29 +450,27 @@ module umq_postctl
   // Room for the next post
   // Each comparison is prepared from registers for every shift of the
   // occupancy by this cycle's events. The flag decision, the answer write
-  // and then the late post_valid and res_ready only pick among them.
+  // and then the late post_valid only pick among them. An answer taken at
+  // the result port in this cycle still holds its place here, because
+  // res_ready ends in the result unit's count at the east edge. The result
+  // queue's ninth place covers that cycle.
   always_comb begin
-    for (int k = 0; k < 5; k++) begin
-      result_space[k] = result_occupancy + ROOM_W'(k) <= ROOM_W'(RESQ_DEPTH + 1);
-    end
     for (int k = 0; k < 4; k++) begin
-      flag_space[k] = flag_occupancy + ROOM_W'(k) <= ROOM_W'(FLAGQ_DEPTH + 1);
+      result_space[k] = result_occupancy + ROOM_W'(k) <= ROOM_W'(RESQ_DEPTH);
+      flag_space[k]   = flag_occupancy + ROOM_W'(k) <= ROOM_W'(FLAGQ_DEPTH + 1);
     end
   end
 
-  assign result_index = 3'd2 + 3'(answer_write) - 3'(flagged);
+  assign result_index = 2'd1 + 2'(answer_write) - 2'(flagged);
   assign flag_index   = 2'd2 - 2'(miss_write) - 2'(answer_write);
 
   always_comb begin
-    unique case ({post_accept, result_pop})
-      2'b10:   result_fits = result_space[result_index + 3'd1];
-      2'b01:   result_fits = result_space[result_index - 3'd1];
-      default: result_fits = result_space[result_index];
-    endcase
     if (post_accept) begin
-      flag_fits = flag_space[flag_index + 2'd1];
+      result_fits = result_space[result_index + 2'd1];
+      flag_fits   = flag_space[flag_index + 2'd1];
     end else begin
-      flag_fits = flag_space[flag_index];
+      result_fits = result_space[result_index];
+      flag_fits   = flag_space[flag_index];
     end
   end
 
@@ -466,7 +491,7 @@ module umq_postctl
     end else begin
       for (int b = 0; b < BUCKETS; b++) begin
         bucket_add[b] <= insert_valid & (insert_seq[SEQ_W-1 -: BUCKET_W] == BUCKET_W'(b));
-        bucket_sub[b] <= answer_write & (|answer_bank) & (answer_seq[SEQ_W-1 -: BUCKET_W] == BUCKET_W'(b));
+        bucket_sub[b] <= (|removal_banks) & (removal_bucket == BUCKET_W'(b));
       end
     end
   end

@@ -34,7 +34,6 @@ module umq_result
 
   // Occupancy
   output logic [RESULT_COUNT_W-1:0] result_count,
-  output logic                      result_pop,
   output logic                      stat_hit
 );
 
@@ -68,6 +67,7 @@ module umq_result
   logic                       buffer_empty;
   logic                       port_load;
   logic                       buffer_pop;
+  logic                       result_pop;
   logic                       port_valid;
   logic                       port_hit;
   logic [TAG_W-1:0]           port_tag;
@@ -145,7 +145,7 @@ module umq_result
   assign buffer_count_next = buffer_count + BUFFER_COUNT_W'(write_count) - BUFFER_COUNT_W'(buffer_pop);
 
   // Port register
-  // res_ready only loads the port register and steps the read pointer.
+  // res_ready reaches only the flops of this unit.
   assign port_load  = ~port_valid | res_ready;
   assign buffer_pop = port_load & (~buffer_empty | write_count != 2'd0);
   assign port_next  = buffer_empty ? first_write : buffer[read_pointer];
@@ -183,7 +183,16 @@ module umq_result
   assign res_seq    = port_seq;
   assign result_pop = res_valid & res_ready;
 
-  assign result_count = RESULT_COUNT_W'(port_valid) + RESULT_COUNT_W'(buffer_count);
+  // Occupancy register
+  // res_ready ends in this flop at the east edge, so the sequencer sees an
+  // answer taken at the port one cycle late and counts its place until then.
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      result_count <= '0;
+    end else begin
+      result_count <= result_count + RESULT_COUNT_W'(write_count) - RESULT_COUNT_W'(result_pop);
+    end
+  end
 
   // Pointer step around the buffer
   function automatic logic [POINTER_W-1:0] step(input logic [POINTER_W-1:0] pointer);
@@ -205,5 +214,8 @@ module umq_result
 
   result_no_overflow : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
     result_count + RESULT_COUNT_W'(write_count) - RESULT_COUNT_W'(result_pop) <= RESULT_COUNT_W'(RESQ_DEPTH));
+
+  result_count_exact : assert property (@(posedge clk) disable iff (!core_reset_n || !reset_seen)
+    result_count == RESULT_COUNT_W'(port_valid) + RESULT_COUNT_W'(buffer_count));
 
 endmodule

@@ -90,6 +90,7 @@ package umq_tb_pkg;
     string        line;
     string        body;
     string        kind;
+    bit           blank;
     int           delay;
     logic [63:0]  first;
     logic [63:0]  second;
@@ -111,10 +112,24 @@ package umq_tb_pkg;
         end
         body = {body, string'(line[i])};
       end
-      kind   = "";
-      fields = $sscanf(body, "%d %s %h %h", delay, kind, first, second);
-      if (fields <= 0 || kind == "") begin
+      blank = 1;
+      for (int i = 0; i < body.len(); i++) begin
+        if (body[i] != " " && body[i] != "\t" && body[i] != "\n" && body[i] != "\r") begin
+          blank = 0;
+        end
+      end
+      if (blank) begin
         continue;
+      end
+
+      // The kind is read alone first, because $sscanf in the Verilator
+      // build gives -1 for a line with fewer fields than its format.
+      kind   = "";
+      fields = $sscanf(body, "%d %s", delay, kind);
+      if (fields != 2) begin
+        complaint = $sformatf("%s:%0d: cannot read '%s'", path, line_number, body);
+        $fclose(file);
+        return 0;
       end
       op.is_stall = kind == "stall";
       op.stall    = 0;
@@ -133,6 +148,7 @@ package umq_tb_pkg;
         ops.push_back(op);
         continue;
       end
+      fields = $sscanf(body, "%d %s %h %h", delay, kind, first, second);
       if (fields != 4 || delay < 0 || (kind != "ins" && kind != "post")) begin
         complaint = $sformatf("%s:%0d: cannot read '%s'", path, line_number, body);
         $fclose(file);

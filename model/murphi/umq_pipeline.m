@@ -15,6 +15,10 @@ const
   NO_ROW    : 3;
   NO_INSERT : 2;
 
+  -- the bank is free in the cycle after the model's report, as in the cycle
+  -- its report is on its pins, and the removal is five cycles behind that
+  REMOVE_AFTER : 6;
+
   -- exact posts look up key 0, whose counter 0 key 1 shares
   POST_KEY  : 0;
 
@@ -34,6 +38,7 @@ type
   InsInput  : 0..NO_INSERT;
   Delta     : 0..3;
   Stage     : 0..STAGES-1;
+  Wait      : 0..REMOVE_AFTER-1;
 
   Post      : enum { NO_POST, EXACT, WILD };
   Command   : enum { IDLE_CMD, SCAN_CMD, REMOVE_CMD };
@@ -91,6 +96,7 @@ var
   draining    : boolean;
   credit      : Staged;
   removable   : boolean;
+  remove_wait : Wait;
   remove_row  : Row;
   remove_slot : Slot;
   remove_key  : Key;
@@ -257,7 +263,7 @@ ruleset insert : InsInput; probe : Post; command : Command do
     (insert != NO_INSERT -> credit > 0 & !draining)
     & (probe != NO_POST -> record_count < RECORDS & !draining)
     & (command = SCAN_CMD -> !scanning & record_count > 0)
-    & (command = REMOVE_CMD -> !scanning & removable)
+    & (command = REMOVE_CMD -> !scanning & removable & remove_wait = 0)
   ==>
   var
     -- state at the start of the cycle
@@ -412,7 +418,9 @@ ruleset insert : InsInput; probe : Post; command : Command do
       else
         cover "removal skips an uncounted entry" true;
       end;
+      cover "removal during a rebuild walk" rebuilding0 & !walk_done0;
       removable := false;
+      undefine remove_wait;
       undefine remove_row;
       undefine remove_slot;
       undefine remove_key;
@@ -642,12 +650,21 @@ ruleset insert : InsInput; probe : Post; command : Command do
       end;
     end;
 
-    -- the top removes in the cycle after the report or not at all
-    if removable & command != REMOVE_CMD then
+    -- the top removes from REMOVE_AFTER cycles after the report on, later
+    -- while the answer waits for a result place, or never when a scan
+    -- command shows that another bank's entry won
+    if removable & command = SCAN_CMD then
       removable := false;
+      undefine remove_wait;
       undefine remove_row;
       undefine remove_slot;
       undefine remove_key;
+    elsif removable & command != REMOVE_CMD then
+      if remove_wait > 0 then
+        remove_wait := remove_wait - 1;
+      else
+        cover "removal waits for a result place" true;
+      end;
     end;
 
     -- report to the top
@@ -656,6 +673,7 @@ ruleset insert : InsInput; probe : Post; command : Command do
       if hit then
         cover "scan hits" true;
         removable := true;
+        remove_wait := REMOVE_AFTER - 1;
         remove_row := scan_row;
         remove_slot := hit_slot;
         remove_key := hit_key;
@@ -736,6 +754,7 @@ begin
   draining := false;
   credit := SLOTS;
   removable := false;
+  undefine remove_wait;
   undefine remove_row;
   undefine remove_slot;
   undefine remove_key;
