@@ -2391,7 +2391,7 @@ module umq_tb;
 
   // Scenario files written by the project, each from an empty block
   task automatic run_cases();
-    string        files[8];
+    string        files[9];
     string        complaint;
     scenario_op_t ops[$];
     files = '{"tests/cases/visibility.txt",
@@ -2401,7 +2401,8 @@ module umq_tb;
               "tests/cases/posts_compete_for_entry.txt",
               "tests/cases/post_behind_flagged_post.txt",
               "tests/cases/rebuild_end_last_increment.txt",
-              "tests/cases/flagged_answer_result_places.txt"};
+              "tests/cases/flagged_answer_result_places.txt",
+              "tests/cases/result_port_pulses.txt"};
     res_percent = 100;
     foreach (files[i]) begin
       if (read_scenario(files[i], ops, complaint) == 0) begin
@@ -2417,6 +2418,73 @@ module umq_tb;
       drain(files[i], 20000);
       note($sformatf("%s: %0d operations", files[i], ops.size()));
     end
+  endtask
+
+  // A nonzero class other than the given one
+  function automatic logic [3:0] other_class(logic [3:0] taken);
+    logic [3:0] pick;
+    pick = 4'(1 + rng.below(15));
+    if (pick == taken) begin
+      pick = pick == 4'hF ? 4'h1 : pick + 4'h1;
+    end
+    return pick;
+  endfunction
+
+  // Traffic class against every compare lane of every bank. An empty block
+  // deals consecutive inserts to banks 0 to 7 in turn (emptiest bank, lowest
+  // index on a tie), so insert i lands in bank i % 8, slot i / 8.
+  task automatic run_class();
+    logic [KEY_W-1:0] key;
+    logic [3:0]       entry_class;
+    logic [3:0]       last_class;
+    int               entries;
+    int               order[8];
+
+    watch_post_rate = 0;
+
+    // one key per lane: a class under the mask, another class, then the
+    // entry's own class or class zero; round 2 leaves the keys staged
+    for (int round = 0; round < 3; round++) begin
+      restart_core();
+      entries = round == 2 ? 56 : 64;
+      for (int i = 0; i < entries; i++) begin
+        entry_class = 4'((i * 7 + round * 5) % 16);
+        push_insert(make_key(16'hC1A0 + 16'(round), 20'h0C100 + 20'(i), 24'h00C1A5, entry_class));
+      end
+      wait_inserts_taken();
+      wait_cycles(4);
+      for (int i = 0; i < entries; i++) begin
+        entry_class = 4'((i * 7 + round * 5) % 16);
+        key         = make_key(16'hC1A0 + 16'(round), 20'h0C100 + 20'(i), 24'h00C1A5, 4'h0);
+        last_class  = (i + round) % 2 == 0 ? entry_class : 4'h0;
+        push_post({key[63:4], other_class(entry_class)}, 64'h0000_0000_0000_000F);
+        push_post({key[63:4], other_class(entry_class)}, MASK_EXACT);
+        push_post({key[63:4], last_class}, MASK_EXACT);
+      end
+      drain($sformatf("class lanes, round %0d", round), 20000);
+    end
+
+    // one key per bank with eight classes: later lanes past older ones of
+    // another class, an absent class, and class zero in the middle
+    restart_core();
+    for (int i = 0; i < 64; i++) begin
+      push_insert(make_key(16'hC1B0, 20'h0C1B0 + 20'(i % 8), 24'h00C1B5, 4'(1 + (i % 8 + 2 * (i / 8)) % 15)));
+    end
+    wait_inserts_taken();
+    wait_cycles(4);
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      key   = make_key(16'hC1B0, 20'h0C1B0 + 20'(bank), 24'h00C1B5, 4'h0);
+      order = '{(bank + 5) % 8, (bank + 2) % 8, (bank + 7) % 8, (bank + 3) % 8,
+                (bank + 1) % 8, bank, (bank + 4) % 8, (bank + 6) % 8};
+      push_post({key[63:4], 4'(1 + (bank + 1) % 15)}, MASK_EXACT);
+      for (int step = 0; step < 8; step++) begin
+        if (step == 4) begin
+          push_post(key, 64'h0000_0000_0000_000F);
+        end
+        push_post({key[63:4], 4'(1 + (bank + 2 * order[step]) % 15)}, step % 2 == 0 ? MASK_EXACT : MASK_TAG);
+      end
+    end
+    drain("class pick across lanes", 20000);
   endtask
 
   // ==========================================================================
@@ -2452,6 +2520,7 @@ module umq_tb;
       "flagged_burst": watchdog_cycles = 30000;
       "rows":          watchdog_cycles = 500000;
       "cases":         watchdog_cycles = 60000;
+      "class":         watchdog_cycles = 60000;
       default:         watchdog_cycles = 1000;
     endcase
     fork
@@ -2476,6 +2545,7 @@ module umq_tb;
       "flagged_burst": run_flagged_burst();
       "rows":          run_rows();
       "cases":         run_cases();
+      "class":         run_class();
       default:         fail($sformatf("no run named %s", test_name));
     endcase
     drain("end of run");

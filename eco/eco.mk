@@ -1,0 +1,77 @@
+# ============================================================================
+# eco.mk : traffic-class ECO tree, its bench and its cell count
+# ============================================================================
+
+# The sign-off configurations of the ECO name this tree by its path
+ECO_TREE    := $(BUILD)/eco/tree
+ECO_PATCH   := eco/umq_eco.patch
+ECO_COPY    := rtl sim tb model tests designs scripts flow signoff doc
+ECO_DESIGNS := $(BUILD)/eco/designs
+
+ECO_BANK_RESULTS ?= $(BUILD)/eco/flow/umq_bank/results/asap7/umq_bank/eco
+ECO_BASE_ODB     ?= $(BANK_RESULTS)/6_final.odb
+ECO_ODB          ?= $(ECO_BANK_RESULTS)/6_final.odb
+
+.PHONY: eco-tree eco-sim eco-class-base eco-class-fault signoff-eco-function eco-count eco-count-fault
+
+# ----------------------------------------------------------------------------
+# ECO tree
+# ----------------------------------------------------------------------------
+# A hunk that lands at an offset or with fuzz fails too, because the base
+# files it meets are then not the frozen ones the patch was made against.
+eco-tree:
+	rm -rf $(ECO_TREE) $(ECO_DESIGNS)
+	mkdir -p $(ECO_TREE)
+	cp -r $(ECO_COPY) $(ECO_TREE)/
+	patch -d $(ECO_TREE) -p1 -F 0 -N --no-backup-if-mismatch < $(ECO_PATCH) > $(BUILD)/eco/patch.log \
+	  || { cat $(BUILD)/eco/patch.log; false; }
+	cat $(BUILD)/eco/patch.log
+	! grep -Eiq "offset|fuzz|fail|ignor|revers" $(BUILD)/eco/patch.log
+	python3 eco/eco_design.py $(ECO_TREE)/designs/umq_bank.json $(ECO_DESIGNS)/umq_bank.json --prefix $(ECO_TREE)
+	python3 eco/eco_design.py $(ECO_TREE)/designs/umq.json $(ECO_DESIGNS)/umq.json --prefix $(ECO_TREE)
+
+# ----------------------------------------------------------------------------
+# Bench
+# ----------------------------------------------------------------------------
+# Every run of the ECO tree's bench, with the class rule in the model
+eco-sim: eco-tree
+	python3 scripts/run_bench.py --design $(ECO_DESIGNS)/umq.json --threads $(THREADS) --out $(BUILD)/eco/sim
+
+# The class run on the base revision, under the base rule
+eco-class-base:
+	python3 eco/eco_design.py designs/umq.json $(BUILD)/eco/class_base.json --runs "+test=class"
+	python3 scripts/run_bench.py --design $(BUILD)/eco/class_base.json --threads $(THREADS) --out $(BUILD)/eco/class_base
+
+# The class run must fail when the model's class rule meets the base RTL
+eco-class-fault:
+	python3 eco/eco_design.py designs/umq.json $(BUILD)/eco/class_fault.json --runs "+test=class +eco"
+	! python3 scripts/run_bench.py --design $(BUILD)/eco/class_fault.json --threads $(THREADS) \
+	  --out $(BUILD)/eco/class_fault > $(BUILD)/eco/class_fault.log 2>&1
+	grep -Eq "^ERROR cycle [0-9]+: post tag [0-9]+ key [0-9a-f]+ mask [0-9a-f]+ accepted in cycle [0-9]+: got hit .*expected miss" \
+	  $(BUILD)/eco/class_fault/test=class,eco.log
+	echo "class run failed on the base RTL under the class rule, as it must"
+
+# Function sign-off of the ECO revision at both levels
+signoff-eco-function: eco-tree
+	signoff run signoff/umq_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_eco
+	signoff run signoff/umq_bank_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank_eco
+
+# ----------------------------------------------------------------------------
+# Cells added, removed, resized or moved
+# ----------------------------------------------------------------------------
+ECO_COUNT_WORK ?= $(BUILD)/eco/count
+ECO_COUNT      := openroad -python -exit -no_splash -threads 1 scripts/eco_count.py
+
+eco-count:
+	$(ECO_COUNT) $(ECO_BASE_ODB) $(ECO_ODB) --out $(ECO_COUNT_WORK)
+
+# The count must fail on a copy of the base with 3% of its cells moved
+eco-count-fault:
+	mkdir -p $(ECO_COUNT_WORK)/fault
+	UMQ_ODB=$(ECO_BASE_ODB) UMQ_BAD_ODB=$(ECO_COUNT_WORK)/fault/moved.odb UMQ_MOVED_PCT=3 \
+	  openroad -exit -no_splash -threads 1 eco/move_cells.tcl
+	! $(ECO_COUNT) $(ECO_BASE_ODB) $(ECO_COUNT_WORK)/fault/moved.odb \
+	  --out $(ECO_COUNT_WORK)/fault > $(ECO_COUNT_WORK)/fault/run.log 2>&1
+	grep -Eq "^ECO COUNT FAIL [0-9]+ of [0-9]+ cells \([0-9.]+%, limit 2%\): 0 added, 0 removed, 0 resized, [0-9]+ moved$$" \
+	  $(ECO_COUNT_WORK)/fault/run.log
+	echo "ECO count failed on 3% of cells moved, as it must"
