@@ -12,6 +12,7 @@ FLOW_THREADS ?= 8
 all: sim
 
 include flow/umq_bank/flow.mk
+include flow/umq_bank/views.mk
 include eco/eco.mk
 
 TOP_WORK    ?= $(BUILD)/flow/umq

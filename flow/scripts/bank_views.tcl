@@ -1,0 +1,93 @@
+# ============================================================================
+# bank_views.tcl : bank timing view or resolved SDC, one corner
+# ============================================================================
+
+# Run through ORFS's run target, which gives the platform's library lists.
+# One corner a session: with several loaded, the fast view takes the slow
+# clock to output.
+set corner $::env(VIEWS_CORNER)
+set libraries [dict create \
+  slow    WC_NLDM_LIB_FILES \
+  typical TC_NLDM_LIB_FILES \
+  fast    BC_NLDM_LIB_FILES]
+if {![dict exists $libraries $corner]} {
+  utl::error FLW 851 "VIEWS_CORNER is $corner, not one of [dict keys $libraries]"
+}
+set liberty  [expr {[info exists ::env(VIEWS_LIBERTY)] ? $::env(VIEWS_LIBERTY) : ""}]
+set resolved [expr {[info exists ::env(VIEWS_RESOLVED_SDC)] ? $::env(VIEWS_RESOLVED_SDC) : ""}]
+if {($liberty eq "") == ($resolved eq "")} {
+  utl::error FLW 852 "set exactly one of VIEWS_LIBERTY and VIEWS_RESOLVED_SDC"
+}
+
+# ----------------------------------------------------------------------------
+# Routed bank
+# ----------------------------------------------------------------------------
+source $::env(PLATFORM_TCL)
+
+# The SRAMs have a typical view only, which every corner reads
+foreach file [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
+  read_liberty $file
+}
+read_db   $::env(VIEWS_ODB)
+read_spef $::env(VIEWS_SPEF)
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+# The port budgets follow the built tree. The timing view leaves out the
+# clock port's driving cell, which write_timing_model would add to every arc.
+set ::clock_tree_built 1
+set ::views_without_clock_driver [expr {$liberty ne ""}]
+read_sdc $::env(BANK_FUNC_SDC)
+set_propagated_clock [all_clocks]
+
+# The top derates every cell, this view's arcs among them, so the view keeps
+# only the SRAMs' own derate, which the top cannot reach inside it
+if {$liberty ne ""} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late  1.0
+}
+
+puts [format "clock clk mean arrival at the registers, %s: %.1f ps" $corner [mean_clock_arrival clk]]
+
+# ----------------------------------------------------------------------------
+# Output
+# ----------------------------------------------------------------------------
+if {$resolved ne ""} {
+  write_sdc -no_timestamp $resolved
+  puts "Wrote $resolved"
+} else {
+  set block  [ord::get_db_block]
+  set design [$block getName]
+  write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
+
+  # write_timing_model gives the supply ports as plain inputs, which a reader
+  # takes for unconnected signal pins. They become pg_pin groups, as in the
+  # platform's cell libraries.
+  set handle [open $liberty]
+  set text   [read $handle]
+  close $handle
+  if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text nominal voltage]} {
+    utl::error FLW 853 "no nom_voltage in $liberty"
+  }
+  set maps {}
+  foreach bterm [$block getBTerms] {
+    set kind [$bterm getSigType]
+    if {$kind ni {POWER GROUND}} {
+      continue
+    }
+    set name [$bterm getName]
+    set pg_group [format "\n    pg_pin(\"%s\") {\n      pg_type : primary_%s;\n      voltage_name : \"%s\";\n    }" \
+                    $name [string tolower $kind] $name]
+    set found [regsub "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}" \
+                 $text $pg_group text]
+    if {$found != 1} {
+      utl::error FLW 854 "supply port $name not found once in $liberty"
+    }
+    append maps "  voltage_map ($name, [expr {$kind eq "POWER" ? $voltage : 0}]);\n"
+  }
+  set handle [open $liberty w]
+  puts -nonewline $handle [string map [list $nominal "$nominal$maps"] $text]
+  close $handle
+  puts "Wrote $liberty"
+}

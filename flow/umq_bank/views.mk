@@ -1,0 +1,84 @@
+# ============================================================================
+# views.mk : bank hand-off views from the routed database
+# ============================================================================
+
+VIEWS_SOURCE  ?= $(BANK_RESULTS)
+VIEWS_DIR     ?= $(BUILD)/views
+VIEWS_WORK    ?= $(VIEWS_DIR)/work
+VIEWS_CORNERS := slow typical fast
+
+VIEWS_ROUTED   = VIEWS_ODB=$(abspath $(VIEWS_SOURCE)/6_final.odb) \
+                 VIEWS_SPEF=$(abspath $(VIEWS_SOURCE)/6_final.spef)
+VIEWS_ORFS     = $(MAKE) -C $(FLOW_HOME) \
+                   DESIGN_CONFIG=$(abspath flow/umq_bank/config.mk) \
+                   WORK_HOME=$(abspath $(VIEWS_WORK)) \
+                   NUM_CORES=2
+VIEWS_TIMING   = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef \
+                 flow/scripts/bank_views.tcl flow/umq_bank/umq_bank.func.sdc
+VIEWS_LIBERTY  = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/umq_bank_%.lib)
+VIEWS_FILES    = $(VIEWS_DIR)/umq_bank.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/umq_bank.sdc \
+                 $(VIEWS_DIR)/umq_bank.gds $(VIEWS_DIR)/umq_bank.v $(VIEWS_DIR)/umq_bank.spef
+
+.PHONY: bank-views bank-views-lef bank-views-sdc bank-views-lef-fault $(VIEWS_CORNERS:%=bank-views-%)
+
+bank-views: $(VIEWS_FILES)
+
+bank-views-lef: $(VIEWS_DIR)/umq_bank.lef
+
+bank-views-sdc: $(VIEWS_DIR)/umq_bank.sdc
+
+$(VIEWS_CORNERS:%=bank-views-%): bank-views-%: $(VIEWS_DIR)/umq_bank_%.lib
+
+# ----------------------------------------------------------------------------
+# Abstract
+# ----------------------------------------------------------------------------
+# The script checks the abstract as read back, so a file that fails its
+# check is never moved into place
+$(VIEWS_DIR)/umq_bank.lef: $(VIEWS_SOURCE)/6_final.odb flow/scripts/bank_lef.tcl
+	mkdir -p $(@D)
+	$(VIEWS_ROUTED) VIEWS_LEF=$(abspath $@).part \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_lef.tcl) RUN_LOG_NAME_STEM=views_lef
+	mv $@.part $@
+
+# The check must fail on the stock abstract, which obstructs all of M6
+bank-views-lef-fault:
+	mkdir -p $(VIEWS_WORK)/fault
+	printf 'read_db %s\nwrite_abstract_lef -bloat_occupied_layers %s\n' \
+	  $(abspath $(VIEWS_SOURCE)/6_final.odb) $(abspath $(VIEWS_WORK))/fault/umq_bank.lef \
+	  > $(VIEWS_WORK)/fault/stock_abstract.tcl
+	openroad -no_init -no_splash -threads 2 -exit $(VIEWS_WORK)/fault/stock_abstract.tcl \
+	  > $(VIEWS_WORK)/fault/stock_abstract.log 2>&1
+	! $(VIEWS_ROUTED) VIEWS_LEF=$(abspath $(VIEWS_WORK))/fault/umq_bank.lef VIEWS_LEF_CHECK_ONLY=1 \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_lef.tcl) RUN_LOG_NAME_STEM=views_lef_fault \
+	  > $(VIEWS_WORK)/fault/check.log 2>&1
+	grep -q "^FAIL lef_band_tracks " $(VIEWS_WORK)/fault/check.log
+	echo "abstract check failed on the stock abstract's M6 band, as it must"
+
+# ----------------------------------------------------------------------------
+# Liberty, one corner a job, and the resolved SDC
+# ----------------------------------------------------------------------------
+$(VIEWS_DIR)/umq_bank_%.lib: $(VIEWS_TIMING)
+	mkdir -p $(@D)
+	$(VIEWS_ROUTED) VIEWS_CORNER=$* VIEWS_LIBERTY=$(abspath $@).part \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_$*
+	mv $@.part $@
+
+# The functional constraints as sign-off reads them, clock driver included,
+# with the port budgets resolved at the slow corner
+$(VIEWS_DIR)/umq_bank.sdc: $(VIEWS_TIMING)
+	mkdir -p $(@D)
+	$(VIEWS_ROUTED) VIEWS_CORNER=slow VIEWS_RESOLVED_SDC=$(abspath $@).part \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_sdc
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Layout, netlist and parasitics as the flow wrote them
+# ----------------------------------------------------------------------------
+# ASAP7 has one set of extraction rules, so one SPEF serves every corner
+$(VIEWS_DIR)/umq_bank.gds: $(VIEWS_SOURCE)/6_final.gds
+$(VIEWS_DIR)/umq_bank.v: $(VIEWS_SOURCE)/6_final.v
+$(VIEWS_DIR)/umq_bank.spef: $(VIEWS_SOURCE)/6_final.spef
+$(VIEWS_DIR)/umq_bank.gds $(VIEWS_DIR)/umq_bank.v $(VIEWS_DIR)/umq_bank.spef:
+	mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
