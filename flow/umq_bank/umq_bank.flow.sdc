@@ -13,3 +13,9 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # Repair works to a transition limit 40 ps inside the sign-off's 320 ps, so
 # that the lane fan-out in the key store is buffered with room to spare
 set_max_transition 280 [current_design]
+
+# The detailed route of run 7 cost up to 14 ps of hold at the descriptor
+# SRAMs' data pins against global route's estimates. Repair sees 15 ps more
+# hold uncertainty at every SRAM clock pin, and the specification's 10 ps
+# elsewhere.
+set_clock_uncertainty -hold 25 [get_pins */u_ram/clk]
