@@ -51,23 +51,52 @@ model:
 # ----------------------------------------------------------------------------
 # Sign-off in CI
 # ----------------------------------------------------------------------------
-signoff-function:
-	signoff run signoff/umq.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
-	signoff run signoff/umq_bank.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank
+.PHONY: signoff-function-top signoff-function-bank bank-global-place top-synth-blackbox
+
+signoff-function: signoff-function-top signoff-function-bank
+
+signoff-function-top:
+	signoff run signoff/umq.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
+
+signoff-function-bank:
+	signoff run signoff/umq_bank.toml -j 1 --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank
+
+# The early run takes the bank at global placement, where the scan chains
+# are stitched, while the flow goes on to the placed database. The own
+# floorplan check needs that one, as global placement leaves cells in the
+# SRAM keep-outs, supply pins open and the SLVT share above its cap.
+BANK_GLOBAL_ODB = $(BANK_RESULTS)/3_3_place_gp.odb
+
+bank-global-place:
+	$(BANK_ORFS) $(abspath $(BANK_GLOBAL_ODB))
 
 signoff-early-bank:
-	signoff run signoff/umq_bank.toml --early $(BANK_RESULTS)/3_place.odb --out $(BUILD)/signoff/early_umq_bank
+	signoff run signoff/umq_bank.toml -j 1 --early $(BANK_GLOBAL_ODB) --out $(BUILD)/signoff/early_umq_bank
+
+# The top's early run has no bank Liberty to read yet, so CI synthesizes the
+# top with the bank as a black box, in a work area of its own, and need not
+# wait for the bank's views.
+top-synth-blackbox signoff-early-top: TOP_WORK = $(BUILD)/flow/umq_blackbox
+
+top-synth-blackbox:
+	$(TOP_ORFS) BANK_BLACKBOX=1 $(abspath $(TOP_RESULTS))/1_2_yosys.v
 
 signoff-early-top:
-	signoff run signoff/umq.toml --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
+	signoff run signoff/umq.toml -j 1 --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
 
-CI_STEPS := signoff-function xcheck xcheck-fault bank-place check-floorplan check-floorplan-fault \
-            signoff-early-bank bank-views-place top-synth signoff-early-top
+# Lanes of CI, between bars, run side by side. The stages of a lane run in
+# order, and the steps of a stage joined by + run side by side. At most 14
+# threads are pinned at once: 4 for the top's mutants, 8 for the bank flow,
+# one for the bank's early run and one for the lane between.
+CI_STEPS := signoff-function-top \
+          | top-synth-blackbox signoff-early-top signoff-function-bank xcheck xcheck-fault \
+          | bank-global-place signoff-early-bank+bank-place check-floorplan+check-floorplan-fault
 
-ci: $(CI_STEPS)
+ci:
+	bash scripts/ci_lanes.sh
 
 print-ci-steps:
-	@echo $(CI_STEPS)
+	@echo "$(CI_STEPS)" | tr '|' '\n'
 
 # ----------------------------------------------------------------------------
 # Own checks

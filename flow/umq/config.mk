@@ -22,8 +22,21 @@ export NUM_CORES       = 8
 # this flow's work area from a configuration beside this one.
 BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/umq_bank/results/asap7/umq_bank/base
 
+# With BANK_BLACKBOX=1 the top is synthesized before the bank has views, for
+# the early check in CI alone. umq_bank is then a black box with its RTL
+# ports, and no step after synthesis can run without a bank LEF. Slang still
+# resolves every module that the bank's RTL names, so the SRAMs are read as
+# their Liberty cells.
+BANK_BLACKBOX ?= 0
+
+ifeq ($(BANK_BLACKBOX),1)
+export SYNTH_BLACKBOXES = umq_bank
+export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                          $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+else
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/umq_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/umq_bank_slow.lib
+endif
 
 # ============================================================================
 # Corners
@@ -48,7 +61,11 @@ BANK_RTL = $(addprefix rtl/,umq_key_ram.sv umq_desc_ram.sv umq_filter.sv \
 DESIGN_RTL := $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' \
                 $(PROJECT_ROOT)/designs/umq.json)
 
+ifeq ($(BANK_BLACKBOX),1)
+export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/,$(DESIGN_RTL))
+else
 export VERILOG_FILES           = $(addprefix $(PROJECT_ROOT)/,$(filter-out $(BANK_RTL),$(DESIGN_RTL)))
+endif
 export SDC_FILE                = $(PROJECT_ROOT)/flow/umq/umq.flow.sdc
 export TOP_FUNC_SDC            = $(PROJECT_ROOT)/flow/umq/umq.func.sdc
 export SYNTH_HDL_FRONTEND      = slang
