@@ -72,7 +72,8 @@ foreach inst [concat $upper $lower] {
 # ----------------------------------------------------------------------------
 # Blocked spans on a layer at the cut
 # ----------------------------------------------------------------------------
-# Power shapes of the top, and every obstruction and pin of the banks
+# Power shapes of the top, and every obstruction and pin shape of the banks,
+# their supply straps among them
 proc blocked_spans {layer} {
   set spans {}
   foreach net [$::block getNets] {
@@ -92,7 +93,13 @@ proc blocked_spans {layer} {
   }
   foreach inst $::beside {
     set transform [$inst getTransform]
-    foreach obstruction [[$inst getMaster] getObstructions] {
+    set shapes [[$inst getMaster] getObstructions]
+    foreach mterm [[$inst getMaster] getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend shapes {*}[$mpin getGeometry]
+      }
+    }
+    foreach obstruction $shapes {
       if {[$obstruction getTechLayer] ne $layer} {
         continue
       }

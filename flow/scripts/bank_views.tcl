@@ -28,8 +28,16 @@ source $::env(PLATFORM_TCL)
 foreach file [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
   read_liberty $file
 }
-read_db   $::env(VIEWS_ODB)
-read_spef $::env(VIEWS_SPEF)
+read_db $::env(VIEWS_ODB)
+
+# A bank before its detailed route, for a trial of the top, has placement
+# estimates in place of extracted parasitics
+if {$::env(VIEWS_SPEF) eq "placement"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  read_spef $::env(VIEWS_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Constraints

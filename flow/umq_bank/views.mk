@@ -82,3 +82,24 @@ $(VIEWS_DIR)/umq_bank.gds $(VIEWS_DIR)/umq_bank.v $(VIEWS_DIR)/umq_bank.spef:
 	mkdir -p $(@D)
 	cp $< $@.part
 	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# Trial views of the bank's clock tree stage
+# ----------------------------------------------------------------------------
+# For a trial of the top while the bank is routed: the abstract and the two
+# flow corners from the clock tree database, with placement estimates
+TRIAL_VIEWS ?= $(BUILD)/views_trial
+TRIAL_CTS    = VIEWS_ODB=$(abspath $(BANK_RESULTS)/4_cts.odb) VIEWS_SPEF=placement
+
+.PHONY: bank-views-trial
+
+bank-views-trial:
+	mkdir -p $(TRIAL_VIEWS)
+	$(TRIAL_CTS) VIEWS_LEF=$(abspath $(TRIAL_VIEWS))/umq_bank.lef \
+	  $(VIEWS_ORFS) WORK_HOME=$(abspath $(TRIAL_VIEWS))/work run \
+	  RUN_SCRIPT=$(abspath flow/scripts/bank_lef.tcl) RUN_LOG_NAME_STEM=trial_lef
+	for corner in slow fast; do \
+	  $(TRIAL_CTS) VIEWS_CORNER=$$corner VIEWS_LIBERTY=$(abspath $(TRIAL_VIEWS))/umq_bank_$$corner.lib \
+	    $(VIEWS_ORFS) WORK_HOME=$(abspath $(TRIAL_VIEWS))/work run \
+	    RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=trial_$$corner || exit 1; \
+	done
