@@ -23,13 +23,30 @@ TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                  NUM_CORES=$(BANK_THREADS) \
                  DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: top-synth top-place signoff-early-top print-ci-steps
+.PHONY: top-synth top-place top-cts top-route top-final top-spine-cut signoff-early-top print-ci-steps
 
 top-synth:
 	$(TOP_ORFS) synth
 
 top-place:
 	$(TOP_ORFS) place
+
+top-cts:
+	$(TOP_ORFS) cts
+
+top-route:
+	$(TOP_ORFS) route
+
+top-final:
+	$(TOP_ORFS) finish
+
+# One stage alone on the previous stage's database, as for the bank
+top-stage-%:
+	$(TOP_ORFS) do-$*
+
+# Spine cut: east-west nets against free tracks at the selector
+top-spine-cut:
+	UMQ_ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash -threads 2 scripts/spine_cut.tcl
 
 # ----------------------------------------------------------------------------
 # RTL and bench

@@ -92,22 +92,29 @@ proc blocked_spans {layer} {
     }
   }
   foreach inst $::beside {
-    set transform [$inst getTransform]
+    set box    [$inst getBBox]
+    set height [[$inst getMaster] getHeight]
+    set orient [$inst getOrient]
+    if {$orient ni {R0 MX}} {
+      utl::error FLW 875 "bank [$inst getName] in $orient, not R0 or MX"
+    }
     set shapes [[$inst getMaster] getObstructions]
     foreach mterm [[$inst getMaster] getMTerms] {
       foreach mpin [$mterm getMPins] {
         lappend shapes {*}[$mpin getGeometry]
       }
     }
-    foreach obstruction $shapes {
-      if {[$obstruction getTechLayer] ne $layer} {
+    foreach shape $shapes {
+      if {[$shape getTechLayer] ne $layer} {
         continue
       }
-      set rect [odb::Rect]
-      $rect init [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]
-      $transform apply $rect
-      if {[$rect xMin] <= $::cut_x && $::cut_x <= [$rect xMax]} {
-        lappend spans [list [$rect yMin] [$rect yMax]]
+      if {[$box xMin] + [$shape xMin] > $::cut_x || [$box xMin] + [$shape xMax] < $::cut_x} {
+        continue
+      }
+      if {$orient eq "R0"} {
+        lappend spans [list [expr {[$box yMin] + [$shape yMin]}] [expr {[$box yMin] + [$shape yMax]}]]
+      } else {
+        lappend spans [list [expr {[$box yMin] + $height - [$shape yMax]}] [expr {[$box yMin] + $height - [$shape yMin]}]]
       }
     }
   }
@@ -164,29 +171,48 @@ foreach inst $beside {
 # ----------------------------------------------------------------------------
 # Demand
 # ----------------------------------------------------------------------------
-set demand 0
+# Net spans in x, for the cut and for a sweep across the die
+set spans {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
     continue
   }
-  set x_min {}
-  set x_max {}
+  set xs {}
   foreach iterm [$net getITerms] {
     set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set x_min [expr {$x_min eq "" ? $x : min($x_min, $x)}]
-    set x_max [expr {$x_max eq "" ? $x : max($x_max, $x)}]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
   foreach bterm [$net getBTerms] {
     set box [$bterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set x_min [expr {$x_min eq "" ? $x : min($x_min, $x)}]
-    set x_max [expr {$x_max eq "" ? $x : max($x_max, $x)}]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
   }
-  if {$x_min ne "" && $x_min < $cut_x && $cut_x < $x_max} {
-    incr demand
+  if {[llength $xs] > 1} {
+    lappend spans [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::max {*}$xs]]
   }
 }
+
+proc crossing {spans x} {
+  set count 0
+  foreach span $spans {
+    if {[lindex $span 0] < $x && $x < [lindex $span 1]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+set demand [crossing $spans $cut_x]
+set busiest_x 0
+set busiest 0
+set die [$block getDieArea]
+for {set x [$die xMin]} {$x < [$die xMax]} {incr x [expr {10 * $dbu}]} {
+  set count [crossing $spans $x]
+  if {$count > $busiest} {
+    set busiest $count
+    set busiest_x $x
+  }
+}
+puts [format "busiest cut of a 10 um sweep: %d nets at x = %.1f um" $busiest [um $busiest_x]]
 
 if {$supply == 0} {
   utl::error FLW 874 "no free tracks at the cut"
