@@ -1487,6 +1487,10 @@ module umq_tb;
       fail("the waiting insert was not taken after 64 of the oldest entries left");
     end
     drain("capacity end", 2000);
+
+    // rows freed from the middle, and a full bank's rows and records
+    middle_rows_relinked();
+    full_block_rows();
   endtask
 
   // Keys of the rows run. The allocator deals a group's 64 inserts out one per bank in turn,
@@ -2340,6 +2344,9 @@ module umq_tb;
         rebuild_with_inserts(target, delay);
       end
     end
+
+    // every counter of both filters
+    filter_counters();
   endtask
 
   // A rebuild that steps through the fill row while inserts stream into its bank: the slots
@@ -2485,6 +2492,580 @@ module umq_tb;
       end
     end
     drain("class pick across lanes", 20000);
+  endtask
+
+  // ==========================================================================
+  // Row links and post records
+  // ==========================================================================
+
+  // Keys dealt out one per bank in turn, with a pause after every eight layers for the credits
+  task automatic insert_layers(logic [KEY_W-1:0] keys[$], string what);
+    longint count_then;
+    int     chunk;
+    for (int first = 0; first < keys.size(); first += NUM_BANKS * SLOTS) begin
+      count_then = count_insert;
+      chunk      = 0;
+      for (int i = first; i < keys.size() && i < first + NUM_BANKS * SLOTS; i++) begin
+        push_insert(keys[i]);
+        chunk++;
+      end
+      wait_inserts_taken(4000);
+      if (count_insert - count_then != longint'(chunk)) begin
+        fail($sformatf("%s: %0d of %0d inserts taken", what, count_insert - count_then, chunk));
+      end
+      wait_cycles(16);
+    end
+  endtask
+
+  // Rows freed from the middle of the list and taken again from the pool. Group g fills row g
+  // of every bank, and each bank frees a row when its last entry of the group leaves.
+  task automatic middle_rows_relinked();
+    int freed[5];
+    int neighbours[8];
+
+    restart_core();
+    for (int group = 0; group < 48; group++) begin
+      insert_group(group);
+    end
+
+    // oldest rows by rank, one post at a time
+    // Every removal here is a lost decrement, so each bank rebuilds between the later scans.
+    // Those posts match in every row, and the spacing moves each scan against the rebuild's reads.
+    for (int step = 0; step < 12 * NUM_BANKS; step++) begin
+      push_post(64'((step / NUM_BANKS) % SLOTS) << 8, ~RANK_BITS);
+      drain_posts("oldest rows by rank");
+      wait_cycles(rng.below(16));
+    end
+    wait_rebuilds("oldest rows by rank");
+
+    // a near row, a far row, a neighbouring pair and the row after it
+    // The posts are spread out, so that the banks free their rows at scattered cycles.
+    freed = '{6, 44, 28, 29, 33};
+    foreach (freed[i]) begin
+      for (int k = 0; k < NUM_BANKS * SLOTS; k++) begin
+        push_post(64'(freed[i]) << 28, ~GROUP_BITS);
+        drain_posts($sformatf("middle row %0d", freed[i]));
+        wait_cycles(rng.below(4));
+      end
+    end
+    wait_rebuilds("middle rows");
+
+    // row 48, then row 0 and the freed rows from the pool
+    for (int group = 48; group < 54; group++) begin
+      insert_group(group);
+    end
+
+    // oldest entry of every group, then every entry beside a freed row
+    for (int group = 1; group < 48; group++) begin
+      push_post(64'(group) << 28, ~GROUP_BITS);
+    end
+    neighbours = '{5, 7, 27, 30, 32, 34, 43, 45};
+    foreach (neighbours[i]) begin
+      for (int bank = 1; bank < NUM_BANKS; bank++) begin
+        push_post(64'(neighbours[i]) << 28, ~GROUP_BITS);
+      end
+    end
+    drain("groups after the middle rows", 20000);
+  endtask
+
+  // One key in every entry of a bank, so that its filters hold two counters of each kind
+  function automatic logic [KEY_W-1:0] bank_key(int bank);
+    return make_key(16'h5B00 + 16'(bank), 20'h5B000 + 20'(bank), 24'h5B0000, 4'h0);
+  endfunction
+
+  // Records that point to a fill row which is freed before their scans. Bank 0's fill row is
+  // full and written with the pool empty. The posts in front empty it and then the head row,
+  // and a post that bank 0 does not flag leaves it idle: the head row is freed and becomes the
+  // fill row, and the old fill row is freed beside it. The eight posts recorded behind must
+  // then scan to the old fill row's predecessor, and miss.
+  task automatic records_at_freed_row(logic [KEY_W-1:0] staged_keys[$], string what);
+    logic [KEY_W-1:0] gap_key;
+    indices_t         index;
+    bit               held[FILTER_COUNTERS];
+    int               gap_bank;
+
+    // a bank whose key has a cst counter that bank 0 leaves at zero
+    held  = '{default: 0};
+    index = indices_of(bank_key(0));
+    held[index.cst_a] = 1;
+    held[index.cst_b] = 1;
+    foreach (staged_keys[i]) begin
+      index = indices_of(staged_keys[i]);
+      held[index.cst_a] = 1;
+      held[index.cst_b] = 1;
+    end
+    gap_bank = 0;
+    for (int bank = NUM_BANKS - 1; bank > 0; bank--) begin
+      index = indices_of(bank_key(bank));
+      if (!held[index.cst_a] || !held[index.cst_b]) begin
+        gap_bank = bank;
+      end
+    end
+    if (gap_bank == 0) begin
+      fail($sformatf("%s: every bank's key shares both cst counters with bank 0", what));
+    end
+    gap_key = bank_key(gap_bank);
+
+    // fill row, then head row, so that no row is freed before the gap
+    foreach (staged_keys[i]) begin
+      push_post(staged_keys[i], MASK_EXACT);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      push_post(bank_key(0), MASK_EXACT);
+    end
+    push_post(gap_key, MASK_EXACT);
+
+    // misses flagged by bank 0's cs counters
+    for (int i = 0; i < SLOTS; i++) begin
+      push_post({bank_key(0)[63:28], 24'hA5A500 + 24'(16 * i), 4'h0}, 64'h0000_0000_0000_0010);
+    end
+    drain(what, 6000);
+  endtask
+
+  // Full block, from which bank 0 gives up two rows and takes them back during one scan
+  task automatic full_block_rows();
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] staged_keys[$];
+    logic [KEY_W-1:0] any_source_key;
+    int               hold_idle;
+    int               hold_writes;
+
+    restart_core();
+    for (int i = 0; i < NUM_BANKS * ENTRIES; i++) begin
+      keys.push_back(bank_key(i % NUM_BANKS));
+    end
+    insert_layers(keys, "full block");
+    if (model.live_count() != NUM_BANKS * ENTRIES) begin
+      fail($sformatf("full block: %0d live entries, expected 4096", model.live_count()));
+    end
+
+    // two oldest rows of bank 0, freed after its rebuild
+    for (int i = 0; i < 2 * SLOTS; i++) begin
+      push_post(bank_key(0), MASK_EXACT);
+    end
+    drain("two rows of bank 0", 8000);
+    wait_rebuilds("two rows of bank 0");
+
+    // scan hold over 63 rows of bank 0 and 64 of the others
+    any_source_key = make_key(16'hFFFF, 20'h0, 24'h0, 4'h0);
+    probe_next     = 1;
+    push_post(any_source_key, MASK_SOURCE);
+    drain("scan hold of the full block");
+    hold_idle = int'(probe_valid - probe_accepted) - 10;
+
+    // again while bank 0 fills its fill row and the pool's row
+    // The first row write takes the scan's lent cycle, and the second waits for the walk's end.
+    probe_next = 1;
+    push_post(any_source_key, MASK_SOURCE, cycle + 1);
+    for (int i = 0; i < SLOTS; i++) begin
+      push_insert(bank_key(0), cycle + 9);
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      staged_keys.push_back(wide_key());
+      push_insert(staged_keys[i], cycle + 9);
+    end
+    drain("scan hold with two row writes");
+    hold_writes = int'(probe_valid - probe_accepted) - 10;
+    if (hold_idle != 69 || hold_writes != 69) begin
+      fail($sformatf("scan hold %0d with no insert and %0d with two row writes in bank 0, expected 69 and 69",
+                     hold_idle, hold_writes));
+    end
+
+    // two rounds, which put the waiting records at every place of the record queue
+    records_at_freed_row(staged_keys, "records at a freed fill row");
+    staged_keys.delete();
+    for (int i = 0; i < SLOTS; i++) begin
+      push_insert(bank_key(0));
+    end
+    for (int i = 0; i < SLOTS; i++) begin
+      staged_keys.push_back(wide_key());
+      push_insert(staged_keys[i]);
+    end
+    drain("refill of bank 0");
+    records_at_freed_row(staged_keys, "records at a freed fill row, second round");
+  endtask
+
+  // ==========================================================================
+  // Filter counters
+  // ==========================================================================
+
+  // Index pair of a key in the cs filter, or in the cst filter
+  function automatic void counter_pair(logic [KEY_W-1:0] key, bit cs, output int first, output int second);
+    indices_t index;
+    index  = indices_of(key);
+    first  = cs ? int'(index.cs_a) : int'(index.cst_a);
+    second = cs ? int'(index.cs_b) : int'(index.cst_b);
+  endfunction
+
+  // Candidate key; for the cs filter only the context and source vary
+  function automatic logic [KEY_W-1:0] counter_key(bit cs, logic [3:0] prefix);
+    logic [63:0] value;
+    value = rng.next();
+    if (cs) begin
+      return make_key({prefix, value[63:52]}, value[51:32], 24'h0C5000, 4'h0);
+    end
+    return make_key({prefix, value[63:52]}, value[51:32], value[31:8], 4'h0);
+  endfunction
+
+  // Mask that sends a post to one filter
+  function automatic logic [KEY_W-1:0] counter_mask(bit cs);
+    return cs ? MASK_TAG : MASK_EXACT;
+  endfunction
+
+  // A removal moves its own two counters alone. Bank g holds a key with both indices among
+  // counters 16g to 16g+15, away from the ends, and one entry on every other counter of that
+  // block whose second index lies outside it. The key leaves, and every entry must still flag.
+  task automatic removal_neighbours(bit cs);
+    logic [KEY_W-1:0] remover[NUM_BANKS];
+    logic [KEY_W-1:0] victims[NUM_BANKS][$];
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] key;
+    int               first;
+    int               second;
+    int               blocks;
+    int               layers;
+    bit               found;
+
+    blocks = (FILTER_COUNTERS + 15) / 16;
+    restart_core();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      victims[bank].delete();
+      remover[bank] = wide_key();
+      if (bank >= blocks) begin
+        continue;
+      end
+      for (int attempt = 0; attempt < 20000; attempt++) begin
+        key = counter_key(cs, 4'hA);
+        counter_pair(key, cs, first, second);
+        if (first != second && first / 16 == bank && second / 16 == bank && first % 16 != 0
+            && first % 16 != 15 && second % 16 != 0 && second % 16 != 15) begin
+          remover[bank] = key;
+          break;
+        end
+      end
+      for (int counter = 16 * bank; counter < 16 * bank + 16 && counter < FILTER_COUNTERS; counter++) begin
+        counter_pair(remover[bank], cs, first, second);
+        if (counter == first || counter == second) begin
+          continue;
+        end
+        found = 0;
+        for (int attempt = 0; attempt < 20000 && !found; attempt++) begin
+          key = counter_key(cs, 4'hB);
+          counter_pair(key, cs, first, second);
+          found = (first == counter && second / 16 != bank) || (second == counter && first / 16 != bank);
+        end
+        if (!found) begin
+          fail($sformatf("removal neighbours: no key for counter %0d", counter));
+          continue;
+        end
+        victims[bank].push_back(key);
+      end
+    end
+
+    // remover layer, then victim layers
+    layers = 0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      layers = victims[bank].size() > layers ? victims[bank].size() : layers;
+    end
+    for (int layer = 0; layer <= layers; layer++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (layer == 0) begin
+          keys.push_back(remover[bank]);
+        end else if (layer <= victims[bank].size()) begin
+          keys.push_back(victims[bank][layer - 1]);
+        end else begin
+          keys.push_back(wide_key());
+        end
+      end
+    end
+    insert_layers(keys, "removal neighbours");
+
+    for (int bank = 0; bank < blocks && bank < NUM_BANKS; bank++) begin
+      push_post(remover[bank], MASK_EXACT);
+    end
+    drain("removal neighbours: removers");
+    for (int bank = 0; bank < blocks && bank < NUM_BANKS; bank++) begin
+      foreach (victims[bank][i]) begin
+        push_post(victims[bank][i], counter_mask(cs));
+      end
+    end
+    drain("removal neighbours: victims", 8000);
+  endtask
+
+  // A counter that holds nothing never flags. Every bank holds keys on counters of one half,
+  // and each counter of the other half is probed by two misses in consecutive cycles, beside
+  // a held counter. The model finds every probe unflagged, so each is answered within eight.
+  task automatic free_counters(bit cs);
+    logic [KEY_W-1:0] occupants[$];
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] key;
+    bit               held[FILTER_COUNTERS];
+    int               first;
+    int               second;
+    int               half;
+    int               base;
+    bit               found;
+
+    half = FILTER_COUNTERS / 2;
+    for (int side = 0; side < 2; side++) begin
+      restart_core();
+      base = side * half;
+      held = '{default: 0};
+      occupants.delete();
+      keys.delete();
+      for (int attempt = 0; attempt < 20000 && occupants.size() < 16; attempt++) begin
+        key = counter_key(cs, 4'hC);
+        counter_pair(key, cs, first, second);
+        if (first >= base && first < base + half && second >= base && second < base + half) begin
+          occupants.push_back(key);
+          held[first]  = 1;
+          held[second] = 1;
+        end
+      end
+      foreach (occupants[i]) begin
+        for (int bank = 0; bank < NUM_BANKS; bank++) begin
+          keys.push_back(cs ? {occupants[i][63:28], 24'h0C5100 + 24'(bank), 4'h0} : {occupants[i][63:4], 4'(bank)});
+        end
+      end
+      insert_layers(keys, "free counters");
+      wait_cycles(8);
+
+      for (int counter = half - base; counter < 2 * half - base; counter++) begin
+        found = 0;
+        for (int attempt = 0; attempt < 40000 && !found; attempt++) begin
+          key = counter_key(cs, 4'hD);
+          counter_pair(key, cs, first, second);
+          found = (first == counter && held[second]) || (second == counter && held[first]);
+        end
+        if (!found) begin
+          fail($sformatf("free counters: no probe for counter %0d", counter));
+          continue;
+        end
+        push_post(key, counter_mask(cs));
+        push_post(key, counter_mask(cs));
+      end
+      drain("free counters", 4000);
+    end
+  endtask
+
+  // Each counter alone marks a rebuild with its lost decrements. Every bank saturates eight
+  // counters of its share of the filter, each with six copies of one key, and holds one
+  // remover per counter whose other three counters stay below 7. Seven rounds of removers
+  // mark nothing, and each bank's eighth marks its rebuild. The rebuild then counts the
+  // copies again, and each key must still flag through this filter.
+  task automatic lost_per_counter(bit cs, int offset);
+    int               count[NUM_BANKS][2][FILTER_COUNTERS];
+    logic [KEY_W-1:0] saturator[NUM_BANKS][8];
+    logic [KEY_W-1:0] remover[NUM_BANKS][8];
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] key;
+    indices_t         index;
+    int               first;
+    int               second;
+    int               other;
+    int               target;
+    int               waited;
+    int               span;
+    bit               clean;
+    bit               tested[FILTER_COUNTERS];
+
+    span = FILTER_COUNTERS / NUM_BANKS;
+    restart_core();
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      clean = 0;
+      for (int plan = 0; plan < 20 && !clean; plan++) begin
+        for (int filter = 0; filter < 2; filter++) begin
+          for (int counter = 0; counter < FILTER_COUNTERS; counter++) begin
+            count[bank][filter][counter] = 0;
+          end
+        end
+        tested = '{default: 0};
+        for (int j = 0; j < 8; j++) begin
+          tested[span * bank + offset + j] = 1;
+        end
+
+        // saturators: the target and an untested counter
+        for (int j = 0; j < 8; j++) begin
+          target = span * bank + offset + j;
+          for (int attempt = 0; attempt < 40000; attempt++) begin
+            key = counter_key(cs, 4'h3);
+            counter_pair(key, cs, first, second);
+            other = first == target ? second : first;
+            if (first != second && (first == target || second == target) && !tested[other]) begin
+              break;
+            end
+          end
+          saturator[bank][j] = key;
+          for (int copy = 0; copy < 6; copy++) begin
+            index = indices_of(cs ? {key[63:28], 24'h0C5200 + 24'(copy), 4'h0} : key);
+            count[bank][0][index.cst_a]++;
+            count[bank][1][index.cs_a]++;
+            if (index.cst_b != index.cst_a) count[bank][0][index.cst_b]++;
+            if (index.cs_b != index.cs_a) count[bank][1][index.cs_b]++;
+          end
+        end
+
+        // removers: the target and counters that stay low
+        for (int j = 0; j < 8; j++) begin
+          target = span * bank + offset + j;
+          for (int attempt = 0; attempt < 40000; attempt++) begin
+            key   = counter_key(cs, 4'h4);
+            key   = {key[63:28], 24'(rng.next()), 4'h0};
+            index = indices_of(key);
+            counter_pair(key, cs, first, second);
+            other = first == target ? second : first;
+            if (first != second && (first == target || second == target) && !tested[other]
+                && count[bank][cs][other] <= 2
+                && count[bank][!cs][cs ? index.cst_a : index.cs_a] <= 2
+                && count[bank][!cs][cs ? index.cst_b : index.cs_b] <= 2) begin
+              break;
+            end
+          end
+          remover[bank][j] = key;
+          count[bank][0][index.cst_a]++;
+          count[bank][1][index.cs_a]++;
+          if (index.cst_b != index.cst_a) count[bank][0][index.cst_b]++;
+          if (index.cs_b != index.cs_a) count[bank][1][index.cs_b]++;
+        end
+
+        // every target saturated, every other counter of a remover below
+        clean = 1;
+        for (int j = 0; j < 8; j++) begin
+          target = span * bank + offset + j;
+          index  = indices_of(remover[bank][j]);
+          clean  = clean && count[bank][cs][target] >= 7;
+          if (int'(index.cst_a) != target || cs) clean = clean && count[bank][0][index.cst_a] < 7;
+          if (int'(index.cst_b) != target || cs) clean = clean && count[bank][0][index.cst_b] < 7;
+          if (int'(index.cs_a) != target || !cs) clean = clean && count[bank][1][index.cs_a] < 7;
+          if (int'(index.cs_b) != target || !cs) clean = clean && count[bank][1][index.cs_b] < 7;
+        end
+      end
+      if (!clean) begin
+        fail($sformatf("lost per counter: no plan for bank %0d", bank));
+      end
+    end
+
+    for (int layer = 0; layer < 56; layer++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        key = layer < 48 ? saturator[bank][layer / 6] : remover[bank][layer - 48];
+        keys.push_back(layer < 48 && cs ? {key[63:28], 24'h0C5200 + 24'(layer % 6), 4'h0} : key);
+      end
+    end
+    insert_layers(keys, "lost per counter");
+
+    // seven rounds mark nothing
+    rebuilding_allowed = 0;
+    poll_stop          = 0;
+    fork
+      poll_rebuilding();
+    join_none
+    for (int j = 0; j < 7; j++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_post(remover[bank][j], MASK_EXACT);
+      end
+    end
+    drain("lost per counter: seven rounds");
+    wait_cycles(100);
+    rebuilding_allowed = 1;
+
+    // eighth lost decrement, bank by bank
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      waited = 0;
+      while (quiet_reads < 3 && waited < 3000) begin
+        @(negedge clk);
+        waited++;
+      end
+      rebuilding_seen = 0;
+      push_post(remover[bank][7], MASK_EXACT);
+      drain("lost per counter: eighth");
+      waited = 0;
+      while (!rebuilding_seen && waited < 60) begin
+        @(negedge clk);
+        waited++;
+      end
+      if (!rebuilding_seen) begin
+        fail($sformatf("STATUS.REBUILDING not set within 60 cycles of the eighth lost decrement in bank %0d (%s %0d to %0d)",
+                       bank, cs ? "cs" : "cst", span * bank + offset, span * bank + offset + 7));
+      end
+    end
+    waited = 0;
+    while (quiet_reads < 12 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    poll_stop = 1;
+    wait_cycles(20);
+
+    // copies counted again at both indices
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      for (int j = 0; j < 8; j++) begin
+        push_post(saturator[bank][j], counter_mask(cs));
+      end
+    end
+    drain("lost per counter: copies after the rebuild", 8000);
+  endtask
+
+  // Rebuild steps held by landing inserts, which take the increment port while the rebuild's
+  // indices wait in their registers. Every key that the rebuild counted must still flag
+  // through the cs filter. The streamed inserts share one context and source, so that they
+  // hold two cs counters alone.
+  task automatic rebuild_held_steps(int target, int delay);
+    logic [KEY_W-1:0] saturating[8];
+    logic [KEY_W-1:0] counted[$];
+    logic [KEY_W-1:0] key;
+    bit               reached;
+
+    restart_core();
+    for (int layer = 0; layer < 8; layer++) begin
+      saturating[layer] = make_key(16'h6B00 + 16'(target), 20'h6B000, 24'(layer), 4'h0);
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        push_insert(bank == target ? saturating[layer] : wide_key());
+      end
+    end
+    for (int layer = 0; layer < 6; layer++) begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        key = wide_key();
+        push_insert(key);
+        if (bank == target) begin
+          counted.push_back(key);
+        end
+      end
+    end
+    drain("preload of held rebuild steps");
+
+    // eight lost decrements, then inserts into the rebuilding bank
+    for (int layer = 0; layer < 8; layer++) begin
+      push_post(saturating[layer], MASK_EXACT);
+    end
+    drain_posts("lost decrements of held rebuild steps");
+    wait_cycles(delay);
+    for (int i = 0; i < 24; i++) begin
+      push_insert(make_key(16'h6C00, 20'h6C000, 24'(rng.next()), 4'h0));
+    end
+    drain("inserts beside held rebuild steps");
+    wait_cycles(16);
+    wait_status(STATUS_REBUILDING, 0, 100, reached);
+    if (!reached) begin
+      fail($sformatf("held rebuild steps in bank %0d: STATUS.REBUILDING stays set", target));
+    end
+
+    foreach (counted[i]) begin
+      push_post(counted[i], MASK_TAG);
+    end
+    drain("keys counted by held rebuild steps");
+  endtask
+
+  // Every counter of both filters
+  task automatic filter_counters();
+    for (int cs = 0; cs < 2; cs++) begin
+      removal_neighbours(cs);
+      free_counters(cs);
+      lost_per_counter(cs, 0);
+      lost_per_counter(cs, FILTER_COUNTERS / NUM_BANKS - 8);
+    end
+    for (int target = 0; target < NUM_BANKS; target++) begin
+      rebuild_held_steps(target, target);
+    end
   endtask
 
   // ==========================================================================
