@@ -116,6 +116,32 @@ print-ci-steps:
 	@echo "$(CI_STEPS)" | tr '|' '\n'
 
 # ----------------------------------------------------------------------------
+# Sign-off of every level
+# ----------------------------------------------------------------------------
+# Each level from its RTL to GDS, the bank's views between them, then the
+# sign-off of both levels, recorded, and the own checks. A miss in one of
+# these still lets the others run.
+SIGNOFF_THREADS ?= 8
+
+.PHONY: signoff signoff-checks signoff-bank signoff-top views
+
+views: bank-views
+
+signoff-bank:
+	signoff run signoff/umq_bank.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_bank
+
+signoff-top:
+	signoff run signoff/umq.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq
+
+signoff:
+	$(MAKE) bank-final
+	$(MAKE) bank-views
+	$(MAKE) top-final BANK_VIEWS=$(abspath $(BUILD)/views)
+	$(MAKE) -k signoff-checks
+
+signoff-checks: signoff-bank signoff-top own-checks
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 BANK_RESULTS ?= $(BUILD)/flow/umq_bank/results/asap7/umq_bank/base

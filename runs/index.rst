@@ -23,9 +23,22 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 6      top     012a6fe          placement    +0.2      0           -2.3 ideal   n/a       --     4,624      top_place.rst
 7      bank    633dcc2          route, GDS   -20.6     -1,072      -5.7 (14)    0         0      --         bank_route.rst
 8      bank    633dcc2          sign-off     -20.6     -1,072      -4.1 (10)    --        0      4,441      bank_signoff.rst
+9      bank    11fc40e          placement    +0.8       --          --           0 trial   --     --         bank_second_pass.rst
+10     bank    bba466e          clock tree   +0.1       --          4,538 bufs   --        --     --         bank_second_pass.rst
+11     bank    bba466e          route (glb)  --         --          stopped      --        --     --         bank_second_pass.rst (15 ps hold margin)
+12     bank    cf3db56          route, GDS   -0.54      -0.54       -0.46 (1)    0         1      4,428      bank_second_pass.rst
+13     top     8a66041          placement    +3.3       --          --           --        --     --         top_cts.rst (trial bank views)
+14     top     8a66041          clock tree   --         --          -55.9        --        --     --         top_cts.rst (three trials, stopped)
+15     bank    cf3db56          sign-off     -0.54      -0.54       +1.5         --        0      4,428      bank_second_pass.rst
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
 filter counters; its figures are kept only as the starting point of run 2.
 Run 6 used bank views written from the placed bank of run 2, so its paths
 into the banks are estimates until the routed bank's views exist.
+Runs 9 to 15 were built from the RTL at commit 11fc40e (bank) and 01a2e23
+(top). Runs 13 and 14 used trial bank views from the clock tree database of
+run 10, with placement estimates. The DRC column of run 12 counts the
+router's own violations; sign-off's deck passed on run 15, whose routing
+check found the same short.
+

@@ -20,7 +20,7 @@ export NUM_CORES       = 8
 # bank's own flow writes, one session per corner. These plain view lists
 # stand in for the flow's BLOCKS mechanism, which would build the bank inside
 # this flow's work area from a configuration beside this one.
-BANK_VIEWS ?= $(PROJECT_ROOT)/build/flow/umq_bank/results/asap7/umq_bank/base
+BANK_VIEWS ?= $(PROJECT_ROOT)/build/views
 
 # With BANK_BLACKBOX=1 the top is synthesized before the bank has views, for
 # the early check in CI alone. umq_bank is then a black box with its RTL

@@ -10,72 +10,84 @@ block is built in ASAP7 for 1.0 GHz at the slow corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks: the top `umq` and
 eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
-![Top level after placement, banks as abstracts](runs/umq_place.png)
+![Top level after placement, banks as trial abstracts](runs/umq_place.png)
 
 ## Status
 
-The RTL, its specification, the ordering models, the reference model and the
-self-checking testbench are complete, and the function sign-off (lock,
-design, bench, coverage, mutants) passes at both levels. Both levels are
-placed within 5% of the period at the slow corner. The bank is routed with
-no router violations and has a GDS (`runs/umq_bank_route.png`), and its
-first whole `signoff run` passes 23 checks, DRC, LVS, equivalence and gate
-simulation among them, and fails on slack, slew, VSS drop, the bank-level
-mutant draw and the missing run record (`runs/bank_signoff.rst`). Its
-hand-off views and the top's clock tree, routing and GDS are not done, so
-nothing is signed off. The figures below come from the
-runs named beside them; the function figures are from commit c843b26, the
-layout figures from the commits given in `runs/index.rst`.
+The RTL is frozen at commit 01a2e23 (the bank's last change is 11fc40e).
+Later RTL changes need a reason from a report, a review or a failing test.
+The die outlines at the freeze are 125.874 um by 104.94 um for the bank
+(13,209 um2) and 528.498 um by 245.16 um for the top (129,567 um2), within
+the specification's outline goals.
+
+The function sign-off (lock, design, bench, coverage, mutants) passes at
+both levels. The bank is routed from the frozen RTL and has a GDS
+(`runs/umq_bank_route.png`) and hand-off views; its whole `signoff run`,
+recorded in `runs/signoff.csv`, passes 24 checks, DRC, LVS, equivalence,
+gate simulation, static drop and bank mutants among them, and misses on one
+setup endpoint by 0.54 ps and one M4 short that the router left
+(`runs/bank_second_pass.rst`). The top is placed on trial bank views, and
+its clock tree is open: three trials left 190 ps to 270 ps of spread along
+the spine (`runs/top_cts.rst`). Nothing is signed off yet. The figures
+below come from the runs named beside them; `runs/index.rst` gives each
+run's commit.
 
 | Target (specification's) | Measured | Run |
 |---|---|---|
-| Unflagged post answered within 8 cycles | 7 cycles | bench `workload`, function sign-off at c843b26 |
-| 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | bench `workload`, same run |
-| 1,000 unflagged posts in 1,000 cycles | 1,000 | bench `workload`, same run |
-| A scan holds its bank at most 70 cycles | 70 (69 without a lent row write) | bench `workload`, same run |
-| Coverage of lines and branches at least 90% | 99.6% lines, 98.9% branches | function sign-off at c843b26 |
-| Mutants caught: 85% of 30, 70% of 20 in control | 90%, 90% | function sign-off at c843b26 |
-| Bank setup at placement within 5% of the period (SS) | WNS -2.5 ps | run 2, bank placement |
-| Top setup at placement within 5% of the period (SS) | WNS +0.2 ps, on provisional bank views | run 6, top placement |
-| Bank utilization 50% at start | 49.9% | run 2, own floorplan check |
-| SLVT at most 28% of cells | bank 20.5%, top 21.2% | runs 2 and 6 |
-| Hold buffers under 8% of cell area | bank 4.3% (measured by hand, no own script yet) | run 5, bank global route |
-| Top channels at most 10 um | 4.9 to 5.0 um | run 6 |
+| Unflagged post answered within 8 cycles | 7 cycles | bank sign-off, run 15 (bench `workload`) |
+| 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
+| 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
+| A scan holds its bank at most 70 cycles | 70 | same run |
+| Coverage of lines and branches at least 90% | bank 100% lines, 99.4% branches | run 15 |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank 100% and 90% (run 15); top 90% and 90% | top: function sign-off of the working tree just before 6f68836 |
+| Bank setup at placement within 5% of the period (SS) | WNS +0.8 ps | run 9 |
+| Top setup at placement within 5% of the period (SS) | WNS +3.3 ps, on trial bank views | run 13 |
+| Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; top 129,567 um2 (placed) | run 15; run 13 |
+| Spine cut under 80% of its tracks | 42% at the selector, 50% at the busiest cut | run 13 (`make top-spine-cut`) |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup -0.54 ps on 1 of 9,138 endpoints, hold +1.5 ps | run 15 |
+| Slew, capacitance, fanout | bank passes | run 15 |
+| Bank DRC, LVS, power grid | pass | run 15 |
+| Bank routing | one M4 short at key SRAM 0 | run 15 |
+| Bank static IR drop at most 1.0% | VDD 0.43%, VSS 0.41% | run 15 |
+| Power at the workload | bank 32.4 mW (SRAMs from their Liberty) | run 15 |
+| SLVT at most 28% of cells | bank passes its own floorplan check | run 9 (`make check-floorplan`) |
+| Hold buffers under 8% of cell area | own check written, not yet run on the routed levels | |
+| Top channels at most 10 um | 4.9 to 5.1 um by construction; own check not yet run | run 13 |
+| Flat timing, IR sum 3%, skew across levels | own checks written; the top is not routed | |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| Static IR drop 1.0% bank, 2.0% top | not run (a flow estimate at the top read 1.69%) | run 6 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup -20.6 ps (SS), hold -4.1 ps (FF); top not routed | run 8, bank sign-off |
-| Slew, capacitance, fanout | bank: slew over 0.32 ns on up to 44 pins by at most 17 ps | run 8 |
-| Bank DRC, LVS, routing, power grid | pass | run 8 |
-| Bank static IR drop at most 1.0% | VDD passes, VSS 1.088% | run 8 |
-| Clock skew at the bank's registers | 25.9 ps, latency 265 ps, slew 46 ps | run 8 |
-| DRC, LVS, antennas, power grid | not run | |
+| Top timing, DRC, LVS, IR drop | not run: the top's clock tree is open | |
+| CI under 20 minutes | 19 min 29 s on a clean clone under load | CI lanes at c38508f |
 
 The ordering models (`make model`) check both Murphi models in about two
-minutes; `doc/ordering_model.rst` gives their scope and findings.
+and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 
 ## Open
 
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* A scripted repair round on the bank's routed database for its setup,
-  hold and slew misses, denser straps for its VSS drop, better tests for the
-  bank-level mutants, its hand-off views (LEF, Liberty per corner, netlist,
-  SPEF, SDC), and a passing whole `signoff run` recorded with `--record`.
-* The top's clock tree, routing and GDS on the routed bank's views, with the
-  bank's M6 band left open in the abstract (the stock abstract blocks all of
-  M6 over the bank), and its whole `signoff run`.
-* The project's own checks still to write: flat timing across the hierarchy,
-  the IR sum of bank and top, clock skew and insertion delay, channel
-  widths and the hold-buffer share. The scan shift simulation exists for the
-  bank only. The early top check runs without the bank's Liberty, because
-  the bank flow writes no typical view yet.
-* Both levels are larger than the plan's estimates: the bank has about 29,000
-  cells against 23,000 (die 125.9 um by 104.9 um against 110 um by 95 um) and
-  the top 29,689 placed cells against 14,000, so the top die is 541.7 um by
-  253.3 um. FILTER_COUNTERS is at 96, the low end of its range, for that
-  reason (`runs/first_synthesis.rst`).
-* The RTL is not frozen.
+* The bank's last setup endpoint (-0.54 ps) and its one M4 short need a
+  repair round on the routed database. The router reroutes every net after
+  any change, so that round costs a full detailed route of about an hour.
+* The top's clock tree: the stock tree spreads the spine's registers over
+  190 ps or more and clocks the gated flops about 200 ps early. The next
+  trial builds a balanced trunk along the spine and joins the bank clock
+  pins at a node that leads by the banks' insertion delay. The top's
+  routing, GDS, views and whole sign-off wait for it.
+* The own checks (flat timing, IR sum, clock skew, channel widths,
+  hold-buffer share, SLVT share) are written with faults that they catch,
+  but need the routed top. The scan shift simulation covers the bank only.
+* `make signoff` is written and has not yet run from a clean checkout. The
+  traffic-class ECO exists as a patch with its bench, sign-off
+  configurations and cell counter, but its layout step waits for a closed
+  base.
+* The bank's M6 band leaves 507 of its 1,640 M6 tracks free (30.9%), short
+  of the third in the specification's floorplan section, because the band's
+  straps block 13 tracks each.
+* Both levels are larger than the plan's estimates: the bank has 28,695
+  synthesized cells against 23,000, and the top about 32,000 placed cells
+  against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
+  that reason (`runs/first_synthesis.rst`).
 
 ## Use
 
@@ -90,11 +102,17 @@ package `rumur` for `make model`.
 | `make model` | checks both Murphi models (outside CI) |
 | `make bank-place` | bank partition from RTL through detailed placement |
 | `make bank-cts`, `make bank-route`, `make bank-final` | the bank's later stages |
+| `make bank-stage-cts` (or `route`, `finish`) | one bank stage on the previous database, without make's source check |
+| `make bank-views` | the bank's hand-off views in `build/views` (LEF, Liberty per corner, SDC, GDS, netlist, SPEF) |
 | `make check-floorplan` | the project's floorplan and scan check of the placed bank |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
-| `make top-synth`, `make top-place` | the top through synthesis or placement, on the bank's views |
+| `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | the top's stages, on the bank's views |
+| `make top-spine-cut` | east-west nets against free tracks across the spine |
+| `make -k signoff` | every level to GDS, the bank's views, both sign-off runs recorded, and the own checks |
+| `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
+| `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
 | `make signoff-function` | `signoff run` on function at both levels |
-| `make ci` | what CI runs (`.ci/run`) |
+| `make ci` | what CI runs (`.ci/run`), three lanes side by side |
 
 ## Layout of the repository
 
