@@ -61,7 +61,8 @@ stream outputs come from flops, and ``ins_ready``, ``post_ready`` and
 ``ins_seq`` must rise by exactly one with every accepted insert. A break
 sets ``STATUS.SEQ_ERROR`` and voids the oldest-first order. When
 ``STATUS.WINDOW_STALL`` or ``STATUS.INSERT_STALL`` is set, the NIC drains
-the oldest entry with a post whose mask is all ones.
+the oldest entry with a post whose mask is all ones (and, in the ECO
+revision, whose class is zero).
 
 5 Physical
 ==========

@@ -160,7 +160,7 @@ SEQ_ERROR      an accepted insert broke the sequence rule; cleared by a core res
 REBUILDING     some bank is rebuilding its filters
 CTRL_BUSY      a CTRL value is on its way to the core
 SNAP_BUSY      a snapshot is being taken; the statistics registers may change
-INSERT_STALL   no bank can take an insert; drain with a post whose mask is all ones
+INSERT_STALL   no bank can take an insert; drain with a post whose mask is all ones (class zero in the ECO revision)
 =============  ===========================================================================
 
 CTRL reaches the core through a handshake, within 12 hclk cycles when clk

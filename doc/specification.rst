@@ -425,7 +425,8 @@ while bucket ``(E[15:11] - 16) mod 32`` or bucket ``((E + 1)[15:11] - 16)
 mod 32`` holds a live entry. Every live entry then stays within 32,767
 arrivals of every accepted insert. The guard is conservative by up to
 2,048 arrivals: it may stall once the oldest live entry is 30,720 arrivals
-old. The NIC drains the oldest entry with a post whose mask is all ones.
+old. The NIC drains the oldest entry with a post whose mask is all ones,
+and in the ECO revision also of class zero, since mask bits 3:0 are ignored.
 
 5.7 Bank ports
 --------------
