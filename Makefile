@@ -13,6 +13,7 @@ all: sim
 
 include flow/umq_bank/flow.mk
 include flow/umq_bank/views.mk
+include flow/own_checks.mk
 include eco/eco.mk
 
 TOP_WORK    ?= $(BUILD)/flow/umq
