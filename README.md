@@ -50,13 +50,13 @@ run's commit.
 | Bank routing | one M4 short at key SRAM 0 | run 15 |
 | Bank static IR drop at most 1.0% | VDD 0.43%, VSS 0.41% | run 15 |
 | Power at the workload | bank 32.4 mW (SRAMs from their Liberty) | run 15 |
-| SLVT at most 28% of cells | bank passes its own floorplan check | run 9 (`make check-floorplan`) |
-| Hold buffers under 8% of cell area | own check written, not yet run on the routed levels | |
-| Top channels at most 10 um | 4.9 to 5.1 um by construction; own check not yet run | run 13 |
-| Flat timing, IR sum 3%, skew across levels | own checks written; the top is not routed | |
+| SLVT at most 28% of cells | bank passes its own floorplan check; top 21.65% | run 9 (`make check-floorplan`); run 13 (`scripts/slvt_share.tcl`) |
+| Hold buffers under 8% of cell area | bank 7.87% (4,779 buffers, 348.4 um2); top not routed | run 12 (`scripts/hold_share.tcl`) |
+| Top channels at most 10 um | 4.896 to 5.040 um | run 13 (`scripts/channel_width.tcl`) |
+| Flat timing, IR sum 3%, skew across levels | own checks written, not run: the top is not routed | |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | Top timing, DRC, LVS, IR drop | not run: the top's clock tree is open | |
-| CI under 20 minutes | 19 min 29 s on a clean clone under load | CI lanes at c38508f |
+| CI under 20 minutes | 18 min 51 s on a clean clone, 11 of 11 steps | CI at 7a7b7ed |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -75,8 +75,11 @@ run records in `runs/` say what failed. In short:
   pins at a node that leads by the banks' insertion delay. The top's
   routing, GDS, views and whole sign-off wait for it.
 * The own checks (flat timing, IR sum, clock skew, channel widths,
-  hold-buffer share, SLVT share) are written with faults that they catch,
-  but need the routed top. The scan shift simulation covers the bank only.
+  hold-buffer share, SLVT share) are written, each with a fault. The hold,
+  SLVT, channel and IR faults were seen to fail; flat timing and clock skew
+  and their faults need the routed top's netlist and SPEF and have not run
+  on final inputs. The bank's hold share, 7.87%, is close to its 8% limit.
+  The scan shift simulation covers the bank only.
 * `make signoff` is written and has not yet run from a clean checkout. The
   traffic-class ECO exists as a patch with its bench, sign-off
   configurations and cell counter, but its layout step waits for a closed
