@@ -6,22 +6,11 @@
 #   env UMQ_LIMIT_UM   widest channel allowed
 #   env UMQ_OUT        folder for channel_width.rpt
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 set odb_file $::env(UMQ_ODB)
 set limit    $::env(UMQ_LIMIT_UM)
-set report   [file join $::env(UMQ_OUT) channel_width.rpt]
-file mkdir $::env(UMQ_OUT)
-set handle   [open $report w]
-
-proc say {text} {
-  global handle
-  puts $text
-  puts $handle $text
-}
-
-proc give_up {message} {
-  say "CHANNEL_WIDTH FAIL $message"
-  exit 1
-}
+open_report CHANNEL_WIDTH channel_width.rpt
 
 if {![file exists $odb_file]} {
   give_up "top database $odb_file does not exist"

@@ -6,21 +6,10 @@
 #   env UMQ_LIMIT_PCT  hold-buffer share of cell area that must not be reached
 #   env UMQ_OUT        folder for hold_share.rpt
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 set limit  $::env(UMQ_LIMIT_PCT)
-set report [file join $::env(UMQ_OUT) hold_share.rpt]
-file mkdir $::env(UMQ_OUT)
-set handle [open $report w]
-
-proc say {text} {
-  global handle
-  puts $text
-  puts $handle $text
-}
-
-proc give_up {message} {
-  say "HOLD_SHARE FAIL $message"
-  exit 1
-}
+open_report HOLD_SHARE hold_share.rpt
 
 # Hold repair names its buffers hold<N>, inside a module's path or not, and
 # also uses the platform's delay cells (HB*) wherever it finds them useful.
@@ -29,31 +18,10 @@ proc is_hold_buffer {name master} {
   return [expr {[regexp {^hold[0-9]+$} $leaf] || [string match "HB*_ASAP7_*" $master]}]
 }
 
-proc is_counted {master} {
-  if {[$master isBlock] || [$master isPad] || [$master isCover]} {
-    return 0
-  }
-  set name [$master getName]
-  foreach pattern {TAPCELL* FILLER* DECAP*} {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
-
 # ----------------------------------------------------------------------------
 # Each level's database
 # ----------------------------------------------------------------------------
-set levels $::env(UMQ_LEVELS)
-if {[llength $levels] == 0 || [llength $levels] % 2} {
-  give_up "UMQ_LEVELS must pair each level with its database"
-}
-foreach {level odb_file} $levels {
-  if {![file exists $odb_file]} {
-    give_up "$level database $odb_file does not exist"
-  }
-}
+set levels [level_databases]
 
 set failures {}
 set figures {}

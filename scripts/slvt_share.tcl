@@ -6,47 +6,15 @@
 #   env UMQ_LIMIT_PCT  highest SLVT share of the standard cells
 #   env UMQ_OUT        folder for slvt_share.rpt
 
+source [file join [file dirname [info script]] check_report.tcl]
+
 set limit  $::env(UMQ_LIMIT_PCT)
-set report [file join $::env(UMQ_OUT) slvt_share.rpt]
-file mkdir $::env(UMQ_OUT)
-set handle [open $report w]
-
-proc say {text} {
-  global handle
-  puts $text
-  puts $handle $text
-}
-
-proc give_up {message} {
-  say "SLVT_SHARE FAIL $message"
-  exit 1
-}
-
-proc is_counted {master} {
-  if {[$master isBlock] || [$master isPad] || [$master isCover]} {
-    return 0
-  }
-  set name [$master getName]
-  foreach pattern {TAPCELL* FILLER* DECAP*} {
-    if {[string match $pattern $name]} {
-      return 0
-    }
-  }
-  return 1
-}
+open_report SLVT_SHARE slvt_share.rpt
 
 # ----------------------------------------------------------------------------
 # Each level's database
 # ----------------------------------------------------------------------------
-set levels $::env(UMQ_LEVELS)
-if {[llength $levels] == 0 || [llength $levels] % 2} {
-  give_up "UMQ_LEVELS must pair each level with its database"
-}
-foreach {level odb_file} $levels {
-  if {![file exists $odb_file]} {
-    give_up "$level database $odb_file does not exist"
-  }
-}
+set levels [level_databases]
 
 set failures {}
 set figures {}
