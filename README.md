@@ -54,6 +54,7 @@ run's commit.
 | Hold buffers under 8% of cell area | bank 7.87% (4,779 buffers, 348.4 um2); top not routed | run 12 (`scripts/hold_share.tcl`) |
 | Top channels at most 10 um | 4.896 to 5.040 um | run 13 (`scripts/channel_width.tcl`) |
 | Flat timing, IR sum 3%, skew across levels | own checks written, not run: the top is not routed | |
+| Scan chains shift through the routed bank | 4 chains, 4,225 flops, SCAN PASS | run 12 (`make scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | Top timing, DRC, LVS, IR drop | not run: the top's clock tree is open | |
 | CI under 20 minutes | 18 min 51 s on a clean clone, 11 of 11 steps | CI at 7a7b7ed |
