@@ -97,3 +97,25 @@ in the layout), Liberty at slow, typical and fast, the resolved SDC, GDS,
 netlist and SPEF. The band's free tracks are 30.9% of the bank's M6
 tracks, short of the third that the specification asks for (section 9),
 because the three strap pairs in the band block 13 tracks each.
+
+Surviving mutants
+=================
+
+Two of the bank's twenty control mutants survive the bench, which drives
+the bank only through the top:
+
+* 103, a record's count not set to 8 when it is relinked (``umq_rows``).
+  A record is relinked only when its row is freed before the post's scan.
+  A record with a count below 8 points to the row that was filling when
+  the post arrived, whose later slots hold entries inserted after the post.
+  Only later posts, answered after this one, can remove those, so the row
+  cannot empty first, and every relinked record already holds 8. The
+  mutant would show only with removals out of post order, which the bank's
+  own ports allow but the top never sends.
+* 110, a key SRAM read when the record points to no row (``umq_scan``).
+  The read returns data only to the compare lanes, which the walk mask
+  holds off in that case, and the rebuild reads its row again after every
+  scan before it uses the data. No output can differ.
+
+These are arguments, not proofs; the bench has no run that observes
+either.
