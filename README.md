@@ -38,8 +38,8 @@ run's commit.
 | 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
 | 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
 | A scan holds its bank at most 70 cycles | 70 | same run |
-| Coverage of lines and branches at least 90% | bank 100% lines, 99.4% branches | run 15 |
-| Mutants caught: 85% of 30, 70% of 20 in control | bank 100% and 90% (run 15); top 90% and 90% | top: function sign-off of the working tree just before 6f68836 |
+| Coverage of lines and branches at least 90% | bank 100% and 99.4% (run 15); top 99.6% and 98.9% | top: CI's function sign-off at f0ddc6b |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank 100% and 90% (run 15); top 90% and 90% | top: CI's function sign-off at f0ddc6b |
 | Bank setup at placement within 5% of the period (SS) | WNS +0.8 ps | run 9 |
 | Top setup at placement within 5% of the period (SS) | WNS +3.3 ps, on trial bank views | run 13 |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; top 129,567 um2 (placed) | run 15; run 13 |
@@ -57,7 +57,7 @@ run's commit.
 | Scan chains shift through the routed bank | 4 chains, 4,225 flops, SCAN PASS | run 12 (`make scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | Top timing, DRC, LVS, IR drop | not run: the top's clock tree is open | |
-| CI under 20 minutes | 18 min 51 s on a clean clone, 11 of 11 steps | CI at 7a7b7ed |
+| CI under 20 minutes | 18 min 42 s on a clean clone, 11 of 11 steps | CI at f0ddc6b |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
