@@ -112,7 +112,7 @@ package `rumur` for `make model`.
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
 | `make top-synth`, `make top-place`, `make top-cts`, `make top-final` | the top's stages, on the bank's views |
 | `make top-spine-cut` | east-west nets against free tracks across the spine |
-| `make -k signoff` | every level to GDS, the bank's views, both sign-off runs recorded, and the own checks |
+| `make signoff` | every level to GDS, the bank's views, both sign-off runs recorded, and the own checks |
 | `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
 | `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
 | `make signoff-function` | `signoff run` on function at both levels |
