@@ -3,7 +3,7 @@
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins onto the nearest register leaf
+# SRAM clock pins onto the tree above the nearest register leaf
 # ----------------------------------------------------------------------------
 # A leaf qualifies only when buffers alone lead from it back to the clk
 # port: a leaf behind a clock gate would stop the SRAM with its enable.
@@ -38,6 +38,28 @@ proc ungated_leaf {net} {
     }
   }
   return 0
+}
+
+# The net that feeds a tree net through one buffer, or NULL at the root
+proc net_above {net} {
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    if {![string match "BUF*" [[$driver getMaster] getName]]} {
+      return "NULL"
+    }
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} {
+        set above [$input getNet]
+        if {$above ne "NULL" && [llength [$above getBTerms]] == 0} {
+          return $above
+        }
+      }
+    }
+  }
+  return "NULL"
 }
 
 set block [ord::get_db_block]
@@ -79,8 +101,20 @@ foreach entry $::umq_sram_clock_pins {
   if {$best_net eq "NULL"} {
     utl::error FLW 910 "no register leaf found for $inst_name"
   }
-  [$sram findITerm clk] connect $best_net
-  puts [format "SRAM %s clock joined to leaf %s, %.1f um away" $inst_name [$best_net getName] \
+
+  # The SRAM inputs need about 50 ps of hold, so the pin joins the tree a
+  # few buffers above the leaf and its data pins need fewer hold buffers.
+  set node $best_net
+  for {set level 0} {$level < $::env(SRAM_CLOCK_LEVELS)} {incr level} {
+    set above [net_above $node]
+    if {$above eq "NULL"} {
+      break
+    }
+    set node $above
+  }
+  [$sram findITerm clk] connect $node
+  puts [format "SRAM %s clock joined %d buffers above leaf %s (%s), %.1f um from the leaf's nearest flop" \
+          $inst_name $level [$best_net getName] [$node getName] \
           [expr {double($best_distance) / [$block getDefUnits]}]]
 }
 
@@ -91,6 +125,9 @@ foreach entry $::umq_sram_clock_pins {
 # gives, so the SDC is read again here (the flow has unset SDC_FILE).
 set ::clock_tree_built 1
 source $::env(BANK_FLOW_SDC)
+
+source [file join [file dirname [info script]] hold_cells.tcl]
+free_hold_delay_cells
 
 estimate_parasitics -placement
 repair_timing_helper

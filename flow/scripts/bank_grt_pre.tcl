@@ -7,3 +7,6 @@
 # margin that covers it. The hold margin stays the configuration's, and the
 # flow constraints widen hold only at the SRAM clock pins, where the loss was.
 set ::env(SETUP_SLACK_MARGIN) 15
+
+source [file join [file dirname [info script]] hold_cells.tcl]
+free_hold_delay_cells

@@ -58,14 +58,15 @@ for {set m5_offset 0.5} {$m5_offset < $m5_pitch} {set m5_offset [expr {$m5_offse
 add_pdn_stripe -grid bank -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch \
   -offset [format %.1f $m5_offset]
 
-# M6 pins on a 5.4 um grid. The third nearest the spine keeps every other
-# strap only, so that most of its M6 tracks are left to the top's buses.
+# M6 pins on a 5.4 um grid. The band nearest the spine (BANK_BAND_HEIGHT)
+# keeps every third strap only, so that more than a third of the bank's M6
+# tracks are left to the top's buses.
 set m6_width    0.288
 set m6_spacing  0.096
 set main_pitch  5.4
-set band_pitch  [expr {2 * $main_pitch}]
+set band_pitch  [expr {3 * $main_pitch}]
 set pair_width  [expr {2 * $m6_width + $m6_spacing}]
-set band_top    [expr {double([$die dy]) / $dbu / 3.0}]
+set band_top    $::env(BANK_BAND_HEIGHT)
 set core_ly     [expr {double([$core yMin]) / $dbu}]
 set band_straps [expr {int(($band_top - $core_ly - 1.0 - $pair_width) / $band_pitch) + 1}]
 set main_offset [expr {1.0 + ceil(($band_top - $core_ly - 1.0) / $main_pitch) * $main_pitch}]

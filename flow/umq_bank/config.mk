@@ -73,6 +73,10 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export POST_FLOORPLAN_TCL  = $(UMQ_FLOW)/scan_insert.tcl
 export PDN_TCL             = $(UMQ_FLOW)/bank_pdn.tcl
+
+# The band's 607 M6 tracks less the 39 that its three strap pairs take leave
+# 568 to the top, above a third of the bank's 1,640.
+export BANK_BAND_HEIGHT    = 38.88
 export POST_PDN_TCL        = $(UMQ_FLOW)/bank_band.tcl
 
 # ----------------------------------------------------------------------------
@@ -95,6 +99,7 @@ export PRE_CTS_TCL            = $(UMQ_FLOW)/bank_cts_pre.tcl
 export POST_CTS_TCL           = $(UMQ_FLOW)/bank_cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BANK_FLOW_SDC          = $(UMQ_ROOT)/flow/umq_bank/umq_bank.flow.sdc
+export SRAM_CLOCK_LEVELS      = 2
 
 # Flat timing inside the top reads hold 4 to 6 ps worse than the bank alone
 export HOLD_SLACK_MARGIN  = 8
