@@ -67,3 +67,44 @@ bank-stage-%:
 bank-views-place:
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
 	$(BANK_ORFS) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# ----------------------------------------------------------------------------
+# ECO round on the routed bank
+# ----------------------------------------------------------------------------
+# Edits, repair and an incremental route on the routed database, written as
+# a variant of its own, whose finish report and GDS follow. BANK_ECO_EDIT
+# names an edit script (a functional ECO's from eco/), BANK_ECO_REROUTE nets
+# whose wires go although their pins stay (those of a DRT-1231 stop among
+# them). Sign-off's parasitics must belong to the input database.
+BANK_ECO_VARIANT      ?= eco_round
+BANK_ECO_INPUT        ?= $(BANK_RESULTS)
+BANK_ECO_SIGNOFF      ?= $(BUILD)/signoff/umq_bank
+BANK_ECO_SPEF         ?= slow $(abspath $(BANK_ECO_SIGNOFF))/parasitics/SS.spef \
+                         fast $(abspath $(BANK_ECO_SIGNOFF))/parasitics/FF.spef
+BANK_ECO_EDIT         ?=
+BANK_ECO_REROUTE      ?=
+BANK_ECO_SETUP_MARGIN ?= 2
+BANK_ECO_HOLD_MARGIN  ?= 0
+BANK_ECO_RESULTS       = $(BANK_WORK)/results/asap7/umq_bank/$(BANK_ECO_VARIANT)
+
+# The router's first four passes visit every tile, changed or not, and took
+# 50 minutes on 4 threads. A violation that outlives them is not cleared by
+# more passes, each of up to two minutes, so the round stops at pass 10.
+BANK_ECO_ROUTE_PASSES ?= 10
+
+.PHONY: bank-eco-round
+
+bank-eco-round:
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=6_eco_round \
+	  ECO_INPUT_ODB=$(abspath $(BANK_ECO_INPUT))/6_final.odb \
+	  ECO_INPUT_SDC=$(abspath $(BANK_ECO_INPUT))/6_final.sdc \
+	  ECO_SPEF='$(BANK_ECO_SPEF)' \
+	  ECO_EDIT_TCL=$(if $(BANK_ECO_EDIT),$(abspath $(BANK_ECO_EDIT))) \
+	  ECO_REROUTE_NETS='$(BANK_ECO_REROUTE)' \
+	  ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
+	  DETAILED_ROUTE_END_ITERATION=$(BANK_ECO_ROUTE_PASSES)
+	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report
+	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-gds

@@ -1,0 +1,211 @@
+# ============================================================================
+# eco_round.tcl : edit, repair and reroute a routed database
+# ============================================================================
+
+# Run through ORFS's run target. The result is 6_1_fill.odb and .sdc of the
+# run's FLOW_VARIANT, so that the finish report and the GDS follow from it.
+source $::env(SCRIPTS_DIR)/load.tcl
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(ECO_INPUT_ODB)
+log_cmd read_sdc $::env(ECO_INPUT_SDC)
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+
+# Sign-off's parasitics of the input, as corner and file pairs. Without them
+# the repair reads global-route estimates. Extraction (extract_parasitics)
+# must not run in this session: it rewrites every wire, the router then
+# reads the old wires as broken ("pin not visited") and routes every net
+# again on top of them.
+set signoff_parasitics [env_var_exists_and_non_empty ECO_SPEF]
+if {$signoff_parasitics} {
+  foreach {corner spef} $::env(ECO_SPEF) {
+    log_cmd read_spef -corner $corner $spef
+  }
+} else {
+  estimate_parasitics -global_routing
+}
+
+puts "\nBefore the round"
+report_worst_slack -max -digits 2
+report_tns -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -min -digits 2
+
+# ----------------------------------------------------------------------------
+# Cells, pins and wires as routed
+# ----------------------------------------------------------------------------
+remove_fillers
+
+proc cell_state {inst} {
+  list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+set cells_routed [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_routed [$inst getName] [cell_state $inst]
+}
+
+# repair_timing destroys the wire of every net that it tries a move on,
+# kept or undone, so the wires are set aside before it and given back after
+# legalisation to the nets whose pins stand as routed. Both happen outside
+# the incremental global route: wires detached inside it sent every net back
+# to global routing.
+set pins_routed  [dict create]
+set wires_routed [dict create]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {![$net isSpecial] && $wire ne "NULL"} {
+    dict set pins_routed [$net getName] [net_pins $net]
+    dict set wires_routed [$net getName] $wire
+    $wire detach
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Edits and repair
+# ----------------------------------------------------------------------------
+log_cmd global_route -start_incremental
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+source [file join [file dirname [info script]] hold_cells.tcl]
+free_hold_delay_cells
+
+# Nets to route again although their pins stay, such as a net with a short,
+# come from ECO_REROUTE_NETS and from an edit script, which adds them to
+# ::eco_reroute_nets since the wires are set aside here. A pin that has lost
+# its access point stops the router with DRT-1231, on nets that the round
+# did not touch too: those nets go on ECO_REROUTE_NETS for a second run.
+set ::eco_reroute_nets [expr {[env_var_exists_and_non_empty ECO_REROUTE_NETS] ? $::env(ECO_REROUTE_NETS) : {}}]
+if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
+  log_cmd source $::env(ECO_EDIT_TCL)
+}
+
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+  -skip_gate_cloning -skip_buffer_removal -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+puts "\nAfter repair"
+report_worst_slack -max -digits 2
+report_tns -max -digits 2
+report_worst_slack -min -digits 2
+report_tns -min -digits 2
+
+# ----------------------------------------------------------------------------
+# Legalisation of new and resized cells
+# ----------------------------------------------------------------------------
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_routed $name]
+      && [lindex [dict get $cells_routed $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Wires given back
+# ----------------------------------------------------------------------------
+set kept      0
+set destroyed 0
+dict for {name wire} $wires_routed {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] eq "NULL" && [lsearch -exact $::eco_reroute_nets $name] < 0
+      && [dict get $pins_routed $name] eq [net_pins $net]} {
+    $wire attach $net
+    incr kept
+  } else {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+
+set added   0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_routed $name]} {
+    incr added
+  } elseif {[dict get $cells_routed $name] ne [cell_state $inst]} {
+    incr changed
+  }
+}
+set removed 0
+foreach name [dict keys $cells_routed] {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+
+proc unrouted_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL"
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend names [$net getName]
+    }
+  }
+  return $names
+}
+
+set to_route [unrouted_nets]
+puts [format "ECO cells: %d added, %d removed, %d resized or moved" $added $removed $changed]
+puts [format "ECO wires: %d kept, %d destroyed, %d nets to route" $kept $destroyed [llength $to_route]]
+puts "ECO nets to route: [lsort $to_route]"
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
+                     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
+
+set route_start [clock seconds]
+log_cmd detailed_route {*}$route_args
+puts [format "ECO detailed route took %d s" [expr {[clock seconds] - $route_start}]]
+
+if {[llength [unrouted_nets]] > 0} {
+  error "Design has unrouted nets: [unrouted_nets]"
+}
+
+# ----------------------------------------------------------------------------
+# Fill, supplies and result
+# ----------------------------------------------------------------------------
+log_cmd filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
