@@ -37,7 +37,7 @@ SHARE_TOP_ODB    ?= $(OWN_TOP)/6_final.odb
 HOLD_LIMIT_PCT   ?= 8.0
 SLVT_LIMIT_PCT   ?= 28.0
 
-.PHONY: own-checks flat-timing flat-timing-fault flat-sessions ir-sum ir-sum-fault clock-skew clock-skew-fault \
+.PHONY: own-checks flat-timing flat-timing-fault flat-timing-clock-fault flat-sessions ir-sum ir-sum-fault clock-skew clock-skew-fault \
         channel-width channel-width-fault hold-share hold-share-fault slvt-share slvt-share-fault
 
 own-checks: flat-timing clock-skew ir-sum channel-width hold-share slvt-share
@@ -45,8 +45,10 @@ own-checks: flat-timing clock-skew ir-sum channel-width hold-share slvt-share
 # ----------------------------------------------------------------------------
 # Flat timing sessions
 # ----------------------------------------------------------------------------
-# One sta session per mode and corner, each on one thread; make -j4 runs the
-# four side by side.
+# One sta session per mode and corner, each on one thread. With common path
+# pessimism removal every bank register launches under its own clock tag, so
+# a session took 43 to 52 minutes and 17 GB on the placed top, and make -j2
+# is the most that fits in 48 GB.
 FLAT_SESSIONS := func-slow func-fast shift-slow shift-fast
 FLAT_TABLES   := $(foreach session,$(FLAT_SESSIONS),$(FLAT_OUT)/flat_$(subst -,_,$(session)).tsv)
 FLAT_TARGETS  := $(addprefix flat-session-,$(FLAT_SESSIONS))
@@ -85,6 +87,18 @@ flat-timing-fault:
 	tail -n 1 $(OWN_OUT)/fault_flat/verdict.log | grep -q "^FLAT_TIMING FAIL negative slack: setup func slow "
 	grep -q "^func slow setup across bank pins: worst -[0-9.]* ps from .* to u_bank3/" $(OWN_OUT)/fault_flat/verdict.log
 	echo "flat timing failed on the delayed u_bank3/ins_valid, as it must"
+
+# The check must fail on a register that no clock reaches, here the first
+# sink of a finished shift session's table with its clock taken away
+flat-timing-clock-fault:
+	rm -rf $(OWN_OUT)/fault_unclocked
+	mkdir -p $(OWN_OUT)/fault_unclocked
+	awk -F '\t' -v OFS='\t' '$$1 == "sink" && !done { $$2 = "none"; NF = 3; done = 1 } { print }' \
+	  $(FLAT_OUT)/flat_shift_slow.tsv > $(OWN_OUT)/fault_unclocked/flat_shift_slow.tsv
+	! python3 scripts/flat_timing.py --out $(OWN_OUT)/fault_unclocked $(OWN_OUT)/fault_unclocked/flat_shift_slow.tsv \
+	  > $(OWN_OUT)/fault_unclocked/verdict.log
+	tail -n 1 $(OWN_OUT)/fault_unclocked/verdict.log | grep -q "no clock reaches shift slow 1 registers, first "
+	echo "flat timing failed on the register without a clock, as it must"
 
 # ----------------------------------------------------------------------------
 # Clock skew and insertion delay across both levels

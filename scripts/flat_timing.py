@@ -5,8 +5,9 @@
 """Usage: python3 scripts/flat_timing.py [--out DIR] SESSION.tsv ...
 
 Each session file comes from scripts/flat_timing.tcl. Any negative setup or
-hold slack in any session fails, as does a session that did not finish, a
-line that does not parse, or a top timed without its SPEF.
+hold slack in any session fails, as does a register that no clock reaches
+(its paths go untimed), a session that did not finish, a line that does not
+parse, or a top timed without its SPEF.
 """
 
 import argparse
@@ -21,7 +22,7 @@ class Unreadable(Exception):
 def read_session(path):
     if not os.path.isfile(path):
         raise Unreadable(f"session file {path} does not exist")
-    session = {"input": {}, "slack": {}, "crossing": {"setup": [], "hold": []}, "complete": False}
+    session = {"input": {}, "slack": {}, "crossing": {"setup": [], "hold": []}, "unclocked": [], "complete": False}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         kind = fields[0]
@@ -39,6 +40,8 @@ def read_session(path):
                     session["crossing"][fields[1]].append((float(fields[2]), fields[3], fields[4]))
             elif kind == "end":
                 session["complete"] = fields[1] == "complete"
+            elif kind == "sink" and fields[1] == "none":
+                session["unclocked"].append(fields[2])
             elif kind not in ("sink", "clock", "bank"):
                 raise ValueError(kind)
         except (IndexError, ValueError, KeyError):
@@ -78,6 +81,7 @@ def main():
     failures = []
     figures = []
     without_spef = []
+    unclocked = []
     for session in sessions:
         mode = session["input"].get("mode", "?")
         corner = session["input"].get("corner", "?")
@@ -91,6 +95,9 @@ def main():
         for check, figure in (("setup", setup), ("hold", hold)):
             if figure[0] < 0:
                 failures.append(f"{check} {mode} {corner} {figure[0]:.2f} ps")
+        if session["unclocked"]:
+            unclocked.append(f"{mode} {corner} {len(session['unclocked'])} registers, "
+                             f"first {session['unclocked'][0]}")
         figures.append(f"{mode} {corner} setup {setup[0]:.2f} hold {hold[0]:.2f}")
 
     # Worst paths across bank pins
@@ -109,6 +116,8 @@ def main():
     reasons = []
     if failures:
         reasons.append("negative slack: " + ", ".join(failures))
+    if unclocked:
+        reasons.append("no clock reaches " + ", ".join(unclocked))
     if without_spef:
         reasons.append("top timed without parasitics in " + ", ".join(without_spef))
     if reasons:

@@ -102,6 +102,35 @@ foreach library $libraries {
   }
 }
 
+# OpenSTA drops an arc without a when condition once another arc between the
+# same pins has a condition that holds. The clock gate's falling CLK to GCLK
+# arc is conditional on ENA + SE, so with either held at 1 the rising arc went
+# and shift mode left 1,272 of the bank's 4,229 registers unclocked. Each
+# session reads a copy of the SEQ Liberty without that condition. The enable's
+# own setup and hold arcs are not touched.
+file mkdir [file join $out liberty]
+set gate_condition {(timing_type : combinational_fall;[ \t]*\n)[ \t]*when : "\(ENA\) \+ \(!ENA \* SE\)";[ \t]*\n}
+set read_list {}
+foreach library $libraries {
+  if {![string match "*_SEQ_*" [file tail $library]]} {
+    lappend read_list $library
+    continue
+  }
+  set handle [open $library]
+  set text [read $handle]
+  close $handle
+  set count [regsub -all $gate_condition $text {\1} text]
+  if {$count == 0} {
+    fail "no clock gate condition found in $library"
+  }
+  set copy [file join $out liberty ${mode}_${corner}_[file tail $library]]
+  set handle [open $copy w]
+  puts -nonewline $handle $text
+  close $handle
+  lappend read_list $copy
+}
+set libraries $read_list
+
 set table [open $figures.partial w]
 emit input mode $mode
 emit input corner $corner
@@ -172,13 +201,15 @@ emit annotation partial_drivers $partial
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
+# The checks are enabled ahead of the SDC, whose port budgets time the
+# design once, so that the design is not timed again after it.
 progress "reading constraints"
-set ::clock_tree_built 1
-read_sdc [dict get $inputs UMQ_SDC]
-set_propagated_clock [all_clocks]
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
+set ::clock_tree_built 1
+read_sdc [dict get $inputs UMQ_SDC]
+set_propagated_clock [all_clocks]
 foreach clock [all_clocks] {
   emit clock [get_name $clock] [ps [$clock period]]
 }
@@ -201,8 +232,8 @@ foreach {check side} {setup max hold min} {
 # ----------------------------------------------------------------------------
 # Paths across bank pins
 # ----------------------------------------------------------------------------
-# A clock pin is left out of -through, as a hold search through the bank's
-# clock net did not end in hours on the flat design.
+# Clock pins are left out of -through, as a hold search through them had not
+# ended after 15 minutes on the flat design.
 proc on_clock_net {pin} {
   foreach other [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
     if {[$other is_leaf] && [sta::is_clock $other]} {
@@ -237,7 +268,7 @@ foreach {check side} {setup max hold min} {
     continue
   }
   foreach end $ends {
-    emit crossing $check [ps [get_property $end slack]] \
+    emit crossing $check [ps [$end slack]] \
       [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
   }
   note "Worst $check paths across bank pins"
