@@ -24,7 +24,7 @@ TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                  NUM_CORES=$(BANK_THREADS) \
                  DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: top-synth top-place top-cts top-route top-final top-spine-cut signoff-early-top print-ci-steps
+.PHONY: top-synth top-place top-cts top-clock-report top-route top-final top-spine-cut signoff-early-top print-ci-steps
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -34,6 +34,17 @@ top-place:
 
 top-cts:
 	$(TOP_ORFS) cts
+
+# Clock arrival by tap and bank on the top's tree, one corner a session
+TOP_CLOCK_ODB    ?= $(TOP_RESULTS)/4_cts.odb
+TOP_CLOCK_SDC    ?= $(TOP_RESULTS)/4_cts.sdc
+TOP_CLOCK_CORNER ?= slow
+TOP_CLOCK_VIEWS  ?= $(BUILD)/views
+
+top-clock-report:
+	UMQ_ODB=$(TOP_CLOCK_ODB) UMQ_SDC=$(TOP_CLOCK_SDC) CORNER=$(TOP_CLOCK_CORNER) \
+	  UMQ_BANK_VIEWS=$(TOP_CLOCK_VIEWS) UMQ_PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  UMQ_OUT=$(BUILD)/top_clock openroad -exit -no_splash -threads 2 flow/scripts/top_clock_report.tcl
 
 top-route:
 	$(TOP_ORFS) route

@@ -118,3 +118,37 @@ D8    low       After a fabric reset a fixed three-cycle wait had no        A ha
 D9    low       The bank's port rules read as forbidding inserts during a   Reworded: only scan and removal commands wait for the report    RTL assertions in umq_postctl
                 scan.                                                       (specification 5.7).
 ====  ========  ==========================================================  ==============================================================  ==================================
+
+5 Review of the top's clock structure
+=====================================
+
+The top's own clock structure (specification, sections 10.1 to 10.4)
+replaced the stock tree after its trials (Run: top clock tree, trials). A
+reviewer with no part in it read the requirements, the plan, the
+specification's new sections and the scripts before the first trial, and
+worked cases through the placed top and the bank views in read-only
+sessions. The timing across the bank pins held at both corners (top to
+bank setup about +121 ps at SS and hold about +49 ps at FF), as did the
+trunk's slew (78 ps at most) and the clock gate enables after cloning. The
+findings and their fixes follow.
+
+====  ========  ==========================================================  ==============================================================  ==================================
+Id    Severity  Failing case                                                Fix or reason for none                                          Covered by
+====  ========  ==========================================================  ==============================================================  ==================================
+K1    high      Chains 0 to 3 ended in bank 7, about 200 um from the scan   Each chain passes through its banks first and ends in top        scan_out ports of the top's
+                pins, so scan_out[3] missed its 500 ps func budget by       flops beside the scan pins.                                      sign-off run
+                10.5 ps with ideal clocks and about 42 ps once the tree's
+                derate applies.
+K2    medium    Port paths into registers in the middle of the spine had    Placement repair works to a 30 ps setup margin.                  port budgets of the top's
+                +3.3 ps (post_valid), +19.1 ps (ins_valid) and +30.9 ps                                                                      sign-off run
+                (ins_ready) with ideal clocks, and lose 16 ps to 31 ps
+                to the derate on the clock paths that they do not share.
+K3    low       The lead of the bank branch was set before the tree on an   The lead is set once, after the branch balance, from measured    clock arrival report, both corners
+                estimate of the delay below the taps (160 ps) that the      means.
+                clock gates (37 ps to 56 ps) and the balance raise to
+                173 ps to 210 ps, so its stage landed on the wrong side.
+K4    low       The region of registers outside the spine spanned 91 um     Split into regions of their own, each with a tap.                clock arrival report, both corners
+                by 78 um (half-perimeter 169 um against 59 um for the
+                largest tap region), and would set the target for every
+                other branch.
+====  ========  ==========================================================  ==============================================================  ==================================

@@ -660,14 +660,232 @@ bank insertion delay that the banks' timing views give. Clock gates are
 the platform's ICG behind a wrapper (``umq_clock_gate``), enabled in test
 by ``test_mode`` or ``scan_en``.
 
+10.1 Clock trunk
+----------------
+
+The top's clock tree is built in two parts. A trunk of fixed buffers,
+placed by the clock tree step's own script before the tree builder runs,
+carries clk from its pin to 16 taps along the spine, to three taps for the
+registers south of the spine in the channels and to the eight bank clock
+pins. The tree builder then completes only the nets below the taps. The stock tree
+put the banks and the clock gates on one macro tree and spread the spine's
+registers over 190 ps or more (Run: top clock tree, trials).
+
+clk enters at the south edge in the central channel. Two buffers, about
+60 um apart, carry it up the channel to the root at the spine's centre
+(264.25 um, 122.58 um). The register trunk is a one-sided H-tree along the
+spine. A head buffer beside the root drives one buffer 131.9 um to each
+side, and each level below halves the distance, so that the 16 taps stand
+32.96 um apart at the centres of 16 equal regions of the 527.4 um spine.
+Every tap is reached through the same five buffers (head, three levels and
+the tap) and 247.2 um of wire. The easternmost region holds no register,
+so it has no tap, and the last level 3 buffer drives tap 14 alone.
+
+Trunk buffers are BUFx16f_ASAP7_75t_L, placed FIRM on the free sites of
+the spine rows nearest to their ideal positions, all within 2.6 um of
+them. The trunk nets carry a non-default rule of double width and
+spacing on M2 to M7, and repair is kept off them. The levels are as
+follows. Arrivals are at the slow corner, midway between early and late,
+from placement with the clock wires modelled on M5. They are estimates.
+
+============  ===========  =====  ==============  ============  ============
+Level         Cell         Count  Wire out, um    Stage, ps     Output, ps
+============  ===========  =====  ==============  ============  ============
+input 0       BUFx16f      1      61.2            34.9          34.9
+input 1       BUFx16f      1      62.7            30.2          65.1
+root          BUFx16f      1      1.8             28.1          93.2
+head          BUFx16f      1      131.9 a side    34.0          127.2
+level 1       BUFx16f      2      65.9 a side     59.2          186.3
+level 2       BUFx16f      4      33.0 a side     36.9          223.2
+level 3       BUFx16f      8      16.5 a side     27.5          250.8
+tap           BUFx16f      15     0.6 to 6.8      21.6 to 28.7  268.0 to 279.7
+============  ===========  =====  ==============  ============  ============
+
+A stage is the delay from the previous level's output to this level's
+output, its input wire included. A tap that drives eleven clock gates
+comes 7 ps after one that drives its free buffer alone. The lead between
+the register trunk and the bank branch is set after the tree (section
+10.4), so no delay stage stands in the trunk before it.
+
+The 288 registers more than 10 um south of the spine's band stand in the
+central channel and in the channel along the south edge, below the lower
+banks (y under 5.0 um). They form three regions: the central channel, and
+the south edge west and east of the central channel's centre line. Each
+region has its own tap at its registers' centroid, the central one on the
+channel's centre line. A stem of three BUFx16f runs down the central
+channel from the register trunk's head, 39.2 um apart, to the point on the
+centre line from which the three taps' wires differ least (264.32 um,
+5.07 um). Its last buffer drives the three taps over 23.2 um (west),
+32.3 um (central) and 33.1 um (east). A register north of the spine and
+clear of it stops the step, since no tap reaches it.
+
+Stem and taps are as deep as the spine's taps, but their wires are
+shorter, so one BUFx4 stage at the stem's first buffer brings the channel
+taps to the spine taps. The channel branch's levels are as follows, with
+the same conventions.
+
+============  ===========  =====  ==============  ============  ============
+Level         Cell         Count  Wire out, um    Stage, ps     Output, ps
+============  ===========  =====  ==============  ============  ============
+stem delay    BUFx4        1      0.4             44.6          171.7
+stem 1        BUFx16f      1      39.2            23.1          194.8
+stem 2        BUFx16f      1      39.2            25.3          220.1
+stem 3        BUFx16f      1      23.2 to 33.1    29.9          250.0
+tap           BUFx16f      3      1.1 to 2.0      25.6 to 26.2  275.6 to 276.2
+============  ===========  =====  ==============  ============  ============
+
+The regions' extents on the placed top are as follows. Tap 0, the largest
+spine region, is given for comparison.
+
+===========  =========  ================  ===============  =========  ===============
+Region       Registers  x, um             y, um            Span, um   Farthest, um
+===========  =========  ================  ===============  =========  ===============
+channel      108        263.6 to 265.0    5.3 to 78.7      74.8       41.7
+edge_west    61         228.7 to 263.8    0.7 to 4.5       38.9       21.8
+edge_east    119        264.9 to 319.6    0.7 to 5.0       59.0       32.4
+tap 0        591        1.3 to 33.5       109.5 to 136.5   59.1       29.6
+===========  =========  ================  ===============  =========  ===============
+
+The span is the half-perimeter of the registers' box, and the farthest
+register is measured from the tap's placed cell.
+
+10.2 Taps and clock gates
+-------------------------
+
+A register belongs to the tap region that holds the centre of its cell.
+Each tap drives one short net to a free buffer beside it and to the clock
+gates of its region, which are placed beside it too. The free buffer
+drives the region's ungated registers, and each gate its gated registers
+in the region. The tree builder gets the list of every free net and every
+gated net (and hclk), 99 nets in all, and builds nothing above them. A
+gated net left off the list would get no tree.
+
+A clock gate (the ICG inside ``umq_clock_gate``) whose registers lie in
+more than one region is cloned into each of them. The clone has the same
+cell, the same ENA and SE nets, its CLK on that region's tap net, and the
+region's registers on its own GCLK net. The original keeps the region that
+holds most of its registers. Clones are named after the gate, and their
+nets after the gated net, with ``_tap_N`` added. The 19 gates of the placed
+top give 61 clones: the ten ``u_postctl`` place gates in taps 1, 2, 3, 6
+and 7, its scan gate in those and in tap 8, and the eight ``u_result``
+place gates in taps 11, 12 and 13. The smallest gated branch has two
+registers.
+
+The regions hold the following registers on the placed top. Spine taps
+stand on the spine's centre line (y = 122.58 um), so only their x is
+given.
+
+=========  ==============  ========  =========  ==================
+Tap        Centre, um      Free      Gated      Gates
+=========  ==============  ========  =========  ==================
+0          17.02           591       0          0
+1          49.99           309       495        11
+2          82.95           59        679        11
+3          115.91          13        234        11
+4          148.88          270       0          0
+5          181.84          378       0          0
+6          214.80          195       102        11
+7          247.77          114       62         11
+8          280.73          148       12         1
+9          313.69          277       0          0
+10         346.66          403       0          0
+11         379.62          92        348        8
+12         412.59          118       616        8
+13         445.55          128       132        8
+14         478.51          16        0          0
+channel    264.32, 37.36   108       0          0
+edge_west  243.99, 2.21    61        0          0
+edge_east  294.37, 2.08    119       0          0
+all                        3,399     2,680      80
+=========  ==============  ========  =========  ==================
+
+10.3 Branch balance
+-------------------
+
+The tree builder balances each listed net alone, so the free and gated
+branches of a tap, and the taps among themselves, meet only as the trunk
+left them. After the tree is built, and before timing repair, the tree
+step measures the mean arrival of every branch over its registers at the
+slow corner (rising clk, midway between early and late, placement
+parasitics). The latest branch sets the target. Every branch that is
+earlier by half a delay stage or more gets BUFx4 stages at its head: the
+free buffer's input, or the clock gate's CLK. The branch with the widest
+gap is filled one stage at a time, measured at the head's output, which
+gives the stage delay used to count the stages of the others. The step
+logs every branch's mean before and after.
+
+The project's arrival report (``make top-clock-report``, one corner a
+session) prints, for each tap, the count and the least, mean and largest
+arrival of the free and the gated registers, and for each bank the pin's
+arrival, the view's insertion, their sum and its distance to the top's
+mean.
+
+10.4 Bank branch
+----------------
+
+The bank clock pins stand in four columns, at the middle of each bank's
+spine edge, 65.5 um and 196.4 um each side of the die's centre. A bank
+head beside the root drives one buffer between each pair of columns
+(133.4 um and 395.2 um), which drives one buffer per column on the
+spine's centre line, which drives the north and the south bank pin
+12.6 um away. Every pin is reached through the same three buffers after
+the root, at 223.6 ps to 224.4 ps at the slow corner with the present
+views.
+
+A bank's registers are clocked at the pin's arrival P plus the insertion I
+that the bank's timing view gives, taken as the middle of its rising
+minimum and maximum clock tree paths. The top's registers are clocked at
+their mean arrival R, and P + I must equal R. R is known only once the
+tree is built and balanced, because the delay below the taps depends on
+the clock gates, on the tree's depth below them and on the latest branch,
+to which the balance brings every other. The lead is therefore set once,
+in the tree step, after the branch balance (section 10.3). The step
+measures P and R there at the slow corner, as the balance measures its
+branches, and takes up the lag L = P + I - R with BUFx4 stages at the head
+of the earlier side, one stage at a time until the lag left is under half
+a stage. A positive L delays the register trunk at its head, which feeds
+every spine tap and the channel stem, so every top register moves alike
+and the balance holds. A negative L delays the bank head. Nothing inside a
+bank is changed for it.
+
+With T the taps' mean arrival, the two sides meet without a stage when
+the top's registers come P + I - T after their taps. The figures are as
+follows, at the slow corner, for the trial bank views that the top was
+placed with and for the present ones.
+
+=============================================  ============  ============
+Figure, ps                                     Trial views   Present views
+=============================================  ============  ============
+Bank pin arrival P                             224.5         223.9
+View insertion, least to largest               217.0, 275.9  205.9, 242.7
+Insertion I                                    246.5         224.3
+Taps T                                         275.3         275.3
+Delay below the taps for no stage, P + I - T   195.7         172.9
+=============================================  ============  ============
+
+A top whose registers come later than that after their taps gets stages
+at the bank head, and one whose registers come earlier gets them at the
+register trunk's head. The tree step logs R and L before and after the
+lead. The figures above are from the placed top with the trunk built and
+no tree below the taps, so R and the stage count are not measured there.
+
+The lead holds at the slow corner only. At the fast corner the top's
+trunk keeps 0.62 of its slow delay, while the bank's insertion keeps 0.68
+of it with the trial views and 0.65 with the present ones. If the tree
+below the taps scales as the trunk does, the banks' registers then come
+about 15 ps (trial views) or 6 ps (present views) later than the top's
+mean at the fast corner.
+
 11 Test
 =======
 
 Scan flops replace every flop but the reset synchronizers, by the project's
 own script. Each bank has four chains with pins on its spine edge. The top
-joins bank chain ``k`` of every bank, in bank order, after its own clk
-flops of chain ``k`` (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3), and
-puts its hclk flops on chain 4.
+joins bank chain ``k`` of every bank, in bank order, ahead of its own clk
+flops of chain ``k`` (``scan_in[k]`` to ``scan_out[k]``, k = 0 to 3), so
+that each chain ends in a top flop beside the scan pins, and puts its hclk
+flops on chain 4. The RTL's comment at the bank instances still gives the
+earlier order, top flops first, as the RTL is frozen.
 
 12 ECO
 ======

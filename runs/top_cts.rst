@@ -69,3 +69,53 @@ channel to the spine's centre, then a balanced binary trunk east and west
 along the spine with a tap every 33 um, the tree builder run only below the
 taps (``-clk_nets``), and each bank's clock pin on a trunk node that leads
 the taps by the bank's insertion delay.
+
+Own clock structure, first trials
+=================================
+
+The trunk of the specification's sections 10.1 to 10.4 was built on the
+same placed top (run 13's placement and trial views), after the review of
+its design (design review, section 5, rows K3 and K4 applied; K1 and K2
+change the placement and were not in it). Trial 1 repaired hold with the
+platform's buffers, trial 2 with the HB delay cells freed. Both are run 16
+in the run table.
+
+The arrival report (``make top-clock-report``) gave, for trial 1:
+
+=================================  ==================  ==================
+Figure                             SS                  FF
+=================================  ==================  ==================
+Taps, before the lead              268.0 to 279.7 ps   --
+Top registers, mean                469.6 ps            286.6 ps
+Top registers, spread              426.0 to 486.5 ps   262.7 to 300.3 ps
+Tap means (free branches)          460.8 to 484.5 ps   283.6 to 298.2 ps
+Banks (pin plus view insertion)    +0.0 to +0.8 ps     +21.2 to +21.9 ps
+                                   from the top        from the top
+=================================  ==================  ==================
+
+The tree builder left the taps' own branches about 120 ps below the taps
+at SS, more than the 160 ps that the design first assumed once the clock
+gates are counted, and the bank branch (224.5 ps at the pins plus 246.5 ps
+inside) still led the top's registers by 77.1 ps. The lead step then put
+three stages (75.7 ps) at the register trunk's head. Within a tap the free
+branch spreads by up to 40 ps (tap 0: 429.7 ps to 470.5 ps), and the bank
+view keeps 0.68 of its slow insertion at FF where the top's tree keeps
+0.61, so the banks come 21 ps after the top at FF.
+
+Hold repair found 2,490 endpoints, 2,212 of them scan inputs with small
+misses (mean -6.4 ps) and 269 port registers of the ingress at -62 ps
+(the port budget's reference register is clocked at the mean, and the
+ingress registers 25 ps early, with 29 ps of derate on the insertion).
+
+=====  ==========================  ===========  ====================
+Trial  Hold cells                  Buffers      Share of cell area
+=====  ==========================  ===========  ====================
+1      BUFx2 and up                3,777        about 5.9%
+2      HB delay cells freed        2,730 HB4    5.17% (278.6 of
+                                                5,390.1 um2)
+=====  ==========================  ===========  ====================
+
+Setup after repair was +1.1 ps with scan_out[3] worst, the path that row
+K1 of the review changes. The hold share stays above the 2% aimed at; the
+scan inputs are the cause, as chain neighbours sit on different taps and
+branches.

@@ -121,6 +121,8 @@ export SETUP_SLACK_MARGIN     = 0
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+
 # ============================================================================
 # Finish
 # ============================================================================
