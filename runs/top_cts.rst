@@ -77,7 +77,7 @@ The trunk of the specification's sections 10.1 to 10.4 was built on the
 same placed top (run 13's placement and trial views), after the review of
 its design (design review, section 5, rows K3 and K4 applied; K1 and K2
 change the placement and were not in it). Trial 1 repaired hold with the
-platform's buffers, trial 2 with the HB delay cells freed. Both are run 16
+platform's buffers, trial 2 with the HB delay cells freed. Both are run 17
 in the run table.
 
 The arrival report (``make top-clock-report``) gave, for trial 1:
