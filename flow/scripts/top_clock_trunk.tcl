@@ -12,6 +12,8 @@ set top_clock(scene)        slow
 set top_clock(delay_buffer) BUFx4_ASAP7_75t_L
 set top_clock(stage_delay)  25.0
 
+source [file join [file dirname [info script]] clock_regions.tcl]
+
 # ----------------------------------------------------------------------------
 # Procedures
 # ----------------------------------------------------------------------------
@@ -117,27 +119,6 @@ proc new_buffer {net_name master input x y low high} {
   set moved [place_free $buffer $x $y $low $high FIRM]
   lappend top_clock(placed) [list [$buffer getName] $master $x $y $moved]
   return $net
-}
-
-# Tap region of a cell: its tap index along the spine or, clear of the spine
-# to the south, channel (central channel) or edge_west and edge_east (south
-# edge channel, either side of the central channel)
-proc region_of {inst} {
-  global top_clock
-  set box [$inst getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $top_clock(dbu)}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $top_clock(dbu)}]
-  if {$y > $top_clock(spine_top) + $top_clock(channel_margin)} {
-    utl::error FLW 898 "[$inst getName] stands north of the spine, where no clock tap reaches"
-  }
-  if {$y < $top_clock(edge_top)} {
-    return [expr {$x < $top_clock(channel_x) ? "edge_west" : "edge_east"}]
-  }
-  if {$y < $top_clock(spine_bottom) - $top_clock(channel_margin)} {
-    return channel
-  }
-  set index [expr {int(floor(($x - $top_clock(spine_left)) / $top_clock(tap_pitch)))}]
-  return [expr {min(max($index, 0), $top_clock(taps) - 1)}]
 }
 
 # Rising clk arrival at a pin in ps, midway between early and late, at one
@@ -291,58 +272,19 @@ proc clock_branches {} {
 # ----------------------------------------------------------------------------
 # Floorplan by query
 # ----------------------------------------------------------------------------
-set dbu     $top_clock(dbu)
-set die     [$block getDieArea]
-set core    [$block getCoreArea]
-set die_top [expr {[$die yMax] / double($dbu)}]
-set banks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "umq_bank"} {
-    lappend banks $inst
-  }
-}
-if {[llength $banks] != 8} {
-  utl::error FLW 886 "expected eight umq_bank instances, found [llength $banks]"
-}
-
-# Spine between the bank rows, central channel between the middle columns,
-# south edge channel below the lower row
-set die_middle_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
-set die_middle_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
-set spine_bottom 0.0
-set spine_top    [expr {[$die yMax] / double($dbu)}]
-set edge_top     $die_middle_y
-set channel_west 0.0
-set channel_east [expr {[$die xMax] / double($dbu)}]
-foreach bank $banks {
-  set box [$bank getBBox]
-  if {([$box yMin] + [$box yMax]) / 2.0 / $dbu < $die_middle_y} {
-    set spine_bottom [expr {max($spine_bottom, [$box yMax] / double($dbu))}]
-    set edge_top     [expr {min($edge_top, [$box yMin] / double($dbu))}]
-  } else {
-    set spine_top [expr {min($spine_top, [$box yMin] / double($dbu))}]
-  }
-  if {([$box xMin] + [$box xMax]) / 2.0 / $dbu < $die_middle_x} {
-    set channel_west [expr {max($channel_west, [$box xMax] / double($dbu))}]
-  } else {
-    set channel_east [expr {min($channel_east, [$box xMin] / double($dbu))}]
-  }
-}
-set top_clock(spine_bottom) $spine_bottom
-set top_clock(spine_top)    $spine_top
-set top_clock(edge_top)     $edge_top
-set top_clock(spine_left)   [expr {[$core xMin] / double($dbu)}]
-set spine_length            [expr {([$core xMax] - [$core xMin]) / double($dbu)}]
-set centre_x                [expr {$top_clock(spine_left) + $spine_length / 2}]
-set centre_y                [expr {($spine_bottom + $spine_top) / 2}]
-set channel_x               [expr {($channel_west + $channel_east) / 2}]
-set top_clock(channel_x)    $channel_x
-
-# Four trunk levels below the head give sixteen taps, one every 33 um
-set levels                    4
-set top_clock(taps)           [expr {1 << $levels}]
-set top_clock(tap_pitch)      [expr {$spine_length / $top_clock(taps)}]
-set top_clock(channel_margin) 10.0
+set dbu          $top_clock(dbu)
+set die_top      [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set bounds       [clock_regions $block]
+set spine_bottom [dict get $bounds spine_bottom]
+set spine_top    [dict get $bounds spine_top]
+set spine_length [dict get $bounds spine_length]
+set channel_x    [dict get $bounds channel_x]
+set levels       [dict get $bounds levels]
+set top_clock(spine_left) [dict get $bounds spine_left]
+set top_clock(taps)       [dict get $bounds taps]
+set top_clock(tap_pitch)  [dict get $bounds tap_pitch]
+set centre_x     [expr {$top_clock(spine_left) + $spine_length / 2}]
+set centre_y     [expr {($spine_bottom + $spine_top) / 2}]
 
 utl::info FLW 887 [format "spine %.3f to %.3f um, %.3f um long, %d taps %.3f um apart, root at %.3f %.3f um" \
   $spine_bottom $spine_top $spine_length $top_clock(taps) $top_clock(tap_pitch) $centre_x $centre_y]
@@ -363,7 +305,7 @@ foreach iterm [$clock_net getITerms] {
   } elseif {[string match ICG* $master]} {
     lappend gates $inst
   } else {
-    dict lappend free_sinks [region_of $inst] $iterm
+    dict lappend free_sinks [clock_region $bounds $inst] $iterm
   }
 }
 if {[llength $bank_pins] != 8} {
@@ -381,7 +323,7 @@ foreach gate $gates {
       utl::error FLW 889 "[$gate getName] drives another clock gate"
     }
     set regions [expr {[dict exists $gated_sinks [$gate getName]] ? [dict get $gated_sinks [$gate getName]] : {}}]
-    dict lappend regions [region_of [$iterm getInst]] $iterm
+    dict lappend regions [clock_region $bounds [$iterm getInst]] $iterm
     dict set gated_sinks [$gate getName] $regions
   }
 }

@@ -3,32 +3,34 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_ports.tcl]
+source [file join [file dirname [info script]] clock_regions.tcl]
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-# Boustrophedon order in columns of five microns, going east or west
-proc column_order {flops direction} {
-  set width   [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
-  set columns {}
+# Boustrophedon order in bands five microns wide, going east, west, north
+# or south. Flops are lists of instance, x and y.
+proc band_order {flops direction} {
+  set width  [expr {5 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set along  [expr {$direction in {east west} ? 1 : 2}]
+  set across [expr {3 - $along}]
+  set bands  {}
   foreach flop $flops {
-    dict lappend columns [expr {[lindex $flop 1] / $width}] $flop
+    dict lappend bands [expr {[lindex $flop $along] / $width}] $flop
   }
-  set keys [lsort -integer [dict keys $columns]]
-  if {$direction eq "west"} {
+  set keys [lsort -integer [dict keys $bands]]
+  if {$direction in {west south}} {
     set keys [lreverse $keys]
   }
-  set order {}
-  set north 1
+  set order   {}
+  set forward 1
   foreach key $keys {
-    set column [lsort -integer -index 2 [dict get $columns $key]]
-    if {!$north} {
-      set column [lreverse $column]
+    set band [lsort -integer -index $across [dict get $bands $key]]
+    if {!$forward} {
+      set band [lreverse $band]
     }
-    foreach flop $column {
-      lappend order [lindex $flop 0]
-    }
-    set north [expr {!$north}]
+    lappend order {*}$band
+    set forward [expr {!$forward}]
   }
   return $order
 }
@@ -50,58 +52,21 @@ proc chain_order {flops centre} {
   foreach part [list $east $west] outward {east west} inward {west east} {
     set part  [lsort -integer -index 2 $part]
     set half  [expr {[llength $part] / 2}]
-    lappend order {*}[column_order [lrange $part 0 [expr {$half - 1}]] $outward]
-    lappend order {*}[column_order [lrange $part $half end] $inward]
+    lappend order {*}[band_order [lrange $part 0 [expr {$half - 1}]] $outward]
+    lappend order {*}[band_order [lrange $part $half end] $inward]
   }
-  return $order
+  return [lmap flop $order {lindex $flop 0}]
 }
 
-# Order that enters from the last bank's side of the spine at its far end,
-# sweeps back to x = centre, goes out along the north half of the other side
-# and comes back along its south half, to leave for the central channel.
-proc spine_order {flops centre entry} {
-  set near {}
-  set far  {}
-  foreach flop $flops {
-    if {([lindex $flop 1] >= $centre) == ($entry eq "east")} {
-      lappend near $flop
-    } else {
-      lappend far $flop
+# Tap region and clock branch of a flop: free, or the clock gate on its CLK
+proc clock_group {bounds inst} {
+  set branch free
+  foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      set branch [[$iterm getInst] getName]
     }
   }
-  set exit [expr {$entry eq "east" ? "west" : "east"}]
-  set far  [lsort -integer -index 2 $far]
-  set half [expr {[llength $far] / 2}]
-  set order [column_order $near $exit]
-  lappend order {*}[column_order [lrange $far $half end] $exit]
-  lappend order {*}[column_order [lrange $far 0 [expr {$half - 1}]] $entry]
-  return $order
-}
-
-# Order that comes down the central channel, then goes out west along the
-# upper rows of the strip under the banks and back along its lower rows, and
-# the same to the east, so that it ends beside the scan pins.
-proc channel_order {column strip centre} {
-  set order {}
-  foreach flop [lsort -integer -decreasing -index 2 $column] {
-    lappend order [lindex $flop 0]
-  }
-  set east {}
-  set west {}
-  foreach flop $strip {
-    if {[lindex $flop 1] >= $centre} {
-      lappend east $flop
-    } else {
-      lappend west $flop
-    }
-  }
-  foreach part [list $west $east] outward {west east} inward {east west} {
-    set part [lsort -integer -decreasing -index 2 $part]
-    set half [expr {[llength $part] / 2}]
-    lappend order {*}[column_order [lrange $part 0 [expr {$half - 1}]] $outward]
-    lappend order {*}[column_order [lrange $part $half end] $inward]
-  }
-  return $order
+  return [list [clock_region $bounds $inst] $branch]
 }
 
 # ----------------------------------------------------------------------------
@@ -269,49 +234,32 @@ set centre [expr {([$pin xMin] + [$pin xMax]) / 2}]
 set orders [lrepeat 4 {}]
 lappend orders [chain_order $fabric_flops $centre]
 
-# The central channel and the strip under the lower bank row
-set core        [$block getCoreArea]
-set middle      [expr {([$core yMin] + [$core yMax]) / 2}]
-set spine_south [$core yMin]
-set bank_bottom [$core yMax]
-set gap_west    [$core xMin]
-set gap_east    [$core xMax]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set box [$inst getBBox]
-  if {[$box yMax] > $middle} {
-    continue
-  }
-  set spine_south [expr {max($spine_south, [$box yMax])}]
-  set bank_bottom [expr {min($bank_bottom, [$box yMin])}]
-  if {[$box xMax] <= $centre} {
-    set gap_west [expr {max($gap_west, [$box xMax])}]
-  }
-  if {[$box xMin] >= $centre} {
-    set gap_east [expr {min($gap_east, [$box xMin])}]
-  }
-}
-
-set column {}
-set strip  {}
-set spine  {}
+# Neighbours on different taps or branches differ by 10 to 40 ps of clock
+# arrival, and the short QN to SI wire then needs hold buffers. Chains 0-3
+# therefore pass through whole groups of flops that share a tap region and
+# a branch: the free branch, or the clock gate as synthesized, since the
+# tree step clones a gate per region later. A synchronizer goes with its
+# first stage.
+set bounds   [clock_regions $block]
+set group_of {}
+set spine    {}
+set channels {}
 foreach flop $core_flops {
-  lassign $flop inst x y
-  if {$y < $bank_bottom} {
-    lappend strip $flop
-  } elseif {$y < $spine_south && $x >= $gap_west && $x < $gap_east} {
-    lappend column $flop
+  set inst  [lindex $flop 0]
+  set group [clock_group $bounds $inst]
+  dict set group_of $inst $group
+  if {[dict exists $second_stage [$inst getName]]} {
+    set second [dict get $second_stage [$inst getName]]
+    dict set group_of $second [clock_group $bounds $second]
+  }
+  if {[string is integer [lindex $group 0]]} {
+    dict lappend spine $group $flop
   } else {
-    lappend spine $flop
+    dict lappend channels $group $flop
   }
 }
 
-# Chains 0-3 share the clk flops evenly, counting a synchronizer as two. The
-# channel flops are dealt out in turn from the pin end of one path through
-# the channel, so that every chain ends beside the scan pins. The spine flops
-# then go in four bands from south to north, each sized to fill its chain.
+# Chains 0-3 share the clk flops evenly, counting a synchronizer as two
 set weight {}
 set total  0
 foreach flop $core_flops {
@@ -324,30 +272,101 @@ for {set k 0} {$k < 4} {incr k} {
   lappend targets [expr {$total / 4 + ($k < $total % 4)}]
 }
 
-set channel_parts [lrepeat 4 {}]
-set filled        [lrepeat 4 0]
-set path          [channel_order $column $strip $centre]
-set count         [llength $path]
-for {set i 0} {$i < $count} {incr i} {
-  set inst [lindex $path $i]
-  set k    [expr {($count - 1 - $i) % 4}]
-  lset channel_parts $k end+1 $inst
-  lset filled $k [expr {[lindex $filled $k] + [dict get $weight $inst]}]
+# Every chain ends on a group south of the spine, walked along its longer
+# side towards the scan pins. The heaviest walk is dealt alternately into
+# two until each chain can end on one. Walks go to the chain with the
+# lightest end so far.
+set walks {}
+dict for {group flops} $channels {
+  set xs [lmap flop $flops {lindex $flop 1}]
+  set ys [lmap flop $flops {lindex $flop 2}]
+  set west  [tcl::mathfunc::min {*}$xs]
+  set east  [tcl::mathfunc::max {*}$xs]
+  set south [tcl::mathfunc::min {*}$ys]
+  set north [tcl::mathfunc::max {*}$ys]
+  if {$east - $west >= $north - $south} {
+    set direction [expr {$west + $east < 2 * $centre ? "east" : "west"}]
+  } else {
+    set direction [expr {$south + $north > 2 * [$pin yMin] ? "south" : "north"}]
+  }
+  set walk [band_order $flops $direction]
+  lappend walks [list [tcl::mathop::+ {*}[lmap flop $walk {dict get $weight [lindex $flop 0]}]] $walk]
+}
+while {[llength $walks] < 4} {
+  set walks [lsort -integer -decreasing -index 0 $walks]
+  set walks [lassign $walks heaviest]
+  set walk  [lindex $heaviest 1]
+  if {[llength $walk] < 2} {
+    utl::error FLW 825 "too few clk flops south of the spine to end four chains beside the scan pins"
+  }
+  foreach start {0 1} {
+    set half {}
+    for {set i $start} {$i < [llength $walk]} {incr i 2} {
+      lappend half [lindex $walk $i]
+    }
+    lappend walks [list [tcl::mathop::+ {*}[lmap flop $half {dict get $weight [lindex $flop 0]}]] $half]
+  }
+}
+set ends   [lrepeat 4 {}]
+set filled [lrepeat 4 0]
+foreach entry [lsort -integer -decreasing -index 0 $walks] {
+  lassign $entry load walk
+  set k [lsearch -exact $filled [tcl::mathfunc::min {*}$filled]]
+  lset ends $k [concat [lindex $ends $k] $walk]
+  lset filled $k [expr {[lindex $filled $k] + $load}]
 }
 
-set spine [lsort -integer -index 2 $spine]
-set next  0
+# The spine groups are walked region by region from the last bank's end of
+# the spine, and the groups of a region alternate in direction, so that the
+# last one leaves towards the next region. The chain whose end starts
+# nearest the last bank takes the first group and a piece of the walk from
+# there on. The others begin on the next three groups, near the last bank
+# too, and then take the following pieces.
+set outward [expr {[lindex $entries 0] >= $centre ? "west" : "east"}]
+set inward  [expr {$outward eq "west" ? "east" : "west"}]
+set regions [lsort -integer -unique [lmap group [dict keys $spine] {lindex $group 0}]]
+if {$outward eq "west"} {
+  set regions [lreverse $regions]
+}
+set group_walks {}
+foreach region $regions {
+  set groups    [lsort -index 1 [lsearch -all -inline -index 0 [dict keys $spine] $region]]
+  set direction [expr {[llength $groups] % 2 ? $outward : $inward}]
+  foreach group $groups {
+    lappend group_walks [band_order [dict get $spine $group] $direction]
+    set direction [expr {$direction eq "west" ? "east" : "west"}]
+  }
+}
+
+set ranked {}
 for {set k 0} {$k < 4} {incr k} {
-  set band {}
-  set need [expr {[lindex $targets $k] - [lindex $filled $k]}]
-  while {$next < [llength $spine] && ($need > 0 || $k == 3)} {
-    set flop [lindex $spine $next]
-    lappend band $flop
+  lappend ranked [list $k [lindex $ends $k 0 1]]
+}
+set ranked [lsort -integer -index 1 $ranked]
+if {$outward eq "west"} {
+  set ranked [lreverse $ranked]
+}
+set ranked [lmap entry $ranked {lindex $entry 0}]
+
+set openings [lrepeat 4 {}]
+foreach k [lrange $ranked 1 end] walk [lrange $group_walks 1 3] {
+  lset openings $k $walk
+}
+set path [concat [lindex $group_walks 0] {*}[lrange $group_walks 4 end]]
+set next 0
+foreach k $ranked {
+  set piece {}
+  set need  [expr {[lindex $targets $k] - [lindex $filled $k]}]
+  foreach flop [lindex $openings $k] {
+    incr need -[dict get $weight [lindex $flop 0]]
+  }
+  while {$next < [llength $path] && ($need > 0 || $k == [lindex $ranked end])} {
+    set flop [lindex $path $next]
+    lappend piece $flop
     incr need -[dict get $weight [lindex $flop 0]]
     incr next
   }
-  set entry [expr {[lindex $entries $k] >= $centre ? "east" : "west"}]
-  lset orders $k [concat [spine_order $band $centre $entry] [lindex $channel_parts $k]]
+  lset orders $k [lmap flop [concat [lindex $openings $k] $piece [lindex $ends $k]] {lindex $flop 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -387,5 +406,14 @@ for {set k 0} {$k < 5} {incr k} {
     puts $report [format "  %-70s %9.3f %9.3f" [$flop getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
   utl::info FLW 826 "scan chain $k: $length top flops before scan_out\[$k\]"
+  if {$k < 4} {
+    set changes 0
+    for {set i 1} {$i < $length} {incr i} {
+      if {[dict get $group_of [lindex $chain $i]] ne [dict get $group_of [lindex $chain $i-1]]} {
+        incr changes
+      }
+    }
+    utl::info FLW 832 "scan chain $k: $changes changes of clock tap or branch between top flops"
+  }
 }
 close $report
