@@ -13,6 +13,7 @@ ECO_BASE_ODB     ?= $(BANK_RESULTS)/6_final.odb
 ECO_ODB          ?= $(ECO_BANK_RESULTS)/6_final.odb
 
 .PHONY: eco-tree eco-sim eco-class-base eco-class-fault signoff-eco-function eco-count eco-count-fault
+.PHONY: eco-synth eco-cones eco-cones-check
 
 # ----------------------------------------------------------------------------
 # ECO tree
@@ -55,6 +56,50 @@ eco-class-fault:
 signoff-eco-function: eco-tree
 	signoff run signoff/umq_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_eco
 	signoff run signoff/umq_bank_eco.toml --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank_eco
+
+# ----------------------------------------------------------------------------
+# ECO netlist
+# ----------------------------------------------------------------------------
+ECO_WORK    ?= $(BUILD)/eco/flow/umq_bank
+ECO_THREADS ?= 2
+
+ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(abspath eco/umq_bank_eco.config.mk) \
+             UMQ_ECO_TREE=$(abspath $(ECO_TREE)) \
+             WORK_HOME=$(abspath $(ECO_WORK)) \
+             FLOW_VARIANT=eco \
+             NUM_CORES=$(ECO_THREADS) \
+             DONT_USE_CELLS='$(BANK_DONT_USE)'
+
+# Synthesis of the patched tree with the base's settings
+eco-synth: eco-tree
+	$(ECO_ORFS) synth
+
+# ECO nets matched to routed base nets by simulation; only unmatched logic is
+# added, at patch points whose old drivers stay in place, before the round.
+ECO_CONES_WORK ?= $(BUILD)/eco/cones
+ECO_CONES_ODB  ?= $(ECO_BANK_RESULTS)/5_eco_cones.odb
+ECO_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ECO_LIBS        = $(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
+                  $(ECO_LIB_DIR)/fakeram7_64x256.lib $(ECO_LIB_DIR)/fakeram_256x64.lib
+ECO_NETLIST     = printf 'read_db %s\nwrite_verilog -remove_cells {TAPCELL* FILLER* DECAP*} %s\n' $(1) $(2) \
+                  | openroad -exit -no_splash -threads 1 > $(2).log 2>&1 || { tail -5 $(2).log; false; }
+
+eco-cones:
+	mkdir -p $(ECO_CONES_WORK)
+	$(call ECO_NETLIST,$(ECO_BASE_ODB),$(ECO_CONES_WORK)/base_final.v)
+	python3 eco/eco_cones.py $(ECO_CONES_WORK)/base_final.v $(ECO_BANK_RESULTS)/1_2_yosys.v --libs $(ECO_LIBS) \
+	  --edit $(ECO_CONES_WORK)/edit.tcl --report $(ECO_CONES_WORK)/cones.txt
+	ECO_BASE_ODB=$(ECO_BASE_ODB) ECO_EDIT=$(ECO_CONES_WORK)/edit.tcl ECO_OUT_ODB=$(ECO_CONES_ODB) \
+	  openroad -exit -no_splash -threads $(ECO_THREADS) eco/eco_cones.tcl > $(ECO_CONES_WORK)/eco_cones.log 2>&1 \
+	  || { tail -20 $(ECO_CONES_WORK)/eco_cones.log; false; }
+	grep "^ECO cones" $(ECO_CONES_WORK)/eco_cones.log
+
+# The patched database against the ECO netlist, at every register input and port
+eco-cones-check:
+	$(call ECO_NETLIST,$(ECO_CONES_ODB),$(ECO_CONES_WORK)/edited.v)
+	python3 eco/eco_cones.py $(ECO_CONES_WORK)/base_final.v $(ECO_BANK_RESULTS)/1_2_yosys.v --libs $(ECO_LIBS) \
+	  --check $(ECO_CONES_WORK)/edited.v
 
 # ----------------------------------------------------------------------------
 # Cells added, removed, resized or moved
