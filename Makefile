@@ -147,6 +147,7 @@ signoff-top:
 
 signoff:
 	$(MAKE) bank-final
+	$(MAKE) bank-close
 	$(MAKE) bank-views
 	$(MAKE) top-final BANK_VIEWS=$(abspath $(BUILD)/views)
 	$(MAKE) -k signoff-checks
@@ -176,13 +177,13 @@ check-floorplan-fault:
 	echo "floorplan check failed on the rotated key SRAM, as it must"
 
 scan-shift:
-	SCAN_WORK=$(BUILD)/scan scripts/scan_shift.sh $(BANK_RESULTS)/6_final.v \
+	SCAN_WORK=$(BUILD)/scan scripts/scan_shift.sh $(BANK_CLOSED)/6_final.v \
 	  $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt
 
 # The shift must fail on two neighbouring flops that swap scan inputs
 scan-shift-fault:
 	mkdir -p $(BUILD)/scan/fault
-	UMQ_NETLIST=$(BANK_RESULTS)/6_final.v UMQ_BAD_NETLIST=$(BUILD)/scan/fault/umq_bank.v \
+	UMQ_NETLIST=$(BANK_CLOSED)/6_final.v UMQ_BAD_NETLIST=$(BUILD)/scan/fault/umq_bank.v \
 	  UMQ_CHAIN_REPORT=$(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt \
 	  openroad -exit -no_splash -threads 2 tests/faults/swap_scan_inputs.tcl
 	! SCAN_WORK=$(BUILD)/scan/fault scripts/scan_shift.sh $(BUILD)/scan/fault/umq_bank.v \

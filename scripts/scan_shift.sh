@@ -10,7 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 flow_home=${FLOW_HOME:-/opt/orfs/flow}
 bank_flow=$root/build/flow/umq_bank
-netlist=${1:-$bank_flow/results/asap7/umq_bank/base/6_final.v}
+netlist=${1:-$bank_flow/results/asap7/umq_bank/eco_round/6_final.v}
 report=${2:-$bank_flow/reports/asap7/umq_bank/base/3_scan_chains.rpt}
 work=${SCAN_WORK:-$root/build/scan}
 log=$work/scan_shift.log

@@ -6,8 +6,8 @@ design  = "designs/umq_bank.json"
 
 [files]
 synth = "build/flow/umq_bank/results/asap7/umq_bank/base/1_2_yosys.v"
-odb   = "build/flow/umq_bank/results/asap7/umq_bank/base/6_final.odb"
-gds   = "build/flow/umq_bank/results/asap7/umq_bank/base/6_final.gds"
+odb   = "build/flow/umq_bank/results/asap7/umq_bank/eco_round/6_final.odb"
+gds   = "build/flow/umq_bank/results/asap7/umq_bank/eco_round/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

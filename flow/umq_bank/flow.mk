@@ -75,12 +75,12 @@ bank-views-place:
 # a variant of its own, whose finish report and GDS follow. BANK_ECO_EDIT
 # names an edit script (a functional ECO's from eco/), BANK_ECO_REROUTE nets
 # whose wires go although their pins stay (those of a DRT-1231 stop among
-# them). Sign-off's parasitics must belong to the input database.
+# them). The parasitics must belong to the input database: the flow's own
+# extraction at the finish stage, or sign-off's.
 BANK_ECO_VARIANT      ?= eco_round
 BANK_ECO_INPUT        ?= $(BANK_RESULTS)
-BANK_ECO_SIGNOFF      ?= $(BUILD)/signoff/umq_bank
-BANK_ECO_SPEF         ?= slow $(abspath $(BANK_ECO_SIGNOFF))/parasitics/SS.spef \
-                         fast $(abspath $(BANK_ECO_SIGNOFF))/parasitics/FF.spef
+BANK_ECO_SPEF         ?= slow $(abspath $(BANK_ECO_INPUT))/6_final.spef \
+                         fast $(abspath $(BANK_ECO_INPUT))/6_final.spef
 BANK_ECO_EDIT         ?=
 BANK_ECO_REROUTE      ?=
 BANK_ECO_SETUP_MARGIN ?= 2
@@ -108,3 +108,15 @@ bank-eco-round:
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-gds
+
+# ----------------------------------------------------------------------------
+# Closed bank
+# ----------------------------------------------------------------------------
+# The routed bank's last misses are repaired by one ECO round, whose result
+# is the bank that sign-off, the views and the traffic-class ECO read.
+BANK_CLOSED = $(BANK_WORK)/results/asap7/umq_bank/eco_round
+
+.PHONY: bank-close
+
+bank-close:
+	$(MAKE) bank-eco-round BANK_ECO_EDIT=flow/scripts/bank_close.tcl

@@ -17,5 +17,7 @@ set_max_transition 280 [current_design]
 # The detailed route of run 7 cost up to 14 ps of hold at the descriptor
 # SRAMs' data pins against global route's estimates. Repair sees 15 ps more
 # hold uncertainty at every SRAM clock pin, and the specification's 10 ps
-# elsewhere.
+# elsewhere. An uncertainty set on a pin replaces the clock's for both
+# checks, so the pins carry the clock's setup uncertainty as well.
+set_clock_uncertainty -setup 30 [get_pins */u_ram/clk]
 set_clock_uncertainty -hold 25 [get_pins */u_ram/clk]

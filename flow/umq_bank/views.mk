@@ -2,7 +2,7 @@
 # views.mk : bank hand-off views from the routed database
 # ============================================================================
 
-VIEWS_SOURCE  ?= $(BANK_RESULTS)
+VIEWS_SOURCE  ?= $(BANK_CLOSED)
 VIEWS_DIR     ?= $(BUILD)/views
 VIEWS_WORK    ?= $(VIEWS_DIR)/work
 VIEWS_CORNERS := slow typical fast
