@@ -9,11 +9,11 @@
 # flow constraints now give them.
 set_clock_uncertainty -setup 30 [get_pins */u_ram/clk]
 
-# The resized cells stand beside the scan enable pin of a successor flop,
-# whose access point the router then lost (DRT-1231) while the old wire of
-# its net still ended there. That net is routed again.
+# The router stopped on the scan enable pin of a successor flop that the
+# round did not touch (DRT-1231, no access point) while the old wire of its
+# net still ended there. That net is routed again.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match {u_rows/successor?248?$_DFFE_PP_} [$inst getName]]} {
+  if {[string match {u_rows/successor*248*_DFFE_PP_} [$inst getName]]} {
     lappend ::eco_reroute_nets [[[$inst findITerm SE] getNet] getName]
   }
 }
