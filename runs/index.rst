@@ -30,6 +30,10 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 13     top     8a66041          placement    +3.3       --          --           --        --     --         top_cts.rst (trial bank views)
 14     top     8a66041          clock tree   --         --          -55.9        --        --     --         top_cts.rst (three trials, stopped)
 15     bank    cf3db56          sign-off     -0.54      -0.54       +1.5         --        0      4,428      bank_second_pass.rst
+16     bank    e3fef5c          route, GDS   +3.86      0           +3.03        0         0      4,218      bank_third_pass.rst
+17     top     69feef0          clock tree   +1.1       --          2,730 bufs   --        --     --         top_cts.rst (own trunk, old placement)
+18     top     307297f          route (glb)  -1.04      --          536 bufs     50,060    --     --         top_route.rst (stopped in overflow)
+19     bank    c54fab3          ECO round    +6.69      0           --           0         0      --         bank_third_pass.rst (make bank-close)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -40,5 +44,9 @@ Runs 9 to 15 were built from the RTL at commit 11fc40e (bank) and 01a2e23
 (top). Runs 13 and 14 used trial bank views from the clock tree database of
 run 10, with placement estimates. The DRC column of run 12 counts the
 router's own violations; sign-off's deck passed on run 15, whose routing
-check found the same short.
+check found the same short. Runs 16 to 19 use the same RTL; the WNS of
+runs 16 and 19 is the flow's own, which ran without the setup uncertainty
+at the SRAM clock pins until run 19 (bank_third_pass.rst). Run 18's WNS
+is after the clock tree's repair, and its overflow is global route's first
+pass.
 

@@ -22,7 +22,7 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Die from the outline
 set channel     5.0
-set spine       25.0
+set spine       $::env(TOP_SPINE_HEIGHT)
 set site_width  0.054
 set row_pair    0.540
 set die_width   [expr {4 * $bank_width + 5 * $channel}]

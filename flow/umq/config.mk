@@ -36,6 +36,7 @@ export ADDITIONAL_LIBS  = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
 else
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/umq_bank.lef
 export ADDITIONAL_LIBS = $(BANK_VIEWS)/umq_bank_slow.lib
+export ADDITIONAL_GDS  = $(BANK_VIEWS)/umq_bank.gds
 endif
 
 # ============================================================================
@@ -81,6 +82,7 @@ export ADDER_MAP_FILE          =
 export DIE_AREA           = 0 0 465 232
 export CORE_AREA          = 0 0 465 232
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export TOP_SPINE_HEIGHT  ?= 25.0
 export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1

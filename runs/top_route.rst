@@ -1,0 +1,98 @@
+.. ==========================================================================
+.. top_route.rst : top placed on the routed bank's views, clock, route
+.. ==========================================================================
+
+=================================
+Run: top on the final bank views
+=================================
+
+The top ``umq`` from the frozen RTL was placed again on the views of the
+routed bank of run 16 (``make bank-views``), with the review's fixes to
+the scan order and the placement margin and with chains ordered by clock
+branch, and its own clock structure was built (run 18). Global routing
+did not converge, so the top has no detailed route, GDS or sign-off run.
+
+Placement and clock
+===================
+
+The scan chains change clock tap or branch 26, 15, 26 and 30 times
+between neighbouring top flops (chains 0 to 3), against about 3,060 in all
+with the location order. The arrival report gave:
+
+=================================  ==================  ==================
+Figure                             SS                  FF
+=================================  ==================  ==================
+Taps, before the lead              267.8 to 279.3 ps   --
+Lead at the register trunk's head  one stage, 26.9 ps  --
+Top registers, mean                426.1 ps            261.1 ps
+Top registers, spread              379.3 to 441.6 ps   235.8 to 273.8 ps
+Banks (pin plus the view's         +3.1 to +3.6 ps     +19.2 to +19.7 ps
+middle insertion) from the top
+=================================  ==================  ==================
+
+Hold repair after the tree found 331 endpoints and inserted 536 HB4
+cells, 54.7 um2 or 1.06% of the top's 5,158.1 um2 of cells, where the
+first trial on the location order had needed 2,730 (5.17%). Setup after
+the tree's repair was -1.04 ps, at the bank 0 end of ``scan_in[0]``
+(about 330 um of wire from its pin); the repair at global route, with its
+15 ps margin, did not get to run.
+
+The lead takes the bank's insertion as the middle of the view's minimum and
+maximum clock tree paths (161.4 ps and 253.0 ps at SS). With the SRAMs now
+clocked two buffers above their leaves, the minimum is an SRAM pin, and
+the middle lies 17.4 ps below the mean arrival at the bank's registers
+that the view's session logs (224.6 ps). The banks' registers therefore
+come about 21 ps after the top's at SS and 24 ps at FF, inside the own
+arrival check's window of 50 ps but not centred. The lead should read the
+registers' mean.
+
+Global route
+============
+
+The global route stopped in overflow. With the platform's layer
+adjustment of 0.25 the first pass left 50,060 gcell overflows, on the
+horizontal layers (M2 28,730, M4 12,947, M6 5,929). Thirty extra
+iterations did not clear them, and the router then started another thirty
+after dropping the trunk's non-default rules on five nets, so the run was
+stopped. With an adjustment of 0.10 the first pass still left 37,014.
+
+The overflows lie in the spine, most in the 5 um next to each bank row:
+
+===================  ===========
+Rows (y, um)         Overflow
+===================  ===========
+105 to 110 (band)    608
+110 to 115           19,188
+115 to 120           5,598
+120 to 125           4,691
+125 to 130           2,717
+130 to 135           25,192
+===================  ===========
+
+They run along the spine from x = 50 um to 450 um, in every bank column.
+The nets in the worst gcell (capacity 24, demand 70, at 161.9 um,
+133.4 um) are the repeater segments of the broadcast buses that run from
+bank column to bank column (``remove_cs_index_a``, ``ins_cst_index_b``,
+``remove_entry``, ``ins_desc``), which join a north and a south bank pin
+in each column. The spine cut of run 13 counted 1,009 such nets against
+2,404 free tracks at one cut, but the spine's own cells (36% of its area)
+take much of M2 and M4 for their local wiring, and the bus segments bend
+into the rows beside the pins. By this global route, the spine at 25 um does not carry both.
+
+A probe with a taller spine (``TOP_SPINE_HEIGHT`` of 29.9 um, a die of
+528.498 um by 250.020 um or 132,135 um2 within the outline goal) was
+placed and given its clock tree in the same way, and global routing's
+first pass left 32,803 overflows (M2 15,691, M4 9,452, M6 4,705), a third
+fewer, with the spine rows still the worst and a new band of vertical
+overflow along the central channel. The height alone does not clear it.
+
+Open
+====
+
+* The top's route. The taller spine cut the first pass's overflow by a
+  third. How much the banks' bands (568 free M6 tracks a bank) carry, and
+  whether the broadcast buses can be moved onto them or given fewer
+  repeater bends beside the pins, is still to be read from the congestion
+  map.
+* The lead's bank insertion, as above.
+* Setup at the bank 0 end of ``scan_in[0]`` (-1.04 ps after the tree).
