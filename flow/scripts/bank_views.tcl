@@ -44,10 +44,22 @@ if {$::env(VIEWS_SPEF) eq "placement"} {
 # ----------------------------------------------------------------------------
 # The port budgets follow the built tree. The timing view leaves out the
 # clock port's driving cell, which write_timing_model would add to every arc.
-set ::clock_tree_built 1
+set placed [expr {$::env(VIEWS_SPEF) eq "placement"}]
+set ::clock_tree_built [expr {!$placed}]
 set ::views_without_clock_driver [expr {$liberty ne ""}]
 read_sdc $::env(BANK_FUNC_SDC)
-set_propagated_clock [all_clocks]
+
+# A placed bank has no clock tree: its clock net alone reads some 3 ns and
+# 2 pF at the pin. Its view takes one buffer at the pin, as the tree's root
+# will be, and an ideal clock with the insertion that the routed bank is
+# expected to have.
+if {$placed} {
+  insert_buffer -net clk -buffer_cell BUFx16f_ASAP7_75t_R -buffer_name clk_view_root
+  set_clock_latency $::env(VIEWS_PLACED_LATENCY) [get_clocks clk]
+  set register_arrival $::env(VIEWS_PLACED_LATENCY)
+} else {
+  set_propagated_clock [all_clocks]
+}
 
 # The top derates every cell, this view's arcs among them, so the view keeps
 # only the SRAMs' own derate, which the top cannot reach inside it
@@ -56,7 +68,10 @@ if {$liberty ne ""} {
   set_timing_derate -late  1.0
 }
 
-puts [format "clock clk mean arrival at the registers, %s: %.1f ps" $corner [mean_clock_arrival clk]]
+if {!$placed} {
+  set register_arrival [mean_clock_arrival clk]
+}
+puts [format "clock clk mean arrival at the registers, %s: %.1f ps" $corner $register_arrival]
 
 # ----------------------------------------------------------------------------
 # Output
@@ -94,8 +109,11 @@ if {$resolved ne ""} {
     }
     append maps "  voltage_map ($name, [expr {$kind eq "POWER" ? $voltage : 0}]);\n"
   }
+  # The top's clock lead reads the registers' mean arrival, which the
+  # view's clock tree paths (an SRAM pin at the minimum) do not give.
+  set note [format "  /* clk register arrival mean %.1f ps */\n" $register_arrival]
   set handle [open $liberty w]
-  puts -nonewline $handle [string map [list $nominal "$nominal$maps"] $text]
+  puts -nonewline $handle [string map [list $nominal "$nominal$maps$note"] $text]
   close $handle
   puts "Wrote $liberty"
 }

@@ -76,6 +76,9 @@ foreach kind {min_clock_tree_path max_clock_tree_path} {
   lappend insertion $value
 }
 lassign $insertion insertion_min insertion_max
+if {![regexp {/\* clk register arrival mean ([0-9.]+) ps \*/} $text -> register_arrival]} {
+  give_up "$bank_view notes no mean register arrival for the bank's clk"
+}
 
 source [file join $::env(UMQ_PLATFORM_DIR) setRC.tcl]
 set_wire_rc -clock -layer M5
@@ -219,7 +222,6 @@ say [format "%-8s %8s   %s" all "" [spread $all]]
 # ----------------------------------------------------------------------------
 # Banks
 # ----------------------------------------------------------------------------
-set insertion_mid [expr {($insertion_min + $insertion_max) / 2}]
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "umq_bank"} {
@@ -230,12 +232,12 @@ if {[llength $banks] != 8} {
   give_up "[llength $banks] instances of umq_bank, not 8"
 }
 say ""
-say [format "Bank clock pins, view insertion %.1f to %.1f ps (middle %.1f ps)" $insertion_min $insertion_max $insertion_mid]
+say [format "Bank clock pins, view insertion %.1f to %.1f ps, registers' mean %.1f ps" $insertion_min $insertion_max $register_arrival]
 say [format "%-8s %8s %8s %8s %10s" bank pin inside sum to_top]
 foreach bank [lsort -dictionary $banks] {
   set pin_arrival [arrival $bank/clk]
-  set sum [expr {$pin_arrival + $insertion_mid}]
-  say [format "%-8s %8.1f %8.1f %8.1f %+10.1f" $bank $pin_arrival $insertion_mid $sum [expr {$sum - $top_mean}]]
+  set sum [expr {$pin_arrival + $register_arrival}]
+  say [format "%-8s %8.1f %8.1f %8.1f %+10.1f" $bank $pin_arrival $register_arrival $sum [expr {$sum - $top_mean}]]
 }
 
 say ""

@@ -183,6 +183,17 @@ proc bank_insertion {liberty} {
   return $found
 }
 
+# Mean clock arrival at the bank's registers, in ps, as its view notes it
+proc bank_register_arrival {liberty} {
+  set handle [open $liberty]
+  set text [read $handle]
+  close $handle
+  if {![regexp {/\* clk register arrival mean ([0-9.]+) ps \*/} $text -> value]} {
+    utl::error FLW 879 "$liberty notes no mean register arrival for the bank's clk"
+  }
+  return $value
+}
+
 # The slow bank view that the flow reads
 proc bank_liberty {} {
   set liberty [lsearch -inline -glob $::env(SLOW_LIB_FILES) *umq_bank*]

@@ -71,7 +71,8 @@ foreach key [lsort -dictionary -index 0 [dict keys $after]] {
 # ----------------------------------------------------------------------------
 # Bank lead
 # ----------------------------------------------------------------------------
-# Bank pin arrival plus the view's insertion must meet the top's mean
+# Bank pin arrival plus the bank's mean register arrival from its view must
+# meet the top's mean
 # register arrival, both measured here on the balanced tree. The earlier
 # side gets delay buffers at its head: the bank branch, or the register
 # trunk, which the channel stem shares, so every top register moves alike
@@ -88,8 +89,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set top_mean  [mean_arrival $registers $top_clock(scene)]
 set bank_mean [mean_arrival $bank_pins $top_clock(scene)]
-lassign [bank_insertion [bank_liberty]] insertion_min insertion_max
-set insertion [expr {($insertion_min + $insertion_max) / 2}]
+set insertion [bank_register_arrival [bank_liberty]]
 set lag       [expr {$bank_mean + $insertion - $top_mean}]
 utl::info FLW 932 [format "top registers %.1f ps, bank pins %.1f ps plus %.1f ps inside, %+.1f ps from the top" \
   $top_mean $bank_mean $insertion $lag]

@@ -82,7 +82,11 @@ export ADDER_MAP_FILE          =
 export DIE_AREA           = 0 0 465 232
 export CORE_AREA          = 0 0 465 232
 export FOOTPRINT_TCL      = $(FLOW_SCRIPTS)/top_floorplan.tcl
-export TOP_SPINE_HEIGHT  ?= 25.0
+# The spine carries the broadcast buses and the banks' results east and west
+# beside its own cells. At 25 um its global route overflowed (run 18), so it
+# takes what the outline allows: 29.4 um rounds up to 29.6 um in a die
+# 249.48 um high.
+export TOP_SPINE_HEIGHT  ?= 29.4
 export IO_CONSTRAINTS     = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1

@@ -103,3 +103,29 @@ bank-views-trial:
 	    $(VIEWS_ORFS) WORK_HOME=$(abspath $(TRIAL_VIEWS))/work run \
 	    RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=trial_$$corner || exit 1; \
 	done
+
+# ----------------------------------------------------------------------------
+# Early views from the placed bank
+# ----------------------------------------------------------------------------
+# Abstract and slow and fast Liberty of the placed bank, with placement
+# estimates for its wires, so that the top can be placed and its route tried
+# while the bank routes. Nothing is signed off on them. Their clock is
+# ideal, with the routed bank's mean register arrival at SS (224.6 ps, run
+# 19) at both corners, so hold across the bank pins is not judged on them.
+EARLY_VIEWS_DIR     ?= $(BUILD)/views_early
+EARLY_VIEWS_LATENCY ?= 224.6
+EARLY_VIEWS_ODB      = VIEWS_ODB=$(abspath $(BANK_RESULTS)/3_place.odb) VIEWS_SPEF=placement \
+                       VIEWS_PLACED_LATENCY=$(EARLY_VIEWS_LATENCY)
+
+.PHONY: bank-views-early
+
+bank-views-early: VIEWS_WORK = $(EARLY_VIEWS_DIR)/work
+bank-views-early:
+	mkdir -p $(EARLY_VIEWS_DIR)
+	$(EARLY_VIEWS_ODB) VIEWS_LEF=$(abspath $(EARLY_VIEWS_DIR))/umq_bank.lef \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_lef.tcl) RUN_LOG_NAME_STEM=views_lef
+	for corner in slow fast; do \
+	  $(EARLY_VIEWS_ODB) VIEWS_CORNER=$$corner VIEWS_LIBERTY=$(abspath $(EARLY_VIEWS_DIR))/umq_bank_$$corner.lib \
+	    $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_$$corner \
+	    || exit 1; \
+	done
