@@ -7,7 +7,7 @@ BUILD        ?= build
 THREADS      ?= 4
 FLOW_THREADS ?= 8
 
-.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault xcheck xcheck-fault scan-shift scan-shift-fault clean
+.PHONY: all sim lint model hash ci signoff-function signoff-early-bank check-floorplan check-floorplan-fault xcheck xcheck-fault scan-shift scan-shift-fault top-scan-shift top-scan-shift-fault clean
 
 all: sim
 
@@ -190,6 +190,27 @@ scan-shift-fault:
 	  $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt > $(BUILD)/scan/fault/run.log 2>&1
 	grep -q "^SCAN FAIL chain 2 cycle " $(BUILD)/scan/fault/run.log
 	echo "scan shift failed on the swapped scan inputs, as it must"
+
+# Top chains through the eight banks, on the top's netlist and the bank's
+TOP_SCAN_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_REPORT   ?= $(TOP_WORK)/reports/asap7/umq/base/3_scan_chains_top.rpt
+BANK_SCAN_NETLIST ?= $(BANK_CLOSED)/6_final.v
+BANK_SCAN_REPORT  ?= $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt
+
+top-scan-shift:
+	SCAN_WORK=$(BUILD)/scan_top scripts/top_scan_shift.sh $(TOP_SCAN_NETLIST) $(TOP_SCAN_REPORT) \
+	  $(BANK_SCAN_NETLIST) $(BANK_SCAN_REPORT)
+
+# The shift must fail on two neighbouring top flops that swap scan inputs
+top-scan-shift-fault:
+	mkdir -p $(BUILD)/scan_top/fault
+	UMQ_NETLIST=$(TOP_SCAN_NETLIST) UMQ_CHAIN_REPORT=$(TOP_SCAN_REPORT) \
+	  UMQ_BAD_NETLIST=$(BUILD)/scan_top/fault/umq.v \
+	  openroad -exit -no_splash -threads 2 tests/scan/top_swap_scan_inputs.tcl
+	! SCAN_WORK=$(BUILD)/scan_top/fault scripts/top_scan_shift.sh $(BUILD)/scan_top/fault/umq.v $(TOP_SCAN_REPORT) \
+	  $(BANK_SCAN_NETLIST) $(BANK_SCAN_REPORT) > $(BUILD)/scan_top/fault/run.log 2>&1
+	grep -q "^SCAN FAIL chain 1 cycle " $(BUILD)/scan_top/fault/run.log
+	echo "top scan shift failed on the swapped scan inputs, as it must"
 
 # Four-state reset check of the control outputs in Icarus
 xcheck:

@@ -626,11 +626,15 @@ falsely about 24% of the time, against 16% at 128 counters.
 9 Floorplan
 ===========
 
-The top is about 465 um by 232 um. Banks 0 to 3 stand above the spine from
-west to east in R0, and banks 4 to 7 below it in MX, so that every bank's
-ports face the spine. The spine is about 25 um high. Channels between banks
-and to the die edge are 5 um and never over 10 um. Inserts and posts enter
-on the west edge within the spine's height, results leave on the east edge,
+The top is 528.498 um by 249.48 um (131,850 um2). Banks 0 to 3 stand above
+the spine from west to east in R0, and banks 4 to 7 below it in MX, so that
+every bank's ports face the spine. The spine is 29.6 um high, the most that
+the outline allows, because at 25 um the broadcast buses and the banks'
+results overflowed its horizontal layers in global routing. Channels
+between banks and to the die edge are 5 um and never over 10 um. Standard
+cell rows stand only in the spine, the central channel below it and the
+south edge channel, where the clock has taps. Inserts and posts enter on
+the west edge within the spine's height, results leave on the east edge,
 and AHB-Lite, clocks, resets and test ports are on the south edge at the
 central channel. The top routes signals on M2 to M7.
 
@@ -673,7 +677,7 @@ registers over 190 ps or more (Run: top clock tree, trials).
 
 clk enters at the south edge in the central channel. Two buffers, about
 60 um apart, carry it up the channel to the root at the spine's centre
-(264.25 um, 122.58 um). The register trunk is a one-sided H-tree along the
+(264.25 um, 124.74 um). The register trunk is a one-sided H-tree along the
 spine. A head buffer beside the root drives one buffer 131.9 um to each
 side, and each level below halves the distance, so that the 16 taps stand
 32.96 um apart at the centres of 16 equal regions of the 527.4 um spine.
@@ -772,7 +776,7 @@ place gates in taps 11, 12 and 13. The smallest gated branch has two
 registers.
 
 The regions hold the following registers on the placed top. Spine taps
-stand on the spine's centre line (y = 122.58 um), so only their x is
+stand on the spine's centre line (y = 124.74 um), so only their x is
 given.
 
 =========  ==============  ========  =========  ==================
