@@ -67,7 +67,7 @@ revision, whose class is zero).
 5 Physical
 ==========
 
-The top is about 465 um by 232 um in ASAP7, with the stream ports on the
+The top is 528.498 um by 249.48 um in ASAP7, with the stream ports on the
 west and east edges within the spine's height and AHB-Lite, clocks, resets
 and test ports at the south edge. Signals use M2 to M7, and the block's
 supply straps are on M7 to M9. Static drop is budgeted as 2.0% in the top
@@ -75,7 +75,90 @@ and 1.0% in each bank, 3% together, at 3 mW per SRAM. The figures of the
 current layout, and what is still open, are in the README and the run
 records.
 
-6 Test
+6 Bank partition
+================
+
+6.1 Views
+---------
+
+``make bank-views`` writes the hand-off views of the routed and closed
+bank into ``build/views``. The timing views are written in one session a
+corner, from the functional constraints without the clock port's driving
+cell, which ``write_timing_model`` would otherwise add to every arc.
+
+=========================  ====================================================
+File                       Contents
+=========================  ====================================================
+``umq_bank.lef``           abstract, 125.874 um by 104.94 um, M1 to M6
+                           obstructed but for the pins and the M6 band
+``umq_bank_slow.lib``,     timing views at SS, TT and FF, supply pins as
+``_typical``, ``_fast``    pg_pin groups
+``umq_bank.sdc``           functional constraints, port budgets resolved
+``umq_bank.gds``           layout
+``umq_bank.v``             netlist
+``umq_bank.spef``          parasitics (ASAP7 has one set of extraction rules)
+=========================  ====================================================
+
+The abstract's check compares it with the layout. The M6 band from the
+bank's spine edge to 38.88 um holds 607 tracks, of which 568 are free of
+the bank's straps and open in the abstract, 34.6% of the bank's 1,640 M6
+tracks. The top runs its east-west buses there.
+
+6.2 Pins and budgets
+--------------------
+
+The 495 signal ports lie on the spine edge between the key SRAMs, on M3
+and M5, and the supply pins are the bank's M6 straps.
+clk sits at the middle of that span, with the four scan chains' inputs and
+outputs beside it. Every bank port is registered on both sides, so a path
+across a bank pin runs from a flop over the spine wire to a flop. Of the
+970 ps that the setup uncertainty leaves, the top takes 500 ps (its clock
+to output and up to about 175 um of buffered spine wire) and the bank 470
+ps, counted from the bank's mean register arrival. Outputs are split the
+same way. The scan ports take half the period each way.
+
+6.3 Clock insertion
+-------------------
+
+The top's clock tree allows for the bank's insertion delay from clk to its
+registers. The lead of the bank clock branch is sized from the mean
+register arrival, which each timing view notes in a comment, and not from
+the middle of the view's clock tree paths, whose minimum is an SRAM clock
+pin. The views of the closed bank give the following figures, in ps.
+
+=========  ================  ================  ======================
+Corner     Min tree path     Max tree path     Register mean arrival
+=========  ================  ================  ======================
+SS         163.0             253.9             225.3
+TT         130.4             202.4             175.1
+FF         112.2             172.9             146.9
+=========  ================  ================  ======================
+
+7 Revisions
+===========
+
+Two revisions are built from the same frozen RTL and scripts.
+
+============  ==============================================  ===============================
+Revision      Contents                                        Built by
+============  ==============================================  ===============================
+Base          the frozen RTL                                  ``make signoff``
+Traffic       a post of class zero matches any class, and     ``make eco-bank``, on the
+class (ECO)   another only entries of its own class (key      closed base bank's database
+              bits 3 to 0)
+============  ==============================================  ===============================
+
+The ECO changes only the inside of the banks. The bank's ports, outline,
+pins, clock tree and power grid stay as in the base, and the top's netlist
+is unchanged, so the top's ECO revision differs from the base only in the
+bank layout and views it holds. The ECO's netlist is a patch of the routed
+base bank: the cones of the changed registers from a synthesis of the
+patched RTL are copied into the database, four class flops join an
+existing scan chain and clock leaf, and one ECO round repairs timing and
+routes the changed nets. The cells it adds or changes are counted against
+2% of the bank's cells by ``make eco-count``.
+
+8 Test
 ======
 
 In mode shift ``scan_en`` and ``test_mode`` are 1, both resets are

@@ -34,6 +34,8 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 17     top     69feef0          clock tree   +1.1       --          2,730 bufs   --        --     --         top_cts.rst (own trunk, old placement)
 18     top     307297f          route (glb)  -1.04      --          536 bufs     50,060    --     --         top_route.rst (stopped in overflow)
 19     bank    c54fab3          ECO round    +6.69      0           --           0         0      --         bank_third_pass.rst (make bank-close)
+20     bank    6fa3b07          route, GDS   +10.05     0           +4.49        0         0      4,221      bank_rebuild.rst (fresh machine)
+21     bank    6fa3b07          sign-off     +9.95      0           +0.29        --        0      4,221      bank_rebuild.rst (make bank-close)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
