@@ -24,7 +24,7 @@ TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                  NUM_CORES=$(BANK_THREADS) \
                  DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: top-synth top-place top-cts top-clock-report top-route top-final top-spine-cut signoff-early-top print-ci-steps
+.PHONY: top-synth top-place top-cts top-clock-report top-route top-final top-picture top-spine-cut signoff-early-top print-ci-steps
 
 top-synth:
 	$(TOP_ORFS) synth
@@ -55,6 +55,11 @@ top-final:
 # One stage alone on the previous stage's database, as for the bank
 top-stage-%:
 	$(TOP_ORFS) do-$*
+
+# Picture of the routed top for the README, clock wires alone
+top-picture:
+	ODB=$(TOP_RESULTS)/6_final.odb PICTURE=runs/umq_route.png PICTURE_CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -no_splash -exit flow/scripts/top_picture.tcl
 
 # Spine cut: east-west nets against free tracks at the selector
 top-spine-cut:

@@ -673,11 +673,15 @@ carries clk from its pin to 16 taps along the spine, to three taps for the
 registers south of the spine in the channels and to the eight bank clock
 pins. The tree builder then completes only the nets below the taps. The stock tree
 put the banks and the clock gates on one macro tree and spread the spine's
-registers over 190 ps or more (Run: top clock tree, trials).
+registers over 190 ps or more (Run: top clock tree, trials). The tables
+of sections 10.1 to 10.4 were measured on the placed top of run 18, with a
+spine of 25 um. The taller spine moves the trunk's centre line to
+y = 124.74 um and changes the register counts per tap; the top as routed
+is described in its run record (Run: top on the final bank views).
 
 clk enters at the south edge in the central channel. Two buffers, about
 60 um apart, carry it up the channel to the root at the spine's centre
-(264.25 um, 124.74 um). The register trunk is a one-sided H-tree along the
+(264.25 um, 122.58 um). The register trunk is a one-sided H-tree along the
 spine. A head buffer beside the root drives one buffer 131.9 um to each
 side, and each level below halves the distance, so that the 16 taps stand
 32.96 um apart at the centres of 16 equal regions of the 527.4 um spine.
@@ -776,7 +780,7 @@ place gates in taps 11, 12 and 13. The smallest gated branch has two
 registers.
 
 The regions hold the following registers on the placed top. Spine taps
-stand on the spine's centre line (y = 124.74 um), so only their x is
+stand on the spine's centre line (y = 122.58 um), so only their x is
 given.
 
 =========  ==============  ========  =========  ==================

@@ -9,11 +9,11 @@ ECO_COPY    := rtl sim tb model tests designs scripts flow signoff doc
 ECO_DESIGNS := $(BUILD)/eco/designs
 
 ECO_BANK_RESULTS ?= $(BUILD)/eco/flow/umq_bank/results/asap7/umq_bank/eco
-ECO_BASE_ODB     ?= $(BANK_RESULTS)/6_final.odb
+ECO_BASE_ODB     ?= $(BANK_CLOSED)/6_final.odb
 ECO_ODB          ?= $(ECO_BANK_RESULTS)/6_final.odb
 
 .PHONY: eco-tree eco-sim eco-class-base eco-class-fault signoff-eco-function eco-count eco-count-fault
-.PHONY: eco-synth eco-cones eco-cones-check
+.PHONY: eco-synth eco-cones eco-cones-check eco-bank
 
 # ----------------------------------------------------------------------------
 # ECO tree
@@ -102,6 +102,55 @@ eco-cones-check:
 	  --check $(ECO_CONES_WORK)/edited.v
 
 # ----------------------------------------------------------------------------
+# Physical ECO on the routed bank
+# ----------------------------------------------------------------------------
+# Synthesis and the cones edit are files, so that eco-bank redoes neither
+# while its inputs stand. The parasitics are the base's own extraction.
+ECO_SYNTH_V        := $(ECO_BANK_RESULTS)/1_2_yosys.v
+ECO_BASE_SDC       ?= $(dir $(ECO_BASE_ODB))6_final.sdc
+ECO_SPEF           ?= slow $(abspath $(dir $(ECO_BASE_ODB)))/6_final.spef \
+                      fast $(abspath $(dir $(ECO_BASE_ODB)))/6_final.spef
+ECO_REPAIR         ?= setup hold
+ECO_SETUP_MARGIN   ?= 10
+ECO_SETUP_MOVES    ?= vt_swap,swap,buffer
+ECO_HOLD_MARGIN    ?= 0
+ECO_ROUTE_PASSES   ?= $(BANK_ECO_ROUTE_PASSES)
+ECO_REROUTE        ?=
+
+$(ECO_DESIGNS)/umq_bank.json: $(ECO_PATCH) $(wildcard rtl/*.sv) designs/umq_bank.json designs/umq.json
+	$(MAKE) eco-tree
+
+$(ECO_SYNTH_V): $(ECO_DESIGNS)/umq_bank.json flow/umq_bank/config.mk eco/umq_bank_eco.config.mk
+	$(ECO_ORFS) synth
+
+$(ECO_CONES_ODB): $(ECO_BASE_ODB) $(ECO_SYNTH_V) eco/eco_cones.py eco/eco_cones.tcl
+	$(MAKE) eco-cones
+
+# Sign-off's parasitics cover only the base's wires, so the new nets count
+# as bare pins in the round, and setup is repaired to a margin of 10 ps to
+# cover their wires. Setup repair swaps flavours and pins and adds buffers
+# only, because a larger cell is moved in legalisation and the frozen
+# placement allows no base cell to move. The round routes the nets whose
+# pins the edit changed.
+eco-bank: $(ECO_CONES_ODB)
+	$(ECO_ORFS) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=6_eco_round \
+	  ECO_INPUT_ODB=$(abspath $(ECO_CONES_ODB)) \
+	  ECO_INPUT_SDC=$(abspath $(ECO_BASE_SDC)) \
+	  ECO_SPEF='$(ECO_SPEF)' \
+	  ECO_EDIT_TCL= \
+	  ECO_REROUTE_NETS='$(ECO_REROUTE)' \
+	  ECO_REPAIR='$(ECO_REPAIR)' \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES)
+	cp $(ECO_BANK_RESULTS)/6_1_fill.sdc $(ECO_BANK_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
+	ls $(ECO_BANK_RESULTS)/6_final.odb $(ECO_BANK_RESULTS)/6_final.gds $(ECO_BANK_RESULTS)/6_final.v $(ECO_SYNTH_V)
+
+# ----------------------------------------------------------------------------
 # Cells added, removed, resized or moved
 # ----------------------------------------------------------------------------
 ECO_COUNT_WORK ?= $(BUILD)/eco/count
@@ -120,3 +169,28 @@ eco-count-fault:
 	grep -Eq "^ECO COUNT FAIL [0-9]+ of [0-9]+ cells \([0-9.]+%, limit 2%\): 0 added, 0 removed, 0 resized, [0-9]+ moved$$" \
 	  $(ECO_COUNT_WORK)/fault/run.log
 	echo "ECO count failed on 3% of cells moved, as it must"
+
+# ----------------------------------------------------------------------------
+# Views and the top's ECO revision
+# ----------------------------------------------------------------------------
+# The ECO bank's views are written as the base bank's are. The top's own
+# netlist, placement and wiring are the base's, since the ECO lies inside
+# the banks, so its revision is the base top's database with its GDS merged
+# again around the ECO bank's layout.
+ECO_VIEWS       ?= $(BUILD)/eco/views
+ECO_TOP_WORK    ?= $(BUILD)/eco/flow/umq
+ECO_TOP_RESULTS ?= $(ECO_TOP_WORK)/results/asap7/umq/eco
+ECO_TOP_FILES   := 1_2_yosys.v 1_synth.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef
+
+.PHONY: eco-views eco-top
+
+eco-views:
+	$(MAKE) bank-views VIEWS_SOURCE=$(ECO_BANK_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
+
+eco-top:
+	mkdir -p $(ECO_TOP_RESULTS)
+	cp $(addprefix $(TOP_RESULTS)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)/
+	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
+	  WORK_HOME=$(abspath $(ECO_TOP_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+	  BANK_VIEWS=$(abspath $(ECO_VIEWS)) DONT_USE_CELLS='$(BANK_DONT_USE)' do-gds
+	ls $(ECO_TOP_RESULTS)/6_final.gds

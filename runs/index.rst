@@ -36,6 +36,9 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 19     bank    c54fab3          ECO round    +6.69      0           --           0         0      --         bank_third_pass.rst (make bank-close)
 20     bank    6fa3b07          route, GDS   +10.05     0           +4.49        0         0      4,221      bank_rebuild.rst (fresh machine)
 21     bank    6fa3b07          sign-off     +9.95      0           +0.29        --        0      4,221      bank_rebuild.rst (make bank-close)
+22     top     6fa3b07          route (glb)  --         --          --           0         --     --         top_route.rst (early bank views, trial route)
+23     top     ba511b1          route (glb)  +4.49      --          +5.02        0         --     --         top_route.rst (detailed route lost with machine)
+24     bank    ba511b1          ECO round    +10.13     --          +4.60        0         0      --         eco_bank.rst (traffic class; lost with machine)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128

@@ -96,3 +96,70 @@ Open
   map.
 * The lead's bank insertion, as above.
 * Setup at the bank 0 end of ``scan_in[0]`` (-1.04 ps after the tree).
+
+=========================================
+Runs 22 and 23: spine and rows, and route
+=========================================
+
+Cause and fix
+=============
+
+Two changes to the floorplan cleared the overflow, both judged at global
+route before any detailed routing.
+
+* The spine takes what the outline allows. ``TOP_SPINE_HEIGHT`` of 29.4 um
+  rounds up to a spine of 29.6 um in a die of 528.498 um by 249.48 um
+  (131,850 um2, goal 132,200 um2), where run 18 had 25 um.
+* Standard cell rows stand only where the clock has taps: the spine, the
+  central channel below it and the south edge channel
+  (``flow/scripts/top_floorplan.tcl`` cuts back 796 rows). The first
+  placement of run 22 on the taller spine, with the routability-driven
+  placer inflating cells by 61%, pushed a spine flop into a channel north
+  of the spine, where the trunk stops with FLW-0898. Placement blockages
+  there overlapped the tap cells (DPL-0033), so the rows are cut instead.
+
+With both, the placer inflated cells by 24% and not 61%. Run 22 placed the
+top on early views of the placed bank (``make bank-views-early``: an ideal
+clock with the routed bank's mean register arrival, and one buffer at the
+clock pin, since the placed bank's clock net reads 2 pF and 3 ns there).
+Its trial global route (``scripts/grt_probe.tcl``, layer adjustment 0.25 as
+the platform's, read by ``scripts/congestion_rows.py``) left 713 overflows
+after five iterations on the placed database, all vertical: seven register
+unit nets that the pattern route took straight up over a bank, where M7
+under the top's straps has no capacity. After the clock tree, 28 further
+iterations brought it to 0 (16.6 minutes).
+
+Run 23 then built the top on the final views of the closed bank (run 21)
+with ``make top-final``.
+
+=====================  ==========================================================
+Stage                  Result
+=====================  ==========================================================
+Placement              routability inflation 24%; 12.8 min of global placement
+Clock tree             trunk 16 taps (15 with registers) and three channel taps;
+                       lead: banks +47.6 ps late, register trunk delayed 51.0 ps
+                       by two stages, banks then -4.3 ps from the top's mean;
+                       323 hold endpoints, 559 hold buffers
+Global route           0 overflow after 15 extra iterations (13.6 min); repair
+                       with its 15 ps margin ended at setup +4.49 ps (worst
+                       ``u_bank0/scan_in[0]``), hold +5.02 ps with 49 more
+                       hold buffers
+=====================  ==========================================================
+
+The arrival report on the tree (``make top-clock-report``, placement
+estimates) gave the following, in ps.
+
+=====================================  ==============  ==============
+Figure                                 SS              FF
+=====================================  ==============  ==============
+Top registers (6,306), mean            452.5           276.8
+Top registers, spread                  404.2 to 468.0  249.7 to 289.5
+Bank registers (pin plus the view's    -4.0 to -4.6    +9.7 to +10.3
+register mean) from the top's mean
+=====================================  ==============  ==============
+
+Run 23's detailed route was still running when its machine was replaced,
+and its database went with the build folder. The router's passes read
+33,850 violations after the first, 9,144 after the second and 8,601 at 40%
+of the third, about four hours in; the cause was not read before the
+machine went, and is the first thing to read on the next route.

@@ -15,7 +15,7 @@ gds   = "build/eco/flow/umq_bank/results/asap7/umq_bank/eco/6_final.gds"
 # The post's class register is the only set of new flops, and it joins
 # existing clock leaves.
 [frozen]
-start  = "build/flow/umq_bank/results/asap7/umq_bank/base/6_final.odb"
+start  = "build/flow/umq_bank/results/asap7/umq_bank/eco_round/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["scan_class*"]
 reason = "the ECO adds the four class flops on existing clock leaves and places its gates without moving base cells"

@@ -105,9 +105,20 @@ if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   log_cmd source $::env(ECO_EDIT_TCL)
 }
 
-log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-  -skip_gate_cloning -skip_buffer_removal -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+# Repairs to run (ECO_REPAIR), setup and hold by default. ECO_SETUP_MOVES
+# can narrow setup repair to moves that leave every cell where it stands.
+set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : {setup hold}}]
+set setup_moves {}
+if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
+  set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
+}
+if {"setup" in $repairs} {
+  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+    -skip_gate_cloning -skip_buffer_removal {*}$setup_moves -verbose
+}
+if {"hold" in $repairs} {
+  log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 
 puts "\nAfter repair"
 report_worst_slack -max -digits 2
@@ -136,6 +147,24 @@ check_placement -verbose
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
+# The incremental route gives no guide to a net that an earlier session
+# added, such as a functional ECO's cones, and the detailed router leaves a
+# net without a guide unrouted. If any net lacks one, the whole design is
+# routed globally again while its wires are still set aside; the wires
+# given back below keep their routes.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getGuides]] == 0
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unguided
+  }
+}
+puts "ECO nets without a route guide after the incremental route: $unguided"
+if {$unguided > 0} {
+  log_cmd global_route -congestion_iterations 30 \
+    -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_full.rpt
+}
+
 # ----------------------------------------------------------------------------
 # Wires given back
 # ----------------------------------------------------------------------------
@@ -154,13 +183,20 @@ dict for {name wire} $wires_routed {
 }
 
 set added   0
-set changed 0
+set resized 0
+set moved   0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells_routed $name]} {
     incr added
-  } elseif {[dict get $cells_routed $name] ne [cell_state $inst]} {
-    incr changed
+    continue
+  }
+  lassign [dict get $cells_routed $name] master location orient
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
+    incr moved
   }
 }
 set removed 0
@@ -182,7 +218,7 @@ proc unrouted_nets {} {
 }
 
 set to_route [unrouted_nets]
-puts [format "ECO cells: %d added, %d removed, %d resized or moved" $added $removed $changed]
+puts [format "ECO cells: %d added, %d removed, %d resized, %d moved" $added $removed $resized $moved]
 puts [format "ECO wires: %d kept, %d destroyed, %d nets to route" $kept $destroyed [llength $to_route]]
 puts "ECO nets to route: [lsort $to_route]"
 
@@ -192,9 +228,36 @@ puts "ECO nets to route: [lsort $to_route]"
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
                      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
+# A pin that loses its access point stops the router with DRT-1231, also on
+# nets that the round did not touch. The router's messages are kept, the
+# wires of the nets named there are destroyed, and the route runs again.
 set route_start [clock seconds]
-log_cmd detailed_route {*}$route_args
-puts [format "ECO detailed route took %d s" [expr {[clock seconds] - $route_start}]]
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set router_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set stopped {}
+  foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {[string last / $pin] + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      lappend stopped [$net getName]
+    }
+  }
+  if {[llength $stopped] == 0 || $attempt >= 4} {
+    error "detailed route stopped: $message"
+  }
+  puts "ECO detailed route stopped on a pin without access, attempt $attempt; routing again with [join $stopped { }]"
+}
+puts [format "ECO detailed route took %d s in %d attempts" [expr {[clock seconds] - $route_start}] $attempt]
 
 if {[llength [unrouted_nets]] > 0} {
   error "Design has unrouted nets: [unrouted_nets]"

@@ -1,5 +1,5 @@
 # ============================================================================
-# top_picture.tcl : picture of the placed top for the run records
+# top_picture.tcl : picture of the top for the run records
 # ============================================================================
 
 # Run as: openroad -gui -no_init -exit top_picture.tcl, with ODB and PICTURE
@@ -14,6 +14,12 @@ gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Nets/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+
+# A routed top shows its clock wires alone, so that the trunk stands out
+if {[info exists ::env(PICTURE_CLOCK_ONLY)] && $::env(PICTURE_CLOCK_ONLY)} {
+  gui::set_display_controls "Nets/Signal" visible false
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Misc/Instances/*" visible false
 gui::set_display_controls "Misc/Instances/Pins" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
