@@ -113,7 +113,7 @@ ECO_SPEF           ?= slow $(abspath $(dir $(ECO_BASE_ODB)))/6_final.spef \
 ECO_REPAIR         ?= setup hold
 ECO_SETUP_MARGIN   ?= 10
 ECO_SETUP_MOVES    ?= vt_swap,swap,buffer
-ECO_HOLD_MARGIN    ?= 0
+ECO_HOLD_MARGIN    ?= $(BANK_ECO_HOLD_MARGIN)
 ECO_ROUTE_PASSES   ?= $(BANK_ECO_ROUTE_PASSES)
 ECO_REROUTE        ?=
 

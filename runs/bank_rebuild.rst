@@ -59,3 +59,37 @@ LEF.
 The views written from it (``make bank-views``) note the mean clock
 arrival at the bank's registers: 225.3 ps at SS, 175.1 ps at TT and
 146.9 ps at FF.
+
+=====================================================
+Runs 25 and 26: the bank again, with a hold margin
+=====================================================
+
+The build folder was empty again on a new machine, so the bank was built
+once more from the committed files (``make bank-final``, run 25, 8
+threads) and closed (``make bank-close``, run 26). The one change is the
+round's hold margin, now 6 ps (``BANK_ECO_HOLD_MARGIN``), since run 21
+closed at +0.29 ps and flat timing has read hold inside a block 4 to 6 ps
+worse than the block alone.
+
+===================  ==========  ==========================================
+Stage                Time        Result
+===================  ==========  ==========================================
+To GDS (run 25)      40.5 min    setup +10.05 ps, hold +3.42 ps (the final
+                                 report, one SPEF read); 0 violations
+ECO round (run 26)   17 min      hold +4.49 ps read with SPEF at each
+                                 corner; 7 hold buffers on scan inputs took
+                                 it to +6.15 ps; 15 nets routed, 0
+                                 violations
+===================  ==========  ==========================================
+
+This machine took 40 minutes where run 20 took 95, on the same thread
+count.
+
+``signoff run signoff/umq_bank.toml --record`` on run 26 ended SIGNOFF
+PASS with 28 checks passed: setup +9.96 ps, hold +0.29 ps, cell area
+4,221.4 um2, power 32.33 mW. The hold figure did not move, because its
+worst paths are the five input ports ``ins_desc[39]``, ``ins_key[22]`` and
+three more, whose hold is judged against the port budget's reference
+register, and the hold report lists no register-to-register path among its
+worst. Those ports' hold belongs to the top, where flat timing reads it
+through the top's own launch registers.

@@ -3,15 +3,15 @@ umq_bank,bench_insert_per_kcycle,1000
 umq_bank,bench_post_per_kcycle,1000
 umq_bank,bench_scan_hold,70
 umq_bank,bench_unflagged_latency,7
-umq_bank,cell_area_um2,4220.68
+umq_bank,cell_area_um2,4221.39
 umq_bank,core_area_um2,12471.4
 umq_bank,die_area_um2,13209.2
 umq_bank,excepted_endpoints,0
 umq_bank,exceptions,4
-umq_bank,hold_slack_ns,0.000287
+umq_bank,hold_slack_ns,0.000286
 umq_bank,period_ns,1
-umq_bank,power_mw,32.3319
-umq_bank,setup_slack_ns,0.009952
+umq_bank,power_mw,32.3322
+umq_bank,setup_slack_ns,0.009956
 umq_bank,synth_cells,28695
 umq_bank,timed_endpoints,18564
-umq_bank,wire_length_um,202265
+umq_bank,wire_length_um,202280

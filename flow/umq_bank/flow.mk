@@ -84,7 +84,10 @@ BANK_ECO_SPEF         ?= slow $(abspath $(BANK_ECO_INPUT))/6_final.spef \
 BANK_ECO_EDIT         ?=
 BANK_ECO_REROUTE      ?=
 BANK_ECO_SETUP_MARGIN ?= 2
-BANK_ECO_HOLD_MARGIN  ?= 0
+# Flat timing across the levels has read hold inside a block 4 to 6 ps worse
+# than the block alone (the port's clock slew and the top's common path),
+# and run 21 closed at +0.29 ps, so the round repairs hold to 6 ps.
+BANK_ECO_HOLD_MARGIN  ?= 6
 BANK_ECO_RESULTS       = $(BANK_WORK)/results/asap7/umq_bank/$(BANK_ECO_VARIANT)
 
 # The router's first four passes visit every tile, changed or not, and took
