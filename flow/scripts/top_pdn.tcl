@@ -24,9 +24,15 @@ add_pdn_stripe -grid top -layer M9 -width 2.000 -spacing 1.000 -pitch 6.00  -off
 # Vias
 # The default via arrays break the V6, V7 and V8 spacing rules, so every
 # connection that passes V6 or a higher cut gives its cut pitch, the rail
-# stacks from M2 to M7 too.
+# stacks from M2 to M7 too. A rail stack is one cut wide: as wide as the
+# M7 strap (seven cuts), its plates on M3 to M6 closed every M3 and M5
+# track under the straps at each rail, a fifth of the spine's vertical
+# tracks, which global routing did not see, and the detailed route of the
+# early top (run 27) kept 4,200 shorts and spacing misses against them
+# among 9,759 after its second pass. One cut a layer adds some 86 ohm in
+# series at a crossing, about 2 mV at the spine's current.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.080 0.080}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch {0.080 0.080} -max_columns 1
 add_pdn_connect -grid top -layers {M7 M8} -cut_pitch {0.080 0.080}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
