@@ -13,7 +13,7 @@ ECO_BASE_ODB     ?= $(BANK_CLOSED)/6_final.odb
 ECO_ODB          ?= $(ECO_BANK_RESULTS)/6_final.odb
 
 .PHONY: eco-tree eco-sim eco-class-base eco-class-fault signoff-eco-function eco-count eco-count-fault
-.PHONY: eco-synth eco-cones eco-cones-check eco-bank
+.PHONY: eco-synth eco-cones eco-cones-check eco-bank-route eco-bank
 
 # ----------------------------------------------------------------------------
 # ECO tree
@@ -75,8 +75,9 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
 eco-synth: eco-tree
 	$(ECO_ORFS) synth
 
-# ECO nets matched to routed base nets by simulation; only unmatched logic is
-# added, at patch points whose old drivers stay in place, before the round.
+# ECO nets matched to routed base nets by simulation and then proven equal
+# by SAT; only unmatched logic is added, at patch points whose old drivers
+# stay in place, before the round.
 ECO_CONES_WORK ?= $(BUILD)/eco/cones
 ECO_CONES_ODB  ?= $(ECO_BANK_RESULTS)/5_eco_cones.odb
 ECO_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -95,7 +96,8 @@ eco-cones:
 	  || { tail -20 $(ECO_CONES_WORK)/eco_cones.log; false; }
 	grep "^ECO cones" $(ECO_CONES_WORK)/eco_cones.log
 
-# The patched database against the ECO netlist, at every register input and port
+# The patched database against the ECO netlist, at every register input and
+# port, by simulation and by proof
 eco-cones-check:
 	$(call ECO_NETLIST,$(ECO_CONES_ODB),$(ECO_CONES_WORK)/edited.v)
 	python3 eco/eco_cones.py $(ECO_CONES_WORK)/base_final.v $(ECO_BANK_RESULTS)/1_2_yosys.v --libs $(ECO_LIBS) \
@@ -126,18 +128,41 @@ $(ECO_SYNTH_V): $(ECO_DESIGNS)/umq_bank.json flow/umq_bank/config.mk eco/umq_ban
 $(ECO_CONES_ODB): $(ECO_BASE_ODB) $(ECO_SYNTH_V) eco/eco_cones.py eco/eco_cones.tcl
 	$(MAKE) eco-cones
 
-# Sign-off's parasitics cover only the base's wires, so the new nets count
-# as bare pins in the round, and setup is repaired to a margin of 10 ps to
-# cover their wires. Setup repair swaps flavours and pins and adds buffers
-# only, because a larger cell is moved in legalisation and the frozen
-# placement allows no base cell to move. The round routes the nets whose
-# pins the edit changed.
-eco-bank: $(ECO_CONES_ODB)
-	$(ECO_ORFS) run \
+# The first round places and routes the cones. Its parasitics are the
+# base's, which leave the new nets as bare pins, so it repairs setup to a
+# margin of 10 ps, by swapping flavours and pins and adding buffers only:
+# a larger cell is moved in legalisation, and the frozen placement allows
+# no base cell to move. It routes the nets whose pins the edit changed.
+ECO_ROUTE_RESULTS := $(dir $(ECO_BANK_RESULTS))eco_route
+
+eco-bank-route: $(ECO_CONES_ODB)
+	$(ECO_ORFS) FLOW_VARIANT=eco_route run \
 	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=6_eco_round \
 	  ECO_INPUT_ODB=$(abspath $(ECO_CONES_ODB)) \
 	  ECO_INPUT_SDC=$(abspath $(ECO_BASE_SDC)) \
 	  ECO_SPEF='$(ECO_SPEF)' \
+	  ECO_EDIT_TCL= \
+	  ECO_REROUTE_NETS='$(ECO_REROUTE)' \
+	  ECO_REPAIR='$(ECO_REPAIR)' \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	  ECO_SETUP_MOVES=$(ECO_SETUP_MOVES) \
+	  ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  DETAILED_ROUTE_END_ITERATION=$(ECO_ROUTE_PASSES)
+	cp $(ECO_ROUTE_RESULTS)/6_1_fill.sdc $(ECO_ROUTE_RESULTS)/6_final.sdc
+	$(ECO_ORFS) FLOW_VARIANT=eco_route do-6_report
+
+# The second round reads the first's own extraction, in which the cones'
+# wires appear (the first round's setup of +10.13 ps read -222 ps at
+# sign-off on a new net of 56 loads), and repairs again with the same moves.
+ECO_CLOSE_SPEF ?= slow $(abspath $(ECO_ROUTE_RESULTS))/6_final.spef \
+                  fast $(abspath $(ECO_ROUTE_RESULTS))/6_final.spef
+
+eco-bank: eco-bank-route
+	$(ECO_ORFS) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=6_eco_round \
+	  ECO_INPUT_ODB=$(abspath $(ECO_ROUTE_RESULTS))/6_final.odb \
+	  ECO_INPUT_SDC=$(abspath $(ECO_ROUTE_RESULTS))/6_final.sdc \
+	  ECO_SPEF='$(ECO_CLOSE_SPEF)' \
 	  ECO_EDIT_TCL= \
 	  ECO_REROUTE_NETS='$(ECO_REROUTE)' \
 	  ECO_REPAIR='$(ECO_REPAIR)' \

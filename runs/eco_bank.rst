@@ -43,7 +43,42 @@ so only the nets without wires (the cones' and the resized cells') are
 routed in detail.
 
 Attempt 3 ran on a machine that was replaced before its result was counted
-(``make eco-count``) or signed off, so its database was lost with the
-build folder. Its figures are the stage's own log; the ECO's cell count
-against the 2% limit, its views and its sign-off come from the run that
-rebuilds it from the committed files.
+or signed off. Run 28 repeated it on the closed bank of run 26 from the
+committed files (``make eco-bank``, 4 threads): 15 cells added, 145
+resized, 0 moved in the round, 122 nets without a guide routed by the full
+global route, detailed route 0 violations in 1,583 s, setup +10.13 ps and
+hold +6.16 ps by the round's own timing. ``make eco-count`` passed: 294 of
+30,301 cells (0.97%; 154 added, 140 resized), against the limit of 2%.
+
+Sign-off
+========
+
+``signoff run signoff/umq_bank_eco.toml --record`` on run 28 ended SIGNOFF
+FAIL, with 23 checks passed.
+
+=============  ================================================================
+Check          Finding
+=============  ================================================================
+equiv, rtl     the next states of ``u_scan.searching`` and ``u_scan.walk_active``
+               differ from the ECO netlist and from the RTL
+gatesim        the workload, order, resets and flagged-burst runs hang with
+               answers outstanding, the same fault seen in simulation
+power, ir      not run, since the workload fails on the final netlist
+slack          setup -222 ps from ``u_keystore/g_lane_source[4].use_staging``
+               through the copied cones to the descriptor SRAM address; hold
+               -0.08 ps at the input port ``ins_desc[39]``
+=============  ================================================================
+
+The functional miss comes from the cones' matching. The generator reuses
+a base net wherever its simulated values equal those of an ECO net, and
+its own check compares by simulation too. The counterexamples of the
+equivalence check set four or six inputs (``searching``,
+``compare_valid``, one compare mask bit and one class bit) with all others
+at zero, a case that the biased random vectors never reach, so a base net
+that differs there was reused. A trial with sparse vector families still
+passed the simulation check on the bad edit.
+
+The setup miss comes from the round's parasitics. The round reads the
+base's extraction, in which the cones' new nets have no wires, and one of
+them (``eco_cell_86``, a NOR3 with 56 loads) reads 0.24 ns of slew at
+sign-off. The round's +10.13 ps did not see it.

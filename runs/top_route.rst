@@ -163,3 +163,39 @@ and its database went with the build folder. The router's passes read
 33,850 violations after the first, 9,144 after the second and 8,601 at 40%
 of the third, about four hours in; the cause was not read before the
 machine went, and is the first thing to read on the next route.
+
+====================================================
+Run 27: what held the detailed route back
+====================================================
+
+The early top was built again on this machine on the placed bank's views
+(``make bank-views-early``), with the floorplan, clock and settings of run
+23, to global route: 0 overflow after 13 extra iterations. Its detailed
+route ran two passes with a report after each
+(``DETAILED_ROUTE_ARGS='-droute_end_iter 2 -drc_report_iter_step 1'``):
+34,877 violations after the first pass (33 minutes on 6 threads) and 9,759
+after the second (about 40 minutes more). ``scripts/drc_classes.py`` read the second
+report.
+
+=======================================  ==========
+Violations after the second pass         Count
+=======================================  ==========
+M3 shorts and spacing against VDD/VSS    4,172
+M2 end-of-line keep-out and spacing      1,785
+M4 end-of-line keep-out and spacing      1,144
+other                                    2,658
+in the spine's rows (y 110 to 140 um)    9,469
+=======================================  ==========
+
+Every short with a supply net lay at a rail under an M7 strap. The rail
+stacks from M2 to M7 were as wide as the strap: seven cuts on V2, V3, V4
+and V6, with plates of 0.5 um on M3 to M6 at every rail of the strap's
+net. Under each strap no M3 or M5 wire could cross a row, which takes a
+fifth of the spine's vertical tracks, and global routing, which counted
+the plates as small blockages, planned wires through them. The detours
+crowded M2 and M4 beside them.
+
+The stacks are now one cut wide (``add_pdn_connect -max_columns 1`` in
+``flow/scripts/top_pdn.tcl``). A plate is then one track wide. One cut a
+layer puts some 86 ohm in series at each crossing, by the platform's via
+resistance, which the top's static drop must show.
