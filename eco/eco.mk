@@ -103,6 +103,19 @@ eco-cones-check:
 	python3 eco/eco_cones.py $(ECO_CONES_WORK)/base_final.v $(ECO_BANK_RESULTS)/1_2_yosys.v --libs $(ECO_LIBS) \
 	  --check $(ECO_CONES_WORK)/edited.v
 
+# The check must fail on the edit with one copied XOR2 made an XNOR2
+.PHONY: eco-cones-check-fault
+
+eco-cones-check-fault:
+	mkdir -p $(ECO_CONES_WORK)/fault
+	sed -E '0,/XOR2x2_ASAP7_75t_(R|L|SL) eco_cell_/s//XNOR2x2_ASAP7_75t_\1 eco_cell_/' \
+	  $(ECO_CONES_WORK)/edited.v > $(ECO_CONES_WORK)/fault/edited.v
+	! cmp -s $(ECO_CONES_WORK)/edited.v $(ECO_CONES_WORK)/fault/edited.v
+	! python3 eco/eco_cones.py $(ECO_CONES_WORK)/base_final.v $(ECO_BANK_RESULTS)/1_2_yosys.v --libs $(ECO_LIBS) \
+	  --check $(ECO_CONES_WORK)/fault/edited.v > $(ECO_CONES_WORK)/fault/check.log 2>&1
+	grep -q "^ECO CONES FAIL" $(ECO_CONES_WORK)/fault/check.log
+	echo "ECO cones check failed on the inverted XOR2, as it must"
+
 # ----------------------------------------------------------------------------
 # Physical ECO on the routed bank
 # ----------------------------------------------------------------------------
