@@ -82,3 +82,55 @@ The setup miss comes from the round's parasitics. The round reads the
 base's extraction, in which the cones' new nets have no wires, and one of
 them (``eco_cell_86``, a NOR3 with 56 loads) reads 0.24 ns of slew at
 sign-off. The round's +10.13 ps did not see it.
+
+===========================================
+Run 29: proven cones and a second round
+===========================================
+
+The generator now proves what simulation proposes. Both netlists are
+built into one and-inverter graph over the shared sources (ports, paired
+register outputs and SRAM outputs), and ``yosys-abc`` (``&fraig``, then
+``&satoko``) must prove every reused base net, every patch point and
+every endpoint of the edit; a counterexample, a time-out or an undecided
+output counts as not proven. ``make eco-cones-check`` proves every
+endpoint as well. On run 28's edit it fails at exactly the two registers
+that sign-off named (``u_scan/searching`` and ``u_scan/walk_active``, D
+pins), and ``make eco-cones-check-fault`` fails on an edit with one copied
+XOR2 made an XNOR2. The 58 reused nets of run 28 were all equal. What
+simulation got wrong was when to stop adding patch points: the base
+reduces "no lane matches" through other gates than the ECO does, and the
+case of a key that matches with a class that doesn't never came up in
+simulation. Two more patch points at the gates that drive those two D
+pins close it.
+
+=====================================  ==============  ==============
+Figure                                 Run 28          Run 29
+=====================================  ==============  ==============
+Patch points                           58              60
+Cells added by the cones               139             142
+Edit against the ECO netlist, proof    2 registers     all 5,071
+                                       differ          endpoints proven
+=====================================  ==============  ==============
+
+``make eco-bank`` now runs two rounds. The first (variant ``eco_route``)
+places and routes the cones on the base's parasitics, as before: 15 cells
+added, 165 resized, 123 nets without a guide routed by the full global
+route, 0 violations. The second reads the first's own extraction, which
+showed setup at -199.8 ps, and repaired it to +1.56 ps by its own timing
+with 541 flavour swaps and 206 pin swaps (no buffer was taken); its
+detailed route ended with 0 violations in 2,433 s. The finish report
+after that route reads setup -101.6 ps and hold +5.16 ps.
+
+``make eco-count`` fails: 1,055 of 30,301 cells (3.48%; 387 added, 668
+resized, 0 moved) against the limit of 2%.
+
+The ECO cannot close timing this way. The base path from the row keys
+through the lane compare to the descriptor SRAM address had about 10 ps
+to spare, and the copied cones put five gates (OR2, INV, OR5, NOR3 with
+56 loads, OR3) behind the base's compare, where the RTL adds the class
+term as one more input of each lane's AND. Swapping flavours on the rest
+of the path cost 668 resized cells and still left 100 ps. The next
+attempt must place the class term at the lane match itself: a patch
+point on each lane's compare result, ANDed with that lane's class
+compare, which the generator can only choose where the base keeps such a
+net.

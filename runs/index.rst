@@ -39,6 +39,11 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 22     top     6fa3b07          route (glb)  --         --          --           0         --     --         top_route.rst (early bank views, trial route)
 23     top     ba511b1          route (glb)  +4.49      --          +5.02        0         --     --         top_route.rst (detailed route lost with machine)
 24     bank    ba511b1          ECO round    +10.13     --          +4.60        0         0      --         eco_bank.rst (traffic class; lost with machine)
+25     bank    21a506d          route, GDS   +10.05     0           +3.42        0         0      4,221      bank_rebuild.rst (new machine, 40 min)
+26     bank    21a506d          sign-off     +9.96      0           +0.29        --        0      4,221      bank_rebuild.rst (close, 6 ps hold margin)
+27     top     21a506d          route (det)  --         --          --           0         9,759  --         top_route.rst (early views, two passes)
+28     bank    21a506d          sign-off     -222       --          -0.08        --        0      4,239      eco_bank.rst (ECO; fails equiv, gatesim)
+29     bank    0db73cf          ECO round    -101.6     --          +5.16        0         0      --         eco_bank.rst (proven cones, 3.48% cells)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
