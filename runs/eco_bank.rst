@@ -134,3 +134,18 @@ attempt must place the class term at the lane match itself: a patch
 point on each lane's compare result, ANDed with that lane's class
 compare, which the generator can only choose where the base keeps such a
 net.
+
+``signoff run signoff/umq_bank_eco.toml --record`` on run 29 ended SIGNOFF
+FAIL with 26 checks passed. Equivalence to the ECO netlist and to the
+RTL, and the gate-level bench (22 items, the class run among them), now
+pass. What fails:
+
+=============  ================================================================
+Check          Finding
+=============  ================================================================
+slack          setup -101.6 ps to the descriptor SRAM address, 58 endpoints;
+               hold -0.013 ps at the input port ``ins_desc[39]``
+frozen         47 base cells moved, base hold buffers that legalisation
+               shifted to make room in the second round
+goals          3.59% of the cells changed, against 2%
+=============  ================================================================
