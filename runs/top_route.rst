@@ -199,3 +199,51 @@ The stacks are now one cut wide (``add_pdn_connect -max_columns 1`` in
 ``flow/scripts/top_pdn.tcl``). A plate is then one track wide. One cut a
 layer puts some 86 ohm in series at each crossing, by the platform's via
 resistance, which the top's static drop must show.
+
+==============================================
+Run 30: the top on the closed bank's views
+==============================================
+
+``make top-final`` (8 threads) built the top on the views of run 26 with
+the one-cut rail stacks, from 15:11. Placement took 8 minutes (routability
+inflation 8.4%), the clock tree 2 minutes, global route 9 minutes.
+
+=====================  ==========================================================
+Stage                  Result
+=====================  ==========================================================
+Clock tree             taps at 274.6 ps, bank pins 223.4 to 224.3 ps against the
+                       views' insertion of 163.0 to 253.9 ps; channel stem
+                       delayed 28.9 ps; 65 trunk buffers, 61 clock gates cloned;
+                       326 hold endpoints, 555 hold buffers
+Global route           0 overflow after 14 extra iterations; repair with its
+                       15 ps margin ended at setup +16.43 ps (worst
+                       ``u_bank7/ins_desc[28]``), hold +5.03 ps with 56 more
+                       hold buffers
+Detailed route         violations after each pass: 32,133, 8,656, 6,437, 1,018,
+                       323, 206, 168, 146, 135, 127
+=====================  ==========================================================
+
+Against run 27 (seven-cut stacks, early views) the second pass left 8,656
+violations where run 27 left 9,759, and the fourth 1,018. Passes 0 to 3
+took 25 to 40 minutes each, the later ones about four.
+
+The report after pass 5 (``5_route_drc.rpt-5.rpt``) holds 206 violations,
+181 of them within 5 um of the spine's centre line, where the trunk runs.
+162 name a trunk or bank clock net: 99 rectangles-only misses on M3 to M6
+at the jogs and via landings of the double-width trunk wires, and 63
+spacing misses. The router cleared about eight a pass from there on, so
+the route was not going to end within this session, and it was left
+running without a result. No GDS, sign-off run or own check on the
+routed top came from it.
+
+For the next run the trunk keeps the double spacing of its rule at the
+default width (``flow/scripts/top_clock_trunk.tcl``), and the detailed
+route stops after pass 20 (``DETAILED_ROUTE_END_ITERATION`` in the top's
+configuration), leaving what is left to an ECO round on the routed
+database. Neither has been run yet.
+
+A trial global route with layer adjustments of 0.5 on M2 and 0.35 on M3
+and M4, in place of 0.25, moved wiring onto M6 over the banks' bands (M6
+31.5%, M7 6.0% of their resources, against 23.9% and 1.2%) and ended with
+3 overflows there after 30 extra iterations (48 minutes). It was not
+routed in detail.

@@ -565,9 +565,11 @@ foreach side {0 1} {
 # ----------------------------------------------------------------------------
 # Wiring rule
 # ----------------------------------------------------------------------------
-# Trunk nets get double width and spacing. The estimates below count the
-# wider wire already.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Trunk nets get double spacing at the default width. At double width the
+# trunk's jogs and via landings broke M3 to M5's rectangles-only rule and
+# its spacing at the spine's centre line, 162 of the 206 violations left
+# after five detailed-route passes (run 30).
+create_ndr -name clock_trunk -spacing {*2}
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }

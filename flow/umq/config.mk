@@ -129,6 +129,11 @@ export MAX_ROUTING_LAYER = M7
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 
+# From pass 9 on, run 30 cleared about eight violations a pass of four
+# minutes, so the route stops at pass 20 and what is left goes to an ECO
+# round on the routed database.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # ============================================================================
 # Finish
 # ============================================================================
