@@ -21,40 +21,47 @@ The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 specification's outline goals.
 
 Closed: the bank partition `umq_bank` is built from the committed files
-(`make bank-final`, then `make bank-close`, runs 20 and 21) and its whole
-`signoff run`, recorded in `runs/signoff.csv`, ends **SIGNOFF PASS umq_bank:
-28 passed** (setup +9.95 ps, hold +0.29 ps, DRC, LVS, equivalence, gate
-simulation, static drop, coverage and mutants among them). Its views, with
-the abstract's 568 free M6 band tracks, are written from that database.
-The function sign-off passes at both levels.
+(`make bank-final`, then `make bank-close`, runs 25 and 26 on this
+machine) and its whole `signoff run`, recorded in `runs/signoff.csv`, ends
+**SIGNOFF PASS umq_bank: 28 passed** (setup +9.96 ps, hold +0.29 ps, DRC,
+LVS, equivalence, gate simulation, static drop, coverage and mutants among
+them). Its views, with the abstract's 568 free M6 band tracks, are written
+from that database. The function sign-off passes at both levels.
 
-Open: the top `umq` is placed, has its own clock trunk, and globally routes
-with no overflow on the final bank views (run 23), where run 18 overflowed
-by 50,060; its detailed route was still running when these figures were
-taken, so it has no GDS and no sign-off run yet. The traffic-class ECO's
-layout step is written and its first two rounds found why the new nets
-went unrouted (no route guide); see `runs/eco_bank.rst`. `make signoff`
-has not yet run from a clean checkout. `signoff/pending` lists every open
+Open: the top `umq` is placed, has its own clock trunk, and globally
+routes with no overflow on the closed bank's views (run 30). Its detailed
+route went from 32,133 violations to 127 in ten passes once the power
+grid's rail stacks were made one cut wide (run 27 found them closing a
+fifth of the spine's vertical tracks), and the rest sat on the
+double-width clock trunk; that run was stopped, and run 31 routes the same
+global route again with the trunk at the default width. The top has no
+GDS and no sign-off run yet, so none of the own checks on the routed top
+has run. The traffic-class ECO's cones are now proven equal to the ECO
+netlist, and its sign-off passes equivalence, RTL and gate simulation, but
+misses setup by 101.6 ps, frozen placement and the 2% cell share (run 29,
+`runs/eco_bank.rst`). `make signoff` has not yet run from a clean
+checkout: a start this session was stopped after the bank's route, since
+the top could not route within it. `signoff/pending` lists every open
 item with its figure. The figures below come from the runs named beside
 them; `runs/index.rst` gives each run's commit.
 
 | Target (specification's) | Measured | Run |
 |---|---|---|
-| Unflagged post answered within 8 cycles | 7 cycles | bank sign-off, run 21 (bench `workload`) |
+| Unflagged post answered within 8 cycles | 7 cycles | bank sign-off, run 26 (bench `workload`) |
 | 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
 | 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
 | A scan holds its bank at most 70 cycles | 70 | same run |
-| Coverage of lines and branches at least 90% | bank passes (run 21); top 99.6% and 98.9% | top: CI's function sign-off at f0ddc6b |
-| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 21); top 90% and 90% | top: CI's function sign-off at f0ddc6b |
-| Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 21; run 23 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.95 ps, hold +0.29 ps; top: not routed | run 21 |
-| Slew, capacitance, fanout, DRC, LVS, power grid | bank passes; top not run | run 21 |
-| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank passes; top not run | run 21 |
-| Power at the workload | bank 32.33 mW (SRAMs from their Liberty) | run 21 |
-| M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 21 (`make bank-views`, LEF check) |
-| SLVT at most 28% of cells | bank 20.57%; top not measured on the routed top | run 21 (`scripts/slvt_share.tcl`) |
-| Hold buffers under 8% of cell area | bank 3.40% (1,405 buffers, 143.4 um2); top not routed | run 21 (`scripts/hold_share.tcl`) |
-| Top global route without overflow | 0 (run 18: 50,060) | run 23 |
+| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: CI's function sign-off at f0ddc6b |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 90% and 90% | top: CI's function sign-off at f0ddc6b |
+| Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; top: not routed (+16.43 ps setup, +5.03 ps hold at global route) | runs 26, 30 |
+| Slew, capacitance, fanout, DRC, LVS, power grid | bank passes; top not run | run 26 |
+| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank passes; top not run | run 26 |
+| Power at the workload | bank 32.33 mW (SRAMs from their Liberty) | run 26 |
+| M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
+| SLVT at most 28% of cells | bank 20.57%; top 20.59% at global route, not yet on the routed top | runs 26 and 30 (`scripts/slvt_share.tcl`) |
+| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers) at global route, not yet on the routed top | runs 26 and 30 (`scripts/hold_share.tcl`) |
+| Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Clock arrival: banks' registers against the top's mean | -4.0 to -4.6 ps (SS), +9.7 to +10.3 ps (FF), placement estimates | run 23 (`make top-clock-report`) |
 | Top channels at most 10 um | 5.0 um by the floorplan; check not run on the routed top | run 23 |
 | Flat timing and IR sum across the levels | written, not run: the top is not routed | |
@@ -74,12 +81,18 @@ run records in `runs/` say what failed. In short:
 * The top's detailed route, GDS and whole sign-off in both modes, then
   the own checks on the routed top (flat timing, IR sum, clock arrival,
   channels, hold and SLVT share, top scan shift on the routed netlist).
-* The traffic-class ECO in the layout: the round's result, its cell count,
-  its sign-off in both modes, its views, and the top's ECO revision
-  (`make eco-top`, whose netlist is the base top's).
+* The traffic-class ECO in the layout: its cones are proven equal, but
+  the patch puts five gates behind the base's lane compare on the path to
+  the descriptor SRAM address, which misses setup by 101.6 ps after two
+  rounds that changed 3.59% of the cells (limit 2%) and moved 47 base hold
+  buffers. The patch must put the class term at each lane's compare
+  result. Its views and the top's ECO revision (`make eco-top`, whose
+  netlist is the base top's) wait for it.
 * `make signoff` from a clean checkout, and release 1.0.
-* The bank's hold slack at sign-off is 0.29 ps, under the 4 to 6 ps by
-  which flat timing has found hold inside a block worse than alone.
+* The bank's worst hold at sign-off is +0.29 ps at the input port
+  `ins_desc[39]` against its budget; register-to-register hold was
+  repaired to 6 ps in the closing round, for the 4 to 6 ps by which flat
+  timing has found hold inside a block worse than alone.
 * Both levels are larger than the plan's estimates: the bank has 28,695
   synthesized cells against 23,000, and the top about 32,000 placed cells
   against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
@@ -112,7 +125,8 @@ package `rumur` for `make model`.
 | `make signoff` | every level to GDS, the bank's views, both sign-off runs recorded, and the own checks |
 | `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
 | `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
-| `make eco-synth`, `make eco-cones`, `make eco-bank` | the ECO's synthesis, its cones copied into the routed bank, and its ECO round |
+| `make eco-synth`, `make eco-cones`, `make eco-bank` | the ECO's synthesis, its cones copied into the routed bank and proven, and its two ECO rounds |
+| `make eco-cones-check` | the edited bank against the ECO netlist at every register input and port, by simulation and proof |
 | `make eco-count`, `make eco-views`, `make eco-top` | the ECO's cell count, its bank views and the top's ECO revision |
 | `make signoff-function` | `signoff run` on function at both levels |
 | `make ci` | what CI runs (`.ci/run`), three lanes side by side |
