@@ -65,7 +65,7 @@ them; `runs/index.rst` gives each run's commit.
 | Clock arrival: banks' registers against the top's mean | -4.0 to -4.6 ps (SS), +9.7 to +10.3 ps (FF), placement estimates | run 23 (`make top-clock-report`) |
 | Top channels at most 10 um | 5.0 um by the floorplan; check not run on the routed top | run 23 |
 | Flat timing and IR sum across the levels | written, not run: the top is not routed | |
-| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 21 (`make scan-shift`) |
+| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the placed top of run 22 | run 22 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | CI under 20 minutes | 18 min 42 s on a clean clone, 11 of 11 steps | CI at f0ddc6b |
