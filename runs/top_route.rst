@@ -247,3 +247,9 @@ and M4, in place of 0.25, moved wiring onto M6 over the banks' bands (M6
 31.5%, M7 6.0% of their resources, against 23.9% and 1.2%) and ended with
 3 overflows there after 30 extra iterations (48 minutes). It was not
 routed in detail.
+
+Run 31 took run 30's global route and gave the trunk's 28 nets the new
+rule (``scripts/top_trunk_rule.tcl``), then routed it in detail on 14
+threads with the stop after pass 20. Its first pass left 30,100
+violations in 20 minutes. These figures were taken while it was still
+running.
