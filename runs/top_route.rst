@@ -250,6 +250,7 @@ routed in detail.
 
 Run 31 took run 30's global route and gave the trunk's 28 nets the new
 rule (``scripts/top_trunk_rule.tcl``), then routed it in detail on 14
-threads with the stop after pass 20. Its first pass left 30,100
-violations in 20 minutes. These figures were taken while it was still
-running.
+threads with the stop after pass 20. Violations after each pass: 30,100,
+7,690, 5,652, 582, 27, against 32,133, 8,656, 6,437, 1,018, 323 in run 30,
+so the double-width trunk was what held the later passes back. These
+figures were taken while it was still running, 80 minutes in.
