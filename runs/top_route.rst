@@ -253,7 +253,7 @@ rule (``scripts/top_trunk_rule.tcl``), then routed it in detail on 14
 threads with the stop after pass 20. Violations after each pass: 30,100,
 7,690, 5,652, 582, 27, against 32,133, 8,656, 6,437, 1,018, 323 in run 30,
 so the double-width trunk was what held the later passes back. Passes 5
-to 13 left 9, 5, 5, 2, 2, 2, 2, 2 and 0: the top's detailed route ended
+to 13 left 6, 5, 5, 2, 2, 2, 2, 2 and 0: the top's detailed route ended
 with no violation after 14 passes in 107 minutes, with no antenna
 violation found by the flow (the bank abstract carries no antenna
 values). Its final report, GDS and sign-off had not run when this was
