@@ -30,13 +30,12 @@ from that database. The function sign-off passes at both levels.
 
 Open: the top `umq` is placed, has its own clock trunk, and globally
 routes with no overflow on the closed bank's views (run 30). Its detailed
-route went from 32,133 violations to 127 in ten passes once the power
-grid's rail stacks were made one cut wide (run 27 found them closing a
-fifth of the spine's vertical tracks), and the rest sat on the
-double-width clock trunk; that run was stopped, and run 31 routes the same
-global route again with the trunk at the default width. The top has no
-GDS and no sign-off run yet, so none of the own checks on the routed top
-has run. The traffic-class ECO's cones are now proven equal to the ECO
+route ends with no violation (run 31, 14 passes) once the power grid's
+rail stacks are one cut wide and the clock trunk keeps its double spacing
+at the default width; run 30 had stopped at 127 violations on the
+double-width trunk. The routed top's final report, GDS, sign-off run and
+the own checks on it (flat timing, IR sum, clock arrival, channels, hold
+and SLVT share, top scan shift) have not run yet. The traffic-class ECO's cones are now proven equal to the ECO
 netlist, and its sign-off passes equivalence, RTL and gate simulation, but
 misses setup by 101.6 ps, frozen placement and the 2% cell share (run 29,
 `runs/eco_bank.rst`). `make signoff` has not yet run from a clean
@@ -62,6 +61,7 @@ them; `runs/index.rst` gives each run's commit.
 | SLVT at most 28% of cells | bank 20.57%; top 20.59% at global route, not yet on the routed top | runs 26 and 30 (`scripts/slvt_share.tcl`) |
 | Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers) at global route, not yet on the routed top | runs 26 and 30 (`scripts/hold_share.tcl`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
+| Top detailed route without violation | 0 after 14 passes (run 30: 127 after 10) | run 31 |
 | Clock arrival: banks' registers against the top's mean | -4.0 to -4.6 ps (SS), +9.7 to +10.3 ps (FF), placement estimates | run 23 (`make top-clock-report`) |
 | Top channels at most 10 um | 5.0 um by the floorplan; check not run on the routed top | run 23 |
 | Flat timing and IR sum across the levels | written, not run: the top is not routed | |
