@@ -256,5 +256,9 @@ so the double-width trunk was what held the later passes back. Passes 5
 to 13 left 6, 5, 5, 2, 2, 2, 2, 2 and 0: the top's detailed route ended
 with no violation after 14 passes in 107 minutes, with no antenna
 violation found by the flow (the bank abstract carries no antenna
-values). Its final report, GDS and sign-off had not run when this was
-written.
+values). The flow's final report and GDS followed (``runs/umq_route.png``
+shows the clock wires). That report reads setup -61.1 ps at SS, hold
+-7.78 ps at FF and 32 slew misses. It reads the SPEF once for both
+corners, so its hold figure is not sign-off's; the whole sign-off run of
+the routed top, which judges both, has not run yet, and the setup loss
+from +16.43 ps at global route is the next thing to read, path by path.

@@ -10,7 +10,7 @@ block is built in ASAP7 for 1.0 GHz at the slow corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks: the top `umq` and
 eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
-![Top level placed on the taller spine, banks as abstracts](runs/umq_place.png)
+![Routed top (run 31), clock wires and banks as abstracts](runs/umq_route.png)
 
 ## Status
 
@@ -33,8 +33,9 @@ routes with no overflow on the closed bank's views (run 30). Its detailed
 route ends with no violation (run 31, 14 passes) once the power grid's
 rail stacks are one cut wide and the clock trunk keeps its double spacing
 at the default width; run 30 had stopped at 127 violations on the
-double-width trunk. The routed top's final report, GDS, sign-off run and
-the own checks on it (flat timing, IR sum, clock arrival, channels, hold
+double-width trunk. Its GDS is written; the flow's final report reads
+setup -61.1 ps, hold -7.78 ps and 32 slew misses. The routed top's
+sign-off run and the own checks on it (flat timing, IR sum, clock arrival, channels, hold
 and SLVT share, top scan shift) have not run yet. The traffic-class ECO's cones are now proven equal to the ECO
 netlist, and its sign-off passes equivalence, RTL and gate simulation, but
 misses setup by 101.6 ps, frozen placement and the 2% cell share (run 29,
@@ -53,7 +54,7 @@ them; `runs/index.rst` gives each run's commit.
 | Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: CI's function sign-off at f0ddc6b |
 | Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 90% and 90% | top: CI's function sign-off at f0ddc6b |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; top: not routed (+16.43 ps setup, +5.03 ps hold at global route) | runs 26, 30 |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; top: no sign-off run yet (flow's final report -61.1 ps setup, -7.78 ps hold) | runs 26, 31 |
 | Slew, capacitance, fanout, DRC, LVS, power grid | bank passes; top not run | run 26 |
 | Static IR drop: bank 1.0%, top 2.0%, 3% together | bank passes; top not run | run 26 |
 | Power at the workload | bank 32.33 mW (SRAMs from their Liberty) | run 26 |
