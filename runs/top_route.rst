@@ -262,3 +262,7 @@ shows the clock wires). That report reads setup -61.1 ps at SS, hold
 corners, so its hold figure is not sign-off's; the whole sign-off run of
 the routed top, which judges both, has not run yet, and the setup loss
 from +16.43 ps at global route is the next thing to read, path by path.
+
+On the routed top of run 31 the own checks of channels (4.896 to 5.040 um,
+24 bank sides, limit 10 um), hold share (611 buffers, 62.4 um2, 1.20%,
+limit under 8%) and SLVT share (20.59%, limit 28%) pass.

@@ -35,8 +35,9 @@ rail stacks are one cut wide and the clock trunk keeps its double spacing
 at the default width; run 30 had stopped at 127 violations on the
 double-width trunk. Its GDS is written; the flow's final report reads
 setup -61.1 ps, hold -7.78 ps and 32 slew misses. The routed top's
-sign-off run and the own checks on it (flat timing, IR sum, clock arrival, channels, hold
-and SLVT share, top scan shift) have not run yet. The traffic-class ECO's cones are now proven equal to the ECO
+sign-off run and the own checks of flat timing, IR sum, clock arrival
+and top scan shift on it have not run yet; its channels, hold share and
+SLVT share pass. The traffic-class ECO's cones are now proven equal to the ECO
 netlist, and its sign-off passes equivalence, RTL and gate simulation, but
 misses setup by 101.6 ps, frozen placement and the 2% cell share (run 29,
 `runs/eco_bank.rst`). `make signoff` has not yet run from a clean
@@ -59,12 +60,12 @@ them; `runs/index.rst` gives each run's commit.
 | Static IR drop: bank 1.0%, top 2.0%, 3% together | bank passes; top not run | run 26 |
 | Power at the workload | bank 32.33 mW (SRAMs from their Liberty) | run 26 |
 | M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
-| SLVT at most 28% of cells | bank 20.57%; top 20.59% at global route, not yet on the routed top | runs 26 and 30 (`scripts/slvt_share.tcl`) |
-| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers) at global route, not yet on the routed top | runs 26 and 30 (`scripts/hold_share.tcl`) |
+| SLVT at most 28% of cells | bank 20.57%; top 20.59% | runs 26 and 31 (`make slvt-share`) |
+| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers, 62.4 um2) | runs 26 and 31 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after 14 passes (run 30: 127 after 10) | run 31 |
 | Clock arrival: banks' registers against the top's mean | -4.0 to -4.6 ps (SS), +9.7 to +10.3 ps (FF), placement estimates | run 23 (`make top-clock-report`) |
-| Top channels at most 10 um | 5.0 um by the floorplan; check not run on the routed top | run 23 |
+| Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 31 (`make channel-width`) |
 | Flat timing and IR sum across the levels | written, not run: the top is not routed | |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the placed top of run 22 | run 22 (`make top-scan-shift`) |
