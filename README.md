@@ -80,9 +80,9 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* The top's detailed route, GDS and whole sign-off in both modes, then
-  the own checks on the routed top (flat timing, IR sum, clock arrival,
-  channels, hold and SLVT share, top scan shift on the routed netlist).
+* The routed top's whole sign-off in both modes (the flow's final report
+  reads setup -61.1 ps and hold -7.78 ps), then its own checks of flat
+  timing, IR sum, clock arrival and top scan shift on the routed netlist.
 * The traffic-class ECO in the layout: its cones are proven equal, but
   the patch puts five gates behind the base's lane compare on the path to
   the descriptor SRAM address, which misses setup by 101.6 ps after two
