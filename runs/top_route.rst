@@ -266,3 +266,10 @@ from +16.43 ps at global route is the next thing to read, path by path.
 On the routed top of run 31 the own checks of channels (4.896 to 5.040 um,
 24 bank sides, limit 10 um), hold share (611 buffers, 62.4 um2, 1.20%,
 limit under 8%) and SLVT share (20.59%, limit 28%) pass.
+
+The top scan shift (``make top-scan-shift``) on run 31's netlist fails:
+Verilator will not build it, because the balance buffers that the clock
+structure adds by ``insert_buffer`` carry the same names as nets
+(``clk_balance12397`` and others, an instance and a net of one name). The
+shift itself was not simulated. Either the buffers need names of their
+own or the simulation must rename them.
