@@ -130,8 +130,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 
 # From pass 9 on, run 30 cleared about eight violations a pass of four
-# minutes, so the route stops at pass 20 and what is left goes to an ECO
-# round on the routed database.
+# minutes, so the route stops at pass 20 rather than at the router's 64,
+# and what is left stands in its report. Run 31 ended clean after 14.
 export DETAILED_ROUTE_END_ITERATION = 20
 
 # ============================================================================
