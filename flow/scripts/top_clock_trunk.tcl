@@ -203,14 +203,17 @@ proc bank_liberty {} {
   return $liberty
 }
 
-# One delay buffer ahead of a load pin, placed FIRM beside the load
+# One delay buffer ahead of a load pin, placed FIRM beside the load.
+# insert_buffer appends one running number to both names, so the buffer and
+# its net take different stems: a module may not hold an instance and a net
+# of one name, and Verilator refuses a netlist that does.
 proc insert_stage {inst_name pin name} {
   global top_clock
   set load [[ord::get_db_block] findInst $inst_name]
   lassign [$load getLocation] x y
   set location [list [expr {double($x) / $top_clock(dbu)}] [expr {double($y) / $top_clock(dbu)}]]
   insert_buffer -buffer_cell $top_clock(delay_buffer) -load_pins [get_pins $inst_name/$pin] \
-    -location $location -buffer_name $name -net_name $name
+    -location $location -buffer_name ${name}_stage -net_name ${name}_net
   set net [[$load findITerm $pin] getNet]
   $net setSigType CLOCK
   foreach iterm [$net getITerms] {
