@@ -273,3 +273,28 @@ structure adds by ``insert_buffer`` carry the same names as nets
 (``clk_balance12397`` and others, an instance and a net of one name). The
 shift itself was not simulated. Either the buffers need names of their
 own or the simulation must rename them.
+
+The same clash stopped sign-off: its gate-level power and drop checks
+read a netlist written from the database, and Yosys refused
+``clk_balance12397`` as a cell beside a wire of that name. The clock
+script now gives a stage and its net different stems (``_stage``,
+``_net``; a trial ``insert_buffer`` on the bank's tree database gave
+``clk_balance_stage6672`` beside ``clk_balance_net6672``). Run 31's final
+database was renamed by ``scripts/top_stage_names.tcl``: 13 instances
+(balance, trunk and bank delay stages) took the ``_stage`` stem, and the
+database and netlist were written again, cells without signal pins left
+out as the flow does. Nothing else differs in the netlist. On it the top
+scan shift passes::
+
+    SCAN PASS 5 chains, 39917 flops, 20158 cycles, SRAM chip enables off
+    chain 0: 9968 flops (8 x 1056 bank and 1520 top flops), true, as stitched
+    chain 4: 40 flops (40 top flops), true, as stitched
+    simulation built in 398 s
+
+The top's grid check also needs feed points: the top has no supply pins,
+and the plan's power section places them on M9 under the chip's bump
+array. ``scripts/bump_sources.py`` writes them to
+``signoff/umq.bumps.toml`` from the routed top: each rail's bumps on a
+50 um square grid, VSS offset by half a pitch in x and y, the array
+centred on the die, and a 16 um pad feeding every strap of its rail
+under it (55 bumps a rail, 135 VDD and 145 VSS feed points).

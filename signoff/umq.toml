@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # umq.toml : top-level sign-off configuration
 # ----------------------------------------------------------------------------
-include = "signoff/umq.limits.toml"
+include = ["signoff/umq.limits.toml", "signoff/umq.bumps.toml"]
 design  = "designs/umq.json"
 
 # The bank's hand-off views; an early run may point this at other views

@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # umq_eco.toml : top-level sign-off, traffic-class ECO
 # ----------------------------------------------------------------------------
-include = "signoff/umq.limits.toml"
+include = ["signoff/umq.limits.toml", "signoff/umq.bumps.toml"]
 design  = "build/eco/designs/umq.json"
 
 # The ECO bank's hand-off views
