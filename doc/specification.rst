@@ -657,6 +657,12 @@ M4 supply pins, and M6 straps, which are its supply pins. The top has M7,
 M8 and M9 straps and joins the banks' M6 pins from M7. Static drop is held
 to 1.0% in a bank and 2.0% at the top, 3% together, at 3 mW per SRAM.
 
+The top is fed from the chip's bump array through its M9 straps. Each
+rail's bumps lie on a 50 um square grid, the VSS grid offset by 25 um in x
+and y from the VDD grid, with 16 um pads. Drop is judged with the array
+centred on the die and every M9 strap of a rail under a pad fed at the
+bump's centre.
+
 clk enters at the south edge, runs up the central channel to the spine's
 centre and is distributed along the spine as a balanced tree to the eight
 bank clock pins and the top's registers. The top's tree allows for the
