@@ -66,6 +66,44 @@ top-spine-cut:
 	UMQ_ODB=$(TOP_RESULTS)/3_place.odb openroad -exit -no_splash -threads 2 scripts/spine_cut.tcl
 
 # ----------------------------------------------------------------------------
+# ECO round on the routed top
+# ----------------------------------------------------------------------------
+# The bank's round (flow/scripts/eco_round.tcl) on the routed top: repair
+# on the given parasitics, legalisation of new and resized cells only, and
+# an incremental route, as variant eco_round, whose finish report and GDS
+# follow. TOP_ECO_SPEF gives corner and file pairs that belong to the
+# input database, the flow's own extraction by default or sign-off's.
+TOP_ECO_VARIANT      ?= eco_round
+TOP_ECO_INPUT        ?= $(TOP_RESULTS)
+TOP_ECO_SPEF         ?= slow $(abspath $(TOP_ECO_INPUT))/6_final.spef \
+                        fast $(abspath $(TOP_ECO_INPUT))/6_final.spef
+TOP_ECO_REPAIR       ?= design setup hold
+TOP_ECO_SLEW_MARGIN  ?= 10
+TOP_ECO_CAP_MARGIN   ?= 10
+TOP_ECO_SETUP_MARGIN ?= 5
+TOP_ECO_HOLD_MARGIN  ?= 2
+TOP_ECO_ROUTE_PASSES ?= 10
+TOP_ECO_RESULTS       = $(TOP_WORK)/results/asap7/umq/$(TOP_ECO_VARIANT)
+
+.PHONY: top-eco-round
+
+top-eco-round:
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
+	  RUN_SCRIPT=$(abspath flow/scripts/eco_round.tcl) RUN_LOG_NAME_STEM=6_eco_round \
+	  ECO_INPUT_ODB=$(abspath $(TOP_ECO_INPUT))/6_final.odb \
+	  ECO_INPUT_SDC=$(abspath $(TOP_ECO_INPUT))/6_final.sdc \
+	  ECO_SPEF='$(TOP_ECO_SPEF)' \
+	  ECO_REPAIR='$(TOP_ECO_REPAIR)' \
+	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
+	  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
+	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
+	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES)
+	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
+	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# ----------------------------------------------------------------------------
 # RTL and bench
 # ----------------------------------------------------------------------------
 hash:

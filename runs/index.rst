@@ -45,7 +45,7 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 28     bank    21a506d          sign-off     -222       --          -0.08        --        0      4,239      eco_bank.rst (ECO; fails equiv, gatesim)
 29     bank    0db73cf          ECO round    -101.6     --          +5.16        0         0      --         eco_bank.rst (proven cones, 3.48% cells)
 30     top     3956fd2          route (det)  +16.43     --          +5.03        0         127    --         top_route.rst (stopped after pass 10)
-31     top     33762cf          route, GDS   -61.1      --          -7.78        0         0      --         top_route.rst (trunk at default width; flow report)
+31     top     33762cf          route, GDS   -61.1      -319        -4.05        0         0      5,180      top_route.rst (trunk at default width; sign-off)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128

@@ -298,3 +298,45 @@ array. ``scripts/bump_sources.py`` writes them to
 50 um square grid, VSS offset by half a pitch in x and y, the array
 centred on the die, and a 16 um pad feeding every strap of its rail
 under it (55 bumps a rail, 135 VDD and 145 VSS feed points).
+
+Sign-off of run 31
+==================
+
+``signoff run signoff/umq.toml -j 6 --record`` on the renamed database of
+run 31 (both modes, 1 h 10 min, DRC 68 min of it) ended::
+
+    SIGNOFF FAIL umq (not signed off): 26 passed; failed: slack, electrical, levels
+
+=============  ===============================================================
+Check          Finding
+=============  ===============================================================
+slack          setup -61.12 ps at SS in func, 10 of 15,020 endpoints (TNS
+               -0.319 ns), worst ``u_select/answer_bank[0]`` to
+               ``u_result/res_desc[21]``; hold -4.05 ps at FF in both modes
+               from the input port ``ins_key[42]`` against its budget
+               (2 and 3 endpoints)
+electrical     6 pins over the 0.32 ns slew limit at SS, worst
+               ``u_postctl/u_scan_gate/u_icg_tap_1/ENA`` at 0.358 ns (the
+               post clock gate's enable and its clones' taps)
+levels         the bank's run passes; the pending row ``umq:levels`` named no
+               miss of its own and must go
+=============  ===============================================================
+
+DRC (0 judged markers on 265 of 1,325 windows, the command's draw), LVS,
+routing, grid, the static drop, power (273.5 mW at the workload, 258.7 mW
+of it in the banks at their own run's 32.33 mW), equivalence, RTL match,
+gate simulation (22 runs), crossings, clocks and the constraint checks
+pass. The worst drop is 1.69% (11.8 mV, VDD at ``u_bank7``) against the
+top's 2.0%, and ``make ir-sum`` with the bank's run gives::
+
+    IR_SUM PASS VDD 0.420% + 1.686% = 2.106%; VSS 0.421% + 1.600% = 2.021% (at most 3.0%)
+
+The setup path shows its cause plainly: ``answer_bank[0]`` reaches the
+result unit through four placement buffers, of which a BUFx2 drives
+33.8 fF and ten loads at 0.227 ns slew, so that the following OAI22 takes
+0.224 ns. The path was repaired on estimates before the route, and the
+routed wires are longer. Mutants pass (90% of 30, 90% of 20), with five
+survivors: 6 (a bank's descriptor read select inverted), 9 and 18 (the
+post clock gate's test enable stuck at 0), 100 (bit 31 of the post
+counter) and 102 (a staging condition in bank 4's key store). They need
+better tests.

@@ -105,12 +105,16 @@ if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   log_cmd source $::env(ECO_EDIT_TCL)
 }
 
-# Repairs to run (ECO_REPAIR), setup and hold by default. ECO_SETUP_MOVES
-# can narrow setup repair to moves that leave every cell where it stands.
+# Repairs to run (ECO_REPAIR), setup and hold by default; "design" adds
+# slew and capacitance repair ahead of them. ECO_SETUP_MOVES can narrow
+# setup repair to moves that leave every cell where it stands.
 set repairs [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : {setup hold}}]
 set setup_moves {}
 if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
   set setup_moves [list -sequence $::env(ECO_SETUP_MOVES)]
+}
+if {"design" in $repairs} {
+  log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
 if {"setup" in $repairs} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
