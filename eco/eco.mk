@@ -75,9 +75,10 @@ ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
 eco-synth: eco-tree
 	$(ECO_ORFS) synth
 
-# ECO nets matched to routed base nets by simulation and then proven equal
-# by SAT; only unmatched logic is added, at patch points whose old drivers
-# stay in place, before the round.
+# The class term goes in at each compare lane's match net first, one gate
+# a point. Whatever still differs takes ECO nets matched to routed base nets
+# by simulation and then proven equal by SAT; only unmatched logic is added,
+# at patch points whose old drivers stay in place, before the round.
 ECO_CONES_WORK ?= $(BUILD)/eco/cones
 ECO_CONES_ODB  ?= $(ECO_BANK_RESULTS)/5_eco_cones.odb
 ECO_LIB_DIR    := $(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -212,22 +213,28 @@ eco-count-fault:
 # Views and the top's ECO revision
 # ----------------------------------------------------------------------------
 # The ECO bank's views are written as the base bank's are. The top's own
-# netlist, placement and wiring are the base's, since the ECO lies inside
-# the banks, so its revision is the base top's database with its GDS merged
-# again around the ECO bank's layout.
+# netlist, placement and wiring are the closed base top's, since the ECO
+# lies inside the banks, so its revision is that database with its GDS
+# merged again around the ECO bank's layout.
 ECO_VIEWS       ?= $(BUILD)/eco/views
+ECO_TOP_VIEWS   ?= $(BUILD)/eco/views_top
 ECO_TOP_WORK    ?= $(BUILD)/eco/flow/umq
 ECO_TOP_RESULTS ?= $(ECO_TOP_WORK)/results/asap7/umq/eco
-ECO_TOP_FILES   := 1_2_yosys.v 1_synth.sdc 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef
+ECO_TOP_FILES   := 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef
 
-.PHONY: eco-views eco-top
+.PHONY: eco-views eco-top top-eco-views
 
 eco-views:
 	$(MAKE) bank-views VIEWS_SOURCE=$(ECO_BANK_RESULTS) VIEWS_DIR=$(ECO_VIEWS)
 
+top-eco-views:
+	$(MAKE) top-views VIEWS_SOURCE=$(ECO_BANK_RESULTS) VIEWS_DIR=$(ECO_VIEWS) \
+	  TOP_VIEWS_SOURCE=$(ECO_TOP_RESULTS) TOP_VIEWS_DIR=$(ECO_TOP_VIEWS)
+
 eco-top:
 	mkdir -p $(ECO_TOP_RESULTS)
-	cp $(addprefix $(TOP_RESULTS)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)/
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(ECO_TOP_RESULTS)/
+	cp $(addprefix $(TOP_CLOSED)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)/
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
 	  WORK_HOME=$(abspath $(ECO_TOP_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
 	  BANK_VIEWS=$(abspath $(ECO_VIEWS)) DONT_USE_CELLS='$(BANK_DONT_USE)' do-gds
