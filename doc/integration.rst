@@ -93,7 +93,8 @@ File                       Contents
                            obstructed but for the pins and the M6 band
 ``umq_bank_slow.lib``,     timing views at SS, TT and FF, supply pins as
 ``_typical``, ``_fast``    pg_pin groups
-``umq_bank.sdc``           functional constraints, port budgets resolved
+``umq_bank.func.sdc``,     constraints of modes func and shift, port budgets
+``umq_bank.shift.sdc``     resolved
 ``umq_bank.gds``           layout
 ``umq_bank.v``             netlist
 ``umq_bank.spef``          parasitics (ASAP7 has one set of extraction rules)

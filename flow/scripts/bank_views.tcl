@@ -47,7 +47,7 @@ if {$::env(VIEWS_SPEF) eq "placement"} {
 set placed [expr {$::env(VIEWS_SPEF) eq "placement"}]
 set ::clock_tree_built [expr {!$placed}]
 set ::views_without_clock_driver [expr {$liberty ne ""}]
-read_sdc $::env(BANK_FUNC_SDC)
+read_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : $::env(BANK_FUNC_SDC)}]
 
 # A placed bank has no clock tree: its clock net alone reads some 3 ns and
 # 2 pF at the pin. Its view takes one buffer at the pin, as the tree's root

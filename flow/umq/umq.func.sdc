@@ -46,7 +46,13 @@ foreach sram {fakeram7_64x256 fakeram_256x64} {
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+
+# The hand-off views are written with views_without_clock_driver set, because
+# write_timing_model adds the clock driver's delay to every arc of the view.
+if {![info exists ::views_without_clock_driver] || !$::views_without_clock_driver} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+}
 set_load 5 [all_outputs]
 
 # ----------------------------------------------------------------------------

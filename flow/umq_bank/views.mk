@@ -13,19 +13,27 @@ VIEWS_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(abspath flow/umq_bank/config.mk) \
                    WORK_HOME=$(abspath $(VIEWS_WORK)) \
                    NUM_CORES=2
-VIEWS_TIMING   = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef \
-                 flow/scripts/bank_views.tcl flow/umq_bank/umq_bank.func.sdc
+VIEWS_TIMING   = $(VIEWS_SOURCE)/6_final.odb $(VIEWS_SOURCE)/6_final.spef flow/scripts/bank_views.tcl
 VIEWS_LIBERTY  = $(VIEWS_CORNERS:%=$(VIEWS_DIR)/umq_bank_%.lib)
-VIEWS_FILES    = $(VIEWS_DIR)/umq_bank.lef $(VIEWS_LIBERTY) $(VIEWS_DIR)/umq_bank.sdc \
+VIEWS_SDC      = $(VIEWS_DIR)/umq_bank.func.sdc $(VIEWS_DIR)/umq_bank.shift.sdc
+VIEWS_FILES    = $(VIEWS_DIR)/umq_bank.lef $(VIEWS_LIBERTY) $(VIEWS_SDC) \
                  $(VIEWS_DIR)/umq_bank.gds $(VIEWS_DIR)/umq_bank.v $(VIEWS_DIR)/umq_bank.spef
 
-.PHONY: bank-views bank-views-lef bank-views-sdc bank-views-lef-fault $(VIEWS_CORNERS:%=bank-views-%)
+# Every view read back, by the script that writes the top's
+VIEWS_CHECK    = VIEWS_STEP=check VIEWS_CHECK_DIR=$(abspath $(VIEWS_DIR)) VIEWS_CHECK_DESIGN=umq_bank \
+                   $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/top_views.tcl) RUN_LOG_NAME_STEM=views_check
+
+.PHONY: bank-views bank-views-lef bank-views-sdc bank-views-check bank-views-lef-fault $(VIEWS_CORNERS:%=bank-views-%)
 
 bank-views: $(VIEWS_FILES)
+	$(VIEWS_CHECK)
 
 bank-views-lef: $(VIEWS_DIR)/umq_bank.lef
 
-bank-views-sdc: $(VIEWS_DIR)/umq_bank.sdc
+bank-views-sdc: $(VIEWS_SDC)
+
+bank-views-check:
+	$(VIEWS_CHECK)
 
 $(VIEWS_CORNERS:%=bank-views-%): bank-views-%: $(VIEWS_DIR)/umq_bank_%.lib
 
@@ -55,20 +63,21 @@ bank-views-lef-fault:
 	echo "abstract check failed on the stock abstract's M6 band, as it must"
 
 # ----------------------------------------------------------------------------
-# Liberty, one corner a job, and the resolved SDC
+# Liberty, one corner a job, and the resolved SDC of each mode
 # ----------------------------------------------------------------------------
-$(VIEWS_DIR)/umq_bank_%.lib: $(VIEWS_TIMING)
+$(VIEWS_DIR)/umq_bank_%.lib: $(VIEWS_TIMING) flow/umq_bank/umq_bank.func.sdc
 	mkdir -p $(@D)
 	$(VIEWS_ROUTED) VIEWS_CORNER=$* VIEWS_LIBERTY=$(abspath $@).part \
 	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_$*
 	mv $@.part $@
 
-# The functional constraints as sign-off reads them, clock driver included,
+# Each mode's constraints as sign-off reads them, clock driver included,
 # with the port budgets resolved at the slow corner
-$(VIEWS_DIR)/umq_bank.sdc: $(VIEWS_TIMING)
+$(VIEWS_SDC): $(VIEWS_DIR)/umq_bank.%.sdc: $(VIEWS_TIMING) flow/umq_bank/umq_bank.%.sdc
 	mkdir -p $(@D)
-	$(VIEWS_ROUTED) VIEWS_CORNER=slow VIEWS_RESOLVED_SDC=$(abspath $@).part \
-	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_sdc
+	$(VIEWS_ROUTED) VIEWS_CORNER=slow VIEWS_SDC=$(abspath flow/umq_bank/umq_bank.$*.sdc) \
+	  VIEWS_RESOLVED_SDC=$(abspath $@).part \
+	  $(VIEWS_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_views.tcl) RUN_LOG_NAME_STEM=views_sdc_$*
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
