@@ -24,6 +24,8 @@ TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
                  NUM_CORES=$(BANK_THREADS) \
                  DONT_USE_CELLS='$(BANK_DONT_USE)'
 
+include flow/umq/views.mk
+
 .PHONY: top-synth top-place top-cts top-clock-report top-route top-final top-picture top-spine-cut signoff-early-top print-ci-steps
 
 top-synth:
@@ -85,7 +87,27 @@ TOP_ECO_HOLD_MARGIN  ?= 2
 TOP_ECO_ROUTE_PASSES ?= 10
 TOP_ECO_RESULTS       = $(TOP_WORK)/results/asap7/umq/$(TOP_ECO_VARIANT)
 
-.PHONY: top-eco-round
+# The closed top, which sign-off, the own checks, the views and the ECO
+# revision read
+TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_round
+
+# The banks' timing views give each output its latest clock to output, so
+# hold repair on them passes paths from bank to top registers that flat
+# timing fails. The round's edit puts one delay cell ahead of each endpoint
+# that the flat sessions of the routed top list as a hold miss.
+TOP_ECO_EDIT         ?= flow/scripts/top_flat_hold.tcl
+TOP_FLAT_HOLD_OUT    ?= $(BUILD)/own_checks/flat_routed
+TOP_FLAT_HOLD_TABLES ?= $(addprefix $(abspath $(TOP_FLAT_HOLD_OUT))/,flat_func_slow.tsv flat_func_fast.tsv \
+                          flat_shift_slow.tsv flat_shift_fast.tsv)
+TOP_FLAT_HOLD_CELL   ?= HB4xp67_ASAP7_75t_R
+TOP_FLAT_HOLD_COVER  ?= 35
+
+.PHONY: top-eco-round top-flat-hold-tables
+
+# Flat sessions of the routed top before its round, with the flow's SPEF
+top-flat-hold-tables:
+	$(MAKE) -j 2 flat-session-func-slow flat-session-func-fast flat-session-shift-slow flat-session-shift-fast \
+	  OWN_TOP=$(TOP_ECO_INPUT) FLAT_OUT=$(TOP_FLAT_HOLD_OUT)
 
 top-eco-round:
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) run \
@@ -93,6 +115,10 @@ top-eco-round:
 	  ECO_INPUT_ODB=$(abspath $(TOP_ECO_INPUT))/6_final.odb \
 	  ECO_INPUT_SDC=$(abspath $(TOP_ECO_INPUT))/6_final.sdc \
 	  ECO_SPEF='$(TOP_ECO_SPEF)' \
+	  ECO_EDIT_TCL=$(if $(TOP_ECO_EDIT),$(abspath $(TOP_ECO_EDIT))) \
+	  TOP_FLAT_HOLD_TABLES='$(TOP_FLAT_HOLD_TABLES)' \
+	  TOP_FLAT_HOLD_CELL=$(TOP_FLAT_HOLD_CELL) \
+	  TOP_FLAT_HOLD_COVER=$(TOP_FLAT_HOLD_COVER) \
 	  ECO_REPAIR='$(TOP_ECO_REPAIR)' \
 	  ECO_SLEW_MARGIN=$(TOP_ECO_SLEW_MARGIN) \
 	  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
@@ -173,14 +199,19 @@ print-ci-steps:
 # ----------------------------------------------------------------------------
 # Sign-off of every level
 # ----------------------------------------------------------------------------
-# Each level from its RTL to GDS, the bank's views between them, then the
-# sign-off of both levels, recorded, and the own checks. A miss in one of
-# these still lets the others run.
-SIGNOFF_THREADS ?= 8
+# Both levels and both revisions from the RTL to GDS, their sign-off runs,
+# recorded, and the own checks. Steps that do not wait for each other run
+# side by side (make -j 3 over the graph below), so the top's layout takes
+# most of the cores and each sign-off run four. A sign-off step that fails
+# still lets the steps after it run; its exit status is kept under
+# $(STAMPS) and the last step fails if any of them failed.
+SIGNOFF_THREADS     ?= 4
+SIGNOFF_TOP_THREADS ?= 10
+STAMPS              := $(BUILD)/stamps
 
-.PHONY: signoff signoff-checks signoff-bank signoff-top views
+.PHONY: signoff signoff-graph signoff-checks signoff-bank signoff-top views
 
-views: bank-views
+views: bank-views top-views
 
 signoff-bank:
 	signoff run signoff/umq_bank.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_bank
@@ -188,14 +219,60 @@ signoff-bank:
 signoff-top:
 	signoff run signoff/umq.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq
 
+signoff-checks: signoff-bank signoff-top own-checks
+
 signoff:
+	mkdir -p $(STAMPS)
+	$(MAKE) -j 3 signoff-graph
+
+signoff-graph: $(STAMPS)/verdict
+
+# Layout
+$(STAMPS)/bank:
 	$(MAKE) bank-final
 	$(MAKE) bank-close
-	$(MAKE) bank-views
-	$(MAKE) top-final BANK_VIEWS=$(abspath $(BUILD)/views)
-	$(MAKE) -k signoff-checks
+	touch $@
 
-signoff-checks: signoff-bank signoff-top own-checks
+$(STAMPS)/views: $(STAMPS)/bank
+	$(MAKE) bank-views
+	touch $@
+
+$(STAMPS)/top: $(STAMPS)/views
+	$(MAKE) top-final BANK_VIEWS=$(abspath $(BUILD)/views) BANK_THREADS=$(SIGNOFF_TOP_THREADS)
+	$(MAKE) top-flat-hold-tables
+	$(MAKE) top-eco-round BANK_THREADS=$(SIGNOFF_TOP_THREADS)
+	touch $@
+
+$(STAMPS)/eco-bank: $(STAMPS)/bank
+	$(MAKE) eco-bank
+	$(MAKE) eco-views
+	touch $@
+
+$(STAMPS)/eco-top: $(STAMPS)/top $(STAMPS)/eco-bank
+	$(MAKE) eco-top
+	touch $@
+
+# Sign-off runs and own checks, each status kept
+$(STAMPS)/signoff-bank: $(STAMPS)/bank
+	$(MAKE) signoff-bank; echo $$? > $@
+
+$(STAMPS)/signoff-top: $(STAMPS)/top $(STAMPS)/signoff-bank
+	$(MAKE) signoff-top; echo $$? > $@
+
+$(STAMPS)/signoff-bank-eco: $(STAMPS)/eco-bank $(STAMPS)/signoff-bank
+	{ $(MAKE) eco-count && signoff run signoff/umq_bank_eco.toml -j $(SIGNOFF_THREADS) --record \
+	    --out $(BUILD)/signoff/umq_bank_eco; }; echo $$? > $@
+
+$(STAMPS)/signoff-top-eco: $(STAMPS)/eco-top $(STAMPS)/signoff-bank-eco $(STAMPS)/signoff-top
+	signoff run signoff/umq_eco.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_eco; echo $$? > $@
+
+$(STAMPS)/own-checks: $(STAMPS)/signoff-top
+	$(MAKE) -k own-checks top-scan-shift scan-shift; echo $$? > $@
+
+$(STAMPS)/verdict: $(STAMPS)/signoff-bank $(STAMPS)/signoff-top $(STAMPS)/signoff-bank-eco \
+                   $(STAMPS)/signoff-top-eco $(STAMPS)/own-checks
+	for step in $(notdir $^); do echo "$$step: exit status $$(cat $(STAMPS)/$$step)"; done
+	! grep -qv '^0$$' $^
 
 # ----------------------------------------------------------------------------
 # Own checks

@@ -22,7 +22,8 @@ class Unreadable(Exception):
 def read_session(path):
     if not os.path.isfile(path):
         raise Unreadable(f"session file {path} does not exist")
-    session = {"input": {}, "slack": {}, "crossing": {"setup": [], "hold": []}, "unclocked": [], "complete": False}
+    session = {"input": {}, "slack": {}, "crossing": {"setup": [], "hold": []}, "unclocked": [], "violations": [],
+               "complete": False}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         kind = fields[0]
@@ -38,6 +39,8 @@ def read_session(path):
             elif kind == "crossing":
                 if fields[2] != "none":
                     session["crossing"][fields[1]].append((float(fields[2]), fields[3], fields[4]))
+            elif kind == "violation":
+                session["violations"].append((fields[1], float(fields[2]), fields[3]))
             elif kind == "end":
                 session["complete"] = fields[1] == "complete"
             elif kind == "sink" and fields[1] == "none":
@@ -51,6 +54,12 @@ def read_session(path):
     for check in ("setup", "hold"):
         if check not in session["slack"]:
             raise Unreadable(f"{path} gives no {check} slack")
+        listed = sum(1 for kind, _, _ in session["violations"] if kind == check)
+        if listed != session["slack"][check][2]:
+            raise Unreadable(f"{path} lists {listed} failing {check} endpoints of {session['slack'][check][2]}")
+        if listed and abs(min(slack for kind, slack, _ in session["violations"] if kind == check)
+                          - session["slack"][check][0]) > 0.01:
+            raise Unreadable(f"{path}: its worst listed {check} endpoint is not its worst {check} slack")
     return session
 
 

@@ -227,6 +227,12 @@ foreach {check side} {setup max hold min} {
   emit slack $check [ps $worst] [ps $total] $failing
   note [format "%-6s WNS %s ps, TNS %s ps, %d failing endpoints" $check [ps $worst] [ps $total] $failing]
   report_checks -path_delay $side -group_path_count 5 -format end >> $report
+
+  # Every failing endpoint, for a repair at the top by its own deficit. A
+  # path's slack property is in the Liberty's unit, ps.
+  foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    emit violation $check [format %.2f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -1,0 +1,48 @@
+# ============================================================================
+# top_flat_hold.tcl : delay cells where flat timing misses hold
+# ============================================================================
+
+# An edit of eco_round.tcl on the routed top. The bank's timing views give
+# each output its latest clock to output, so hold repair on them passes
+# paths from a bank register to a top register that flat timing fails by
+# up to 23 ps (run 31). Every endpoint that a flat session lists as a hold
+# miss gets one delay cell ahead of its pin, which must cover the miss and
+# the margin; a larger miss stops the round.
+set cell   $::env(TOP_FLAT_HOLD_CELL)
+set cover  $::env(TOP_FLAT_HOLD_COVER)
+set worst  [dict create]
+foreach table $::env(TOP_FLAT_HOLD_TABLES) {
+  set handle [open $table]
+  foreach line [split [read $handle] \n] {
+    lassign [split $line \t] kind check slack pin
+    if {$kind ne "violation" || $check ne "hold"} {
+      continue
+    }
+    if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
+      dict set worst $pin $slack
+    }
+  }
+  close $handle
+}
+if {[dict size $worst] == 0} {
+  utl::error FLW 950 "no hold miss listed in $::env(TOP_FLAT_HOLD_TABLES)"
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+foreach pin [lsort [dict keys $worst]] {
+  set slack [dict get $worst $pin]
+  if {$slack < -$cover} {
+    utl::error FLW 951 "flat hold miss of $slack ps at $pin is beyond one $cell ($cover ps)"
+  }
+  set load_pin [get_pins -quiet $pin]
+  if {[llength $load_pin] != 1} {
+    utl::error FLW 952 "no single pin $pin in the top"
+  }
+  set load [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
+  lassign [$load getLocation] x y
+  insert_buffer -buffer_cell $cell -load_pins $load_pin \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name flat_hold_stage -net_name flat_hold_net
+}
+puts "Delay cells ahead of flat hold misses: [dict size $worst] ($cell)"
