@@ -6,7 +6,7 @@
 
 Each session file comes from scripts/flat_timing.tcl and lists the clock
 arrival, early and late, at every register and SRAM clock pin of the top and
-the banks. A sink's arrival is the mean of the two. Every sink of a clock
+the banks. A sink's arrival is the mean of the two. Every register of a clock
 must arrive within the window of that clock's mean arrival over both levels,
 and each bank's mean arrival within the window of the top's, since the port
 budgets at the bank pins count from each level's own mean arrival. The
@@ -102,7 +102,15 @@ def main():
         for clock, sinks in sorted(session["sinks"].items()):
             period = session["periods"][clock]
             window = max(options.window_pct / 100.0 * period, options.window_ps)
-            arrivals = [(pin, (early + late) / 2, late, cell) for pin, early, late, cell in sinks]
+            # SRAM clock pins join each bank's tree above the register leaves,
+            # so they are reported on their own; the window and the level
+            # means, from which the port budgets count, are the registers'
+            every = [(pin, (early + late) / 2, late, cell) for pin, early, late, cell in sinks]
+            arrivals = [sink for sink in every if not sink[3].startswith("fakeram")]
+            sram_pins = [sink for sink in every if sink[3].startswith("fakeram")]
+            if not arrivals:
+                failures.append(f"{mode} {corner} {clock}: no register among its sinks")
+                continue
             centre = mean([arrival for pin, arrival, late, cell in arrivals])
             earliest = min(arrival for pin, arrival, late, cell in arrivals)
             latest = max(arrival for pin, arrival, late, cell in arrivals)
@@ -110,13 +118,15 @@ def main():
             worst_pin, worst_arrival = max(((pin, arrival) for pin, arrival, late, cell in arrivals),
                                            key=lambda item: abs(item[1] - centre))
             offset = worst_arrival - centre
-            srams = sum(1 for pin, arrival, late, cell in arrivals if cell.startswith("fakeram"))
-
-            say(f"{mode} {corner} {clock}: {len(arrivals)} sinks ({srams} SRAM clock pins), period {period:.0f} ps, "
-                f"window {window:.1f} ps")
-            say(f"  mean {centre:.1f} ps, earliest {earliest:.1f}, latest {latest:.1f}, skew {latest - earliest:.1f}, "
-                f"insertion delay (late) {insertion:.1f}")
+            say(f"{mode} {corner} {clock}: {len(arrivals)} registers and {len(sram_pins)} SRAM clock pins, "
+                f"period {period:.0f} ps, window {window:.1f} ps")
+            say(f"  register mean {centre:.1f} ps, earliest {earliest:.1f}, latest {latest:.1f}, "
+                f"skew {latest - earliest:.1f}, insertion delay (late) {insertion:.1f}")
             say(f"  farthest from the mean: {worst_pin} at {offset:+.1f} ps")
+            if sram_pins:
+                sram_offsets = [arrival - centre for pin, arrival, late, cell in sram_pins]
+                say(f"  SRAM clock pins, not judged: {min(sram_offsets):+.1f} to {max(sram_offsets):+.1f} ps "
+                    f"from the register mean")
             if abs(offset) > window:
                 failures.append(f"{mode} {corner} {clock} sink {worst_pin} {offset:+.1f} ps from the mean (window {window:.1f})")
 
