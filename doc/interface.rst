@@ -178,8 +178,39 @@ clk running, and ``SNAP_BUSY`` stays set meanwhile.
 5 Test ports
 ============
 
+5.1 Scan shift
+--------------
+
 In mode shift ``scan_en`` and ``test_mode`` are 1, both resets are
 inactive and both clocks run at 100 MHz. Chains 0 to 3 shift on clk and
 chain 4 on hclk. The ASAP7 scan flop has an inverting output, so a chain
 may invert; the chain order and polarity are written by the stitching
 script. In mode func both test inputs are 0.
+
+5.2 Test mode with scan_en low
+------------------------------
+
+While ``test_mode`` is 1 and ``scan_en`` is 0, as in the capture cycles of
+a scan test, the flops take their functional inputs and ``rst_n`` reaches
+the core without its synchronizer. The clock gates are all open, so a
+register behind a gate loads at each clk edge and keeps no value from one
+cycle to the next. In each bank these are the staging row, the data
+registers of the key and descriptor SRAMs and the scan key. At the top
+they are the flagged-post queue, the scan port register and the result
+buffer. The block does not match in this mode. Keys in the staging rows
+are lost, and entries in rows already written to the key SRAMs are kept.
+
+Test mode is entered with the block idle and all answers taken. Posts in
+test mode are accepted at least 80 cycles apart, and the block returns to
+mode func no sooner than 80 cycles after the last of them. With
+``res_ready`` high each such post is answered as the following table
+gives, and it removes no entry.
+
+==================  =================================================================
+Post                Answer
+==================  =================================================================
+no bank flags it    a miss, ``res_valid`` high in the sixth cycle after its
+                    acceptance, as in mode func
+some bank flags it  a miss, ``res_valid`` high in the tenth cycle after its
+                    acceptance, whatever the banks' scans find
+==================  =================================================================

@@ -36,16 +36,16 @@ umq_bank_eco,bench_insert_per_kcycle,1000
 umq_bank_eco,bench_post_per_kcycle,1000
 umq_bank_eco,bench_scan_hold,70
 umq_bank_eco,bench_unflagged_latency,7
-umq_bank_eco,cell_area_um2,4263.08
+umq_bank_eco,cell_area_um2,4231.1
 umq_bank_eco,core_area_um2,12471.4
 umq_bank_eco,die_area_um2,13209.2
-umq_bank_eco,eco_changed_cells_pct,3.59145
+umq_bank_eco,eco_changed_cells_pct,0.266737
 umq_bank_eco,excepted_endpoints,0
 umq_bank_eco,exceptions,4
-umq_bank_eco,hold_slack_ns,-1.3e-05
+umq_bank_eco,hold_slack_ns,0.000148
 umq_bank_eco,period_ns,1
-umq_bank_eco,power_mw,32.3689
-umq_bank_eco,setup_slack_ns,-0.101582
+umq_bank_eco,power_mw,32.3522
+umq_bank_eco,setup_slack_ns,0.005717
 umq_bank_eco,synth_cells,28965
 umq_bank_eco,timed_endpoints,18580
-umq_bank_eco,wire_length_um,204952
+umq_bank_eco,wire_length_um,203331

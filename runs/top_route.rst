@@ -340,3 +340,79 @@ survivors: 6 (a bank's descriptor read select inverted), 9 and 18 (the
 post clock gate's test enable stuck at 0), 100 (bit 31 of the post
 counter) and 102 (a staging condition in bank 4's key store). They need
 better tests.
+
+Own checks across the levels on run 31
+======================================
+
+Flat timing (``make flat-sessions``, four sta sessions of about 270 s each
+with both netlists, the bank's SPEF under every bank and sign-off's
+extraction of the top) gives::
+
+    mode   corner  setup WNS    setup TNS   fail   hold WNS     hold TNS   fail
+    func   slow       -61.12      -326.20     12      -4.71        -4.71      1
+    func   fast       157.88         0.00      0     -22.84      -384.77     87
+    shift  slow      1483.81         0.00      0      -4.71        -4.71      1
+    shift  fast      1661.74         0.00      0     -22.84      -387.06     88
+
+Setup agrees with sign-off. Hold does not: 88 endpoints fail at FF that
+sign-off, timing the banks by their views, passes. All of them are top
+registers fed from a bank register, such as ``u_select/desc_held[168]``
+from ``u_bank3/u_report/report_desc[24]`` (-13.02 ps) and, worst, the
+scan input of ``u_select/key_held[201]`` from ``u_bank7``'s last scan flop
+(-22.84 ps, +17.9 ps at sign-off). The cause is the bank's timing view:
+``write_timing_model`` gives each output one clock-to-output arc, from the
+latest path. For ``scan_out[2]`` the fast view reads 212 ps at 1.44 fF,
+while the bank alone at FF gives 198.4 ps (earliest) and 209.3 ps (latest)
+at its pin with no derate, and in flat timing the output arrives 172.7 ps
+after the bank's clock pin (early derate, the top's lighter load and its
+sharper clock slew at the pin). Hold repair at the top, which reads the
+views, therefore stops short on every path out of a bank. The 2,561
+drivers that flat timing finds without parasitics are the clock tree's
+dummy loads and unread AHB inputs, which drive nothing.
+
+The clock arrival check now judges registers alone, as its definition
+asks, and reports the SRAM clock pins apart, since each bank clocks its
+SRAMs two buffers above the register leaves: they lead the register mean
+by 54.5 to 62.1 ps at SS, which the first version of the check counted as
+a miss. Registers (run 31)::
+
+    func slow clk: 39879 registers and 32 SRAM clock pins, window 50.0 ps
+      register mean 456.5 ps, earliest 437.7, latest 488.0, skew 50.3
+      top 6079 sinks, mean 467.7 ps; banks -11.6 to -14.2 ps from the top's
+    func fast clk: register mean 299.0 ps, skew 49.6; banks -0.4 to -2.7 ps
+    CLOCK_SKEW PASS
+
+``make clock-skew-fault`` (four delay stages ahead of ``u_bank3``'s clock
+pin) still fails the check.
+
+Surviving mutants of the top's draw
+===================================
+
+Of the five survivors of run 31's sign-off, three now fail the bench. 9
+and 18 hold the post clock gate's test pin, or the top's whole
+``test_enable``, at 0, which shows only with ``test_mode`` at 1. The
+interface document now states what the ports show then (Gilding-UMQ
+Interface, section 5.2), and the ``resets`` run ends with four isolated
+posts in test mode, whose answers and cycles it checks. 102 (bank 4, lane
+6, the source select of the key store) shows only when a row fills while
+a rebuild steps through it before slot 6; the ``rebuild`` run now stages
+six and seven keys in every bank at start delays 0 to 5. Each new check
+passes on the RTL and fails on a hand copy with that mutant. A trial
+``signoff run signoff/umq.toml --only lock,design,bench,mutants`` then
+caught 29 of 30 and 19 of 20.
+
+Two survive, for the following reasons, which are arguments and not
+proofs:
+
+* 6, bank 5's ``read_select`` inverted. The mutation also inverts the
+  flop's own feedback, so the flop shows a wrong value only in the cycle
+  after a read. The descriptor read data has one user, the report
+  register, which loads it two cycles after a read, when the value is
+  right again. Two reads in consecutive cycles would expose it, and the
+  design never issues them, since the next scan waits for this one's
+  report. A copy with the mutant beside the original register in all
+  eight banks compared them at each of 91,129 uses in the bench, and
+  found them equal.
+* 100, bit 31 of the post counter stuck at 0. The counter rises by one a
+  post and is cleared only by a core reset; the register interface has no
+  preset. Its first difference needs 2^31 posts, some 2.1e9 cycles.

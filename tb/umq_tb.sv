@@ -239,6 +239,9 @@ module umq_tb;
   bit               log_posts           = 0;
   longint           post_log[$];
 
+  // Posts taken in test mode are misses that remove nothing
+  bit               capture_posts       = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -309,8 +312,13 @@ module umq_tb;
     int          tag;
     answer_t     expected;
     flag_class_t flags;
-    tag   = int'(post_tag);
-    flags = model.post(post_key, post_mask, tag, cycle, expected);
+    tag = int'(post_tag);
+    if (capture_posts) begin
+      expected = '{default: '0};
+      flags    = model.find(post_key, post_mask) >= 0 ? FLAG_ALWAYS : model.classify(post_key, post_mask, cycle);
+    end else begin
+      flags = model.post(post_key, post_mask, tag, cycle, expected);
+    end
     if (pending[tag].busy) begin
       fail($sformatf("bench reused tag %0d", tag));
     end
@@ -1691,6 +1699,54 @@ module umq_tb;
     end
   endtask
 
+  // A post 80 cycles after the last, answered with res_valid high in the given cycle
+  task automatic lone_post(logic [KEY_W-1:0] key, logic [KEY_W-1:0] mask, int answer_cycle, string what);
+    wait_cycles(80);
+    probe_next = 1;
+    push_post(key, mask);
+    drain(what);
+    if (probe_valid - probe_accepted != longint'(answer_cycle)) begin
+      fail($sformatf("%s: answered in cycle %0d, expected %0d", what, probe_valid - probe_accepted, answer_cycle));
+    end
+  endtask
+
+  // Test mode with scan_en low opens every clock gate: posts are answered as misses, and
+  // the entries of written rows are kept for mode func
+  task automatic test_mode_posts();
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] any_key;
+
+    // one written row in every bank, and empty fill rows
+    restart_core();
+    res_percent = 100;
+    any_key     = make_key(16'h0, 20'h0, 24'h0, 4'h0);
+    for (int i = 0; i < NUM_BANKS * SLOTS; i++) begin
+      keys.push_back(wide_key());
+      push_insert(keys[i]);
+    end
+    drain("test mode preload");
+    wait_cycles(20);
+
+    @(negedge clk);
+    test_mode     = 1'b1;
+    capture_posts = 1;
+    lone_post(keys[3], MASK_EXACT, 10, "test mode, exact post of an entry in bank 3");
+    lone_post(keys[45], MASK_EXACT, 10, "test mode, exact post of an entry in bank 5");
+    lone_post(unflagged_key(), MASK_EXACT, 6, "test mode, unflagged post");
+    lone_post(any_key, MASK_ALL, 10, "test mode, all-ones mask");
+    wait_cycles(80);
+    @(negedge clk);
+    test_mode     = 1'b0;
+    capture_posts = 0;
+
+    // the same posts in mode func find the entries that test mode left
+    push_post(keys[3], MASK_EXACT);
+    push_post(keys[45], MASK_EXACT);
+    push_post(any_key, MASK_ALL);
+    drain("test mode entries in mode func");
+    check_statistics("test mode");
+  endtask
+
   task automatic run_resets();
     ahb_beat_t   beats[$];
     logic [31:0] reads[$];
@@ -1783,6 +1839,8 @@ module umq_tb;
     wait_cycles(200);
     traffic_on = 0;
     check_statistics("resets, after");
+
+    test_mode_posts();
   endtask
 
   // Register map, CTRL effects, snapshots and bus corners
@@ -2338,10 +2396,13 @@ module umq_tb;
     poll_stop = 1;
     wait_cycles(20);
 
-    // inserts streaming into a rebuilding bank, started at several offsets from its mark
-    for (int target = 0; target < NUM_BANKS; target++) begin
-      for (int delay = 0; delay < 6; delay++) begin
-        rebuild_with_inserts(target, delay);
+    // inserts streaming into a rebuilding bank, started at several offsets from its mark, with
+    // six keys in its fill row and with seven, the most that a rebuild can count there
+    for (int staged = 6; staged <= 7; staged++) begin
+      for (int target = 0; target < NUM_BANKS; target++) begin
+        for (int delay = 0; delay < 6; delay++) begin
+          rebuild_with_inserts(target, delay, staged);
+        end
       end
     end
 
@@ -2350,8 +2411,9 @@ module umq_tb;
   endtask
 
   // A rebuild that steps through the fill row while inserts stream into its bank: the slots
-  // filled before it started are counted, even when the row fills up meanwhile
-  task automatic rebuild_with_inserts(int target, int delay);
+  // filled before it started are counted, even when the row fills up and is written meanwhile.
+  // Slot 6 takes part only with seven keys staged.
+  task automatic rebuild_with_inserts(int target, int delay, int staged);
     logic [KEY_W-1:0] saturating[8];
     logic [KEY_W-1:0] counted[$];
     logic [KEY_W-1:0] key;
@@ -2364,7 +2426,7 @@ module umq_tb;
         push_insert(bank == target ? saturating[layer] : wide_key());
       end
     end
-    for (int layer = 0; layer < 6; layer++) begin
+    for (int layer = 0; layer < staged; layer++) begin
       for (int bank = 0; bank < NUM_BANKS; bank++) begin
         key = wide_key();
         push_insert(key);
@@ -2375,7 +2437,7 @@ module umq_tb;
     end
     drain("preload of a rebuild with inserts");
 
-    // eight lost decrements mark the bank, whose fill row then holds six keys to count
+    // eight lost decrements mark the bank, whose fill row then holds the staged keys to count
     for (int layer = 0; layer < 8; layer++) begin
       push_post(saturating[layer], MASK_EXACT);
     end
@@ -3097,7 +3159,7 @@ module umq_tb;
       "ahb":           watchdog_cycles = 30000;
       "backpressure":  watchdog_cycles = 30000;
       "capacity":      watchdog_cycles = 300000;
-      "rebuild":       watchdog_cycles = 60000;
+      "rebuild":       watchdog_cycles = 90000;
       "flagged_burst": watchdog_cycles = 30000;
       "rows":          watchdog_cycles = 500000;
       "cases":         watchdog_cycles = 60000;
