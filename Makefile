@@ -60,7 +60,7 @@ top-stage-%:
 
 # Picture of the routed top for the README, clock wires alone
 top-picture:
-	ODB=$(TOP_RESULTS)/6_final.odb PICTURE=runs/umq_route.png PICTURE_CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
+	ODB=$(TOP_CLOSED)/6_final.odb PICTURE=runs/umq_route.png PICTURE_CLOCK_ONLY=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -no_splash -exit flow/scripts/top_picture.tcl
 
 # Spine cut: east-west nets against free tracks at the selector
@@ -312,7 +312,7 @@ scan-shift-fault:
 	echo "scan shift failed on the swapped scan inputs, as it must"
 
 # Top chains through the eight banks, on the top's netlist and the bank's
-TOP_SCAN_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+TOP_SCAN_NETLIST  ?= $(TOP_CLOSED)/6_final.v
 TOP_SCAN_REPORT   ?= $(TOP_WORK)/reports/asap7/umq/base/3_scan_chains_top.rpt
 BANK_SCAN_NETLIST ?= $(BANK_CLOSED)/6_final.v
 BANK_SCAN_REPORT  ?= $(BUILD)/flow/umq_bank/reports/asap7/umq_bank/base/3_scan_chains.rpt

@@ -71,9 +71,32 @@ The top is 528.498 um by 249.48 um in ASAP7, with the stream ports on the
 west and east edges within the spine's height and AHB-Lite, clocks, resets
 and test ports at the south edge. Signals use M2 to M7, and the block's
 supply straps are on M7 to M9. Static drop is budgeted as 2.0% in the top
-and 1.0% in each bank, 3% together, at 3 mW per SRAM. The figures of the
-current layout, and what is still open, are in the README and the run
-records.
+and 1.0% in each bank, 3% together, at 3 mW per SRAM. The block has no
+supply pins of its own: the chip's bumps feed its M9 straps. Drop was
+judged with each rail's bumps on a 50 um square grid, the VSS grid offset
+by 25 um in x and y, 16 um pads and the array centred on the block, so a
+chip bump array at a coarser pitch needs its own drop analysis. The
+figures of the current layout, and what is still open, are in the README
+and the run records.
+
+5.1 Views
+---------
+
+``make top-views`` writes the top's hand-off views into
+``build/views_top`` from the closed top, in the same way as the bank's:
+``umq.lef`` (abstract of the whole block), ``umq_slow.lib``,
+``umq_typical.lib`` and ``umq_fast.lib`` (one session a corner, without the
+clock ports' driving cell), ``umq.func.sdc`` and ``umq.shift.sdc`` (port
+budgets resolved), ``umq.gds``, ``umq.v`` and ``umq.spef``. Each Liberty
+view notes the mean clock arrival at the block's registers, which the
+chip's clock tree must allow for at the clk and hclk pins.
+
+The timing views carry one clock-to-output arc an output, from the
+latest path. A hold check that reads them is optimistic by the spread
+between the latest and earliest paths to the output (up to about 40 ps
+for the bank at FF). Hold across a block's outputs must therefore be
+judged flat, with the block's netlist and parasitics, as the project
+does for the banks inside the top (``make flat-timing``).
 
 6 Bank partition
 ================
@@ -145,8 +168,9 @@ Revision      Contents                                        Built by
 ============  ==============================================  ===============================
 Base          the frozen RTL                                  ``make signoff``
 Traffic       a post of class zero matches any class, and     ``make eco-bank``, on the
-class (ECO)   another only entries of its own class (key      closed base bank's database
-              bits 3 to 0)
+class (ECO)   another only entries of its own class (key      closed base bank's database,
+              bits 3 to 0)                                    then ``make eco-views`` and
+                                                              ``make eco-top``
 ============  ==============================================  ===============================
 
 The ECO changes only the inside of the banks. The bank's ports, outline,
@@ -155,9 +179,15 @@ is unchanged, so the top's ECO revision differs from the base only in the
 bank layout and views it holds. The ECO's netlist is a patch of the routed
 base bank: the cones of the changed registers from a synthesis of the
 patched RTL are copied into the database, four class flops join an
-existing scan chain and clock leaf, and one ECO round repairs timing and
-routes the changed nets. The cells it adds or changes are counted against
-2% of the bank's cells by ``make eco-count``.
+existing scan chain and clock leaf, and the class term enters each compare
+lane as one gate at the lane's match net. Two ECO rounds repair timing and
+route the changed nets, the second on the first's extraction. The cells it
+adds or changes are counted against 2% of the bank's cells by
+``make eco-count`` (0.27% in run 32). The ECO bank keeps the base's
+outline, pins and clock insertion (its register mean arrival is within
+0.1 ps of the base's at every corner). Its abstract differs only at
+``post_key[3:0]``, which the base leaves unread and the ECO wires to the
+class flops.
 
 8 Test
 ======
