@@ -20,31 +20,46 @@ The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 528.498 um by 249.48 um for the top (131,850 um2), within the
 specification's outline goals.
 
-Closed: the bank partition `umq_bank` is built from the committed files
-(`make bank-final`, then `make bank-close`, runs 25 and 26 on this
-machine) and its whole `signoff run`, recorded in `runs/signoff.csv`, ends
-**SIGNOFF PASS umq_bank: 28 passed** (setup +9.96 ps, hold +0.29 ps, DRC,
-LVS, equivalence, gate simulation, static drop, coverage and mutants among
-them). Its views, with the abstract's 568 free M6 band tracks, are written
-from that database. The function sign-off passes at both levels.
+Closed:
 
-Open: the top `umq` is placed, has its own clock trunk, and globally
-routes with no overflow on the closed bank's views (run 30). Its detailed
-route ends with no violation (run 31, 14 passes) once the power grid's
-rail stacks are one cut wide and the clock trunk keeps its double spacing
-at the default width; run 30 had stopped at 127 violations on the
-double-width trunk. Its GDS is written; the flow's final report reads
-setup -61.1 ps, hold -7.78 ps and 32 slew misses. The routed top's
-sign-off run and the own checks of flat timing, IR sum, clock arrival
-and top scan shift on it have not run yet; its channels, hold share and
-SLVT share pass. The traffic-class ECO's cones are now proven equal to the ECO
-netlist, and its sign-off passes equivalence, RTL and gate simulation, but
-misses setup by 101.6 ps, frozen placement and the 2% cell share (run 29,
-`runs/eco_bank.rst`). `make signoff` has not yet run from a clean
-checkout: a start this session was stopped after the bank's route, since
-the top could not route within it. `signoff/pending` lists every open
-item with its figure. The figures below come from the runs named beside
-them; `runs/index.rst` gives each run's commit.
+* The bank partition `umq_bank`, built from the committed files (`make
+  bank-final`, then `make bank-close`, runs 25 and 26), ends its whole
+  `signoff run` with **SIGNOFF PASS umq_bank: 28 passed** (setup +9.96 ps,
+  hold +0.29 ps). Its views, with 568 free M6 band tracks, are written from
+  that database.
+* The traffic-class ECO of the bank (run 32) puts the class term at each
+  compare lane's match net, 64 cells in all, proven equal to the ECO's
+  netlist. Its sign-off ends **SIGNOFF PASS umq_bank_eco: 29 passed**
+  (setup +5.72 ps, hold +0.15 ps, 0.27% of the cells changed against 2%,
+  no base cell moved). Its views are written and read back.
+* The function sign-off passes at both levels; the top's mutants are
+  caught at 96.7% and 95% (two survivors, argued in
+  `runs/top_route.rst`).
+
+Open:
+
+* The top `umq` routes with no violation and has its GDS (run 31). Its
+  whole sign-off (recorded) passes 26 checks, DRC, LVS, static drop
+  (1.69% against 2.0%) and gate simulation among them, and fails slack
+  (setup -61.1 ps on 10 endpoints, hold -4.05 ps at an input port) and
+  electrical (6 pins over the slew limit). Flat timing across the levels
+  finds 88 hold misses on paths out of the banks (worst -22.84 ps at FF)
+  that sign-off does not see, because a timing view gives each output its
+  latest clock to output. The closing round (`make top-eco-round`, run
+  33) repairs slew, setup and hold on sign-off's extraction and puts a
+  delay cell ahead of each endpoint that flat timing fails; its detailed
+  route was still running when this README was written, so none of its
+  figures are here.
+* The top's ECO revision and its sign-off wait for the closed top.
+* `make signoff` from a clean checkout has not run to its end. A start
+  this session was stopped in the bank's route so that the closure runs
+  could use the cores; its graph now builds both revisions side by side
+  and needs most of a working day.
+* Release 1.0 is not made.
+
+`signoff/pending` lists every open sign-off item with its figure. The
+figures below come from the runs named beside them; `runs/index.rst`
+gives each run's commit.
 
 | Target (specification's) | Measured | Run |
 |---|---|---|
@@ -52,25 +67,25 @@ them; `runs/index.rst` gives each run's commit.
 | 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
 | 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
 | A scan holds its bank at most 70 cycles | 70 | same run |
-| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: CI's function sign-off at f0ddc6b |
-| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 90% and 90% | top: CI's function sign-off at f0ddc6b |
+| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: run 31 sign-off |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95% (survivors 6 and 100, argued) | top: CI's function sign-off at 2b86fcd |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; top: no sign-off run yet (flow's final report -61.1 ps setup, -7.78 ps hold) | runs 26, 31 |
-| Slew, capacitance, fanout, DRC, LVS, power grid | bank passes; top not run | run 26 |
-| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank passes; top not run | run 26 |
-| Power at the workload | bank 32.33 mW (SRAMs from their Liberty) | run 26 |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; ECO bank: +5.72 ps, +0.15 ps; top: setup -61.1 ps, hold -4.05 ps | runs 26, 32, 31 (sign-off) |
+| Slew, capacitance, fanout, DRC, LVS, power grid | bank and ECO bank pass; top: DRC, LVS, grid pass, 6 pins over the slew limit | runs 26, 32, 31 |
+| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.11% (`make ir-sum`) | runs 26, 31 |
+| Power at the workload | bank 32.33 mW; top 273.5 mW, 258.7 mW of it in the banks (SRAMs from their Liberty) | runs 26, 31 |
 | M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
 | SLVT at most 28% of cells | bank 20.57%; top 20.59% | runs 26 and 31 (`make slvt-share`) |
 | Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers, 62.4 um2) | runs 26 and 31 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after 14 passes (run 30: 127 after 10) | run 31 |
-| Clock arrival: banks' registers against the top's mean | -4.0 to -4.6 ps (SS), +9.7 to +10.3 ps (FF), placement estimates | run 23 (`make top-clock-report`) |
+| Clock arrival: banks' registers against the top's mean | -11.6 to -14.2 ps (SS), -0.4 to -2.7 ps (FF); register skew 50.3 ps (SS), window 50 ps (`make clock-skew`) | run 31, flat sessions |
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 31 (`make channel-width`) |
-| Flat timing and IR sum across the levels | written, not run: the top is not routed | |
+| Flat timing and IR sum across the levels | flat: setup -61.12 ps, hold -22.84 ps (88 endpoints out of the banks); IR sum 2.11% | run 31 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
-| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the placed top of run 22 | run 22 (`make top-scan-shift`) |
+| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 31 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 18 min 42 s on a clean clone, 11 of 11 steps | CI at f0ddc6b |
+| CI under 20 minutes | 12 min 35 s on a clean clone, 11 of 11 steps | CI at 2b86fcd |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -80,25 +95,27 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* The routed top's whole sign-off in both modes (the flow's final report
-  reads setup -61.1 ps and hold -7.78 ps), then its own checks of flat
-  timing, IR sum, clock arrival and top scan shift on the routed netlist.
-* The traffic-class ECO in the layout: its cones are proven equal, but
-  the patch puts five gates behind the base's lane compare on the path to
-  the descriptor SRAM address, which misses setup by 101.6 ps after two
-  rounds that changed 3.59% of the cells (limit 2%) and moved 47 base hold
-  buffers. The patch must put the class term at each lane's compare
-  result. Its views and the top's ECO revision (`make eco-top`, whose
-  netlist is the base top's) wait for it.
+* The top's closing round (run 33) and, on its result, the top's whole
+  sign-off in both modes, flat timing, clock arrival, IR sum and scan
+  shift. Run 31's misses are setup -61.1 ps on 10 endpoints, 6 slew pins,
+  hold -4.05 ps at an input port, and 88 hold misses out of the banks that
+  only flat timing shows.
+* The banks' timing views give each output its latest clock to output,
+  so hold at the top on the views is optimistic by up to about 40 ps. The
+  closing round mends this with delay cells where flat timing fails; the
+  views themselves are unchanged.
+* The top's ECO revision (`make eco-top`), its views and its sign-off.
 * `make signoff` from a clean checkout, and release 1.0.
 * The bank's worst hold at sign-off is +0.29 ps at the input port
   `ins_desc[39]` against its budget; register-to-register hold was
-  repaired to 6 ps in the closing round, for the 4 to 6 ps by which flat
-  timing has found hold inside a block worse than alone.
+  repaired to 6 ps in the closing round.
 * Both levels are larger than the plan's estimates: the bank has 28,695
   synthesized cells against 23,000, and the top about 32,000 placed cells
   against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
   that reason (`runs/first_synthesis.rst`).
+* Two of the top's mutants survive the bench (a descriptor read select
+  whose error never reaches a user, and bit 31 of a 32-bit counter); the
+  arguments are in `runs/top_route.rst`.
 
 ## Use
 
@@ -124,12 +141,14 @@ package `rumur` for `make model`.
 | `make top-picture` | picture of the routed top with its clock wires |
 | `make top-spine-cut` | east-west nets against free tracks across the spine |
 | `make scan-shift`, `make top-scan-shift` | scan shift simulation through the bank's chains, and through the top's with the banks joined |
-| `make signoff` | every level to GDS, the bank's views, both sign-off runs recorded, and the own checks |
+| `make top-eco-round` | the top's closing round on its routed database, with delay cells where flat timing fails hold (`make top-flat-hold-tables` first) |
+| `make views`, `make top-views` | hand-off views of both levels (top in `build/views_top`), each read back |
+| `make signoff` | both levels and both revisions to GDS, their views, all four sign-off runs recorded, and the own checks, as a graph run side by side |
 | `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
 | `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
 | `make eco-synth`, `make eco-cones`, `make eco-bank` | the ECO's synthesis, its cones copied into the routed bank and proven, and its two ECO rounds |
 | `make eco-cones-check` | the edited bank against the ECO netlist at every register input and port, by simulation and proof |
-| `make eco-count`, `make eco-views`, `make eco-top` | the ECO's cell count, its bank views and the top's ECO revision |
+| `make eco-count`, `make eco-views`, `make eco-top`, `make top-eco-views` | the ECO's cell count, its bank views, the top's ECO revision and its views |
 | `make signoff-function` | `signoff run` on function at both levels |
 | `make ci` | what CI runs (`.ci/run`), three lanes side by side |
 
