@@ -232,7 +232,7 @@ top-eco-views:
 	  TOP_VIEWS_SOURCE=$(ECO_TOP_RESULTS) TOP_VIEWS_DIR=$(ECO_TOP_VIEWS)
 
 eco-top:
-	mkdir -p $(ECO_TOP_RESULTS)
+	mkdir -p $(ECO_TOP_RESULTS) $(subst /results/,/logs/,$(ECO_TOP_RESULTS)) $(subst /results/,/reports/,$(ECO_TOP_RESULTS))
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(ECO_TOP_RESULTS)/
 	cp $(addprefix $(TOP_CLOSED)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)/
 	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \

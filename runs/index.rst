@@ -47,6 +47,7 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 30     top     3956fd2          route (det)  +16.43     --          +5.03        0         127    --         top_route.rst (stopped after pass 10)
 31     top     33762cf          route, GDS   -61.1      -319        -4.05        0         0      5,180      top_route.rst (trunk at default width; sign-off)
 32     bank    1087fc0          ECO, GDS     +5.72      0           +0.15        0         0      4,231      eco_bank.rst (class term at each lane; sign-off)
+33     top     2b86fcd          ECO round    -208.4     -443        +1.93        0         0      5,192      top_route.rst (closing round; sign-off, HB repeaters)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128

@@ -416,3 +416,69 @@ proofs:
 * 100, bit 31 of the post counter stuck at 0. The counter rises by one a
   post and is cleared only by a core reset; the register interface has no
   preset. Its first difference needs 2^31 posts, some 2.1e9 cycles.
+
+Run 33: the top's closing round
+===============================
+
+``make top-eco-round`` ran ``flow/scripts/eco_round.tcl`` on run 31's
+renamed database with sign-off's extraction at SS and FF, 12 threads. Its
+edit (``flow/scripts/top_flat_hold.tcl``) put one HB4xp67 ahead of each of
+the 88 endpoints that run 31's flat sessions list as hold misses. Then
+``repair_design`` inserted 23 buffers on 44 nets, setup repair made two
+flavour swaps and hold repair added 14 buffers::
+
+    Before the round   worst slack max -61.12   min -8.94
+    After repair       worst slack max   9.95   min  2.08
+    ECO cells: 125 added, 0 removed, 3 resized, 1 moved
+    ECO wires: 33108 kept, 134 destroyed, 259 nets to route
+
+The detailed route stopped once at its third pass on a pin without access
+point (DRT-1231, ``u_regs/flagged_snapshot[25]`` SI, beside a new delay
+cell); the round destroyed that net's wire and routed again, 7,077 s in
+all. Its passes went 2,970, 1,657, 1,640, 843, then 822 from the fifth to
+the tenth, every one of them between a clock root net, which keeps the
+tree builder's double spacing, and a rail or pin on M1 and M2 in the
+spine. Sign-off's router check, which holds such nets to the LEF's
+spacing, found no marker on the result.
+
+``signoff run signoff/umq.toml -j 9 --record`` on the round's result (38
+minutes) ended::
+
+    SIGNOFF OPEN umq (not signed off): 27 passed; open: slack, electrical
+
+Hold now passes in both modes at every corner, and DRC, LVS, routing,
+static drop (1.69%), gate simulation (22 runs, the new test-mode posts
+among them) and the rest pass. What remains came from the round itself.
+With the HB delay cells freed for hold repair at the start of the round,
+``repair_design``, which read no parasitics here (EST-0027) and used wire
+load models, took HB1xp67 as its repeater on nine long wires: on
+``scan_in[1]`` it drives 33.5 fF at 0.64 ns of slew. This gives setup
+-208.4 ps at SS from ``scan_in[1]`` to ``u_bank0/scan_in[1]`` (6
+endpoints), 21 slew pins and 5 capacitance pins. The round now frees the
+delay cells only for its hold repair, and the flat-hold edit frees its
+cell only for its own insertions. The round has not been run again.
+
+=====================================  ==============  ==============
+Figure                                 Run 31          Run 33
+=====================================  ==============  ==============
+Sign-off setup at SS (func)            -61.12 ps       -208.4 ps
+Sign-off hold at FF                    -4.05 ps        met
+Slew / capacitance pins at SS          6 / 0           21 / 5
+Flat setup at SS                       -61.12 ps       -324.15 ps
+Flat hold at FF                        -22.84 ps (88)  -0.28 ps (3)
+Hold share (``make hold-share``)       1.20%           1.42%
+SLVT share                             20.59%          20.52%
+Clock arrival (``clock-skew``)         PASS            PASS
+IR sum (``make ir-sum``)               2.11%           2.11%
+Top scan shift                         PASS            PASS
+=====================================  ==============  ==============
+
+The three flat hold misses left (-0.28, -0.27 and -0.01 ps at
+``u_select/key_held[368]``, ``[146]`` and ``[332]``, D pins) were not among
+run 31's 88, so the edit gave them no delay cell; the round's hold repair,
+which reads the views, saw them as met. The views of the closed top
+(``make top-views``) and of the ECO top (``make eco-top``, then ``make
+top-eco-views``) were written from run 33 and read back; their clk
+register mean arrival is 451.9 ps at SS, 351.1 ps at TT and 293.4 ps at
+FF. The ECO top's GDS merge first failed because its variant had no log
+folder; ``eco-top`` now makes it. The ECO top's sign-off was not run.

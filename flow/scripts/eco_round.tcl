@@ -93,7 +93,6 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 source [file join [file dirname [info script]] hold_cells.tcl]
-free_hold_delay_cells
 
 # Nets to route again although their pins stay, such as a net with a short,
 # come from ECO_REROUTE_NETS and from an edit script, which adds them to
@@ -120,7 +119,11 @@ if {"setup" in $repairs} {
   log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
     -skip_gate_cloning -skip_buffer_removal {*}$setup_moves -verbose
 }
+# The delay cells are freed for hold repair alone: with them free,
+# repair_design took HB1xp67 as a repeater on long wires (run 33, 0.64 ns
+# of slew on scan_in[1] and a setup miss of 324 ps in flat timing)
 if {"hold" in $repairs} {
+  free_hold_delay_cells
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 

@@ -28,8 +28,11 @@ if {[dict size $worst] == 0} {
   utl::error FLW 950 "no hold miss listed in $::env(TOP_FLAT_HOLD_TABLES)"
 }
 
+# The delay cell is barred from the later repairs, so it is freed for the
+# insertions alone
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+unset_dont_use [get_lib_cells $cell]
 foreach pin [lsort [dict keys $worst]] {
   set slack [dict get $worst $pin]
   if {$slack < -$cover} {
@@ -45,4 +48,5 @@ foreach pin [lsort [dict keys $worst]] {
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name flat_hold_stage -net_name flat_hold_net
 }
+set_dont_use [get_lib_cells $cell]
 puts "Delay cells ahead of flat hold misses: [dict size $worst] ($cell)"
