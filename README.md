@@ -10,7 +10,7 @@ block is built in ASAP7 for 1.0 GHz at the slow corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks: the top `umq` and
 eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
-![Routed top (run 31), clock wires and banks as abstracts](runs/umq_route.png)
+![Closed top (run 33), clock wires and banks as abstracts](runs/umq_route.png)
 
 ## Status
 
@@ -38,19 +38,22 @@ Closed:
 
 Open:
 
-* The top `umq` routes with no violation and has its GDS (run 31). Its
-  whole sign-off (recorded) passes 26 checks, DRC, LVS, static drop
-  (1.69% against 2.0%) and gate simulation among them, and fails slack
-  (setup -61.1 ps on 10 endpoints, hold -4.05 ps at an input port) and
-  electrical (6 pins over the slew limit). Flat timing across the levels
-  finds 88 hold misses on paths out of the banks (worst -22.84 ps at FF)
-  that sign-off does not see, because a timing view gives each output its
-  latest clock to output. The closing round (`make top-eco-round`, run
-  33) repairs slew, setup and hold on sign-off's extraction and puts a
-  delay cell ahead of each endpoint that flat timing fails; its detailed
-  route was still running when this README was written, so none of its
-  figures are here.
-* The top's ECO revision and its sign-off wait for the closed top.
+* The top `umq` is routed, closed by one ECO round and has its GDS (run
+  33). Its whole sign-off (recorded) passes 27 checks: hold in both modes,
+  DRC, LVS, routing, static drop (1.69% against 2.0%), power, gate
+  simulation, equivalence, coverage and mutants among them. It misses
+  setup by 208.4 ps on 6 endpoints and has 21 slew and 5 capacitance
+  pins over their limits, all behind nine HB1xp67 delay cells that the
+  round's `repair_design` took as repeaters on long wires, because the
+  delay cells were freed for hold repair before it. The round now frees
+  them for hold repair alone; it has not been run again. Run 31, before
+  the round, missed setup by 61.1 ps on 10 endpoints.
+* Flat timing on run 33 misses setup by 324 ps (the same repeaters) and
+  hold by 0.28 ps at 3 endpoints; run 31 had 88 hold misses out of the
+  banks, which a timing view cannot show (it gives each output its latest
+  clock to output) and which the round's delay cells mended.
+* The top's ECO revision is built (`make eco-top`) and its views written;
+  its sign-off is in `runs/top_route.rst` if it finished, else not run.
 * `make signoff` from a clean checkout has not run to its end. A start
   this session was stopped in the bank's route so that the closure runs
   could use the cores; its graph now builds both revisions side by side
@@ -70,20 +73,20 @@ gives each run's commit.
 | Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: run 31 sign-off |
 | Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95% (survivors 6 and 100, argued) | top: CI's function sign-off at 2b86fcd |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; ECO bank: +5.72 ps, +0.15 ps; top: setup -61.1 ps, hold -4.05 ps | runs 26, 32, 31 (sign-off) |
-| Slew, capacitance, fanout, DRC, LVS, power grid | bank and ECO bank pass; top: DRC, LVS, grid pass, 6 pins over the slew limit | runs 26, 32, 31 |
-| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.11% (`make ir-sum`) | runs 26, 31 |
-| Power at the workload | bank 32.33 mW; top 273.5 mW, 258.7 mW of it in the banks (SRAMs from their Liberty) | runs 26, 31 |
+| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; ECO bank: +5.72 ps, +0.15 ps; top: setup -208.4 ps, hold +1.93 ps (run 31: -61.1 ps, -4.05 ps) | runs 26, 32, 33 (sign-off) |
+| Slew, capacitance, fanout, DRC, LVS, power grid | bank and ECO bank pass; top: DRC, LVS, routing, grid pass, 21 slew and 5 capacitance pins over | runs 26, 32, 33 |
+| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.11% (`make ir-sum`) | runs 26, 33 |
+| Power at the workload | bank 32.33 mW; top 273.5 mW, 258.7 mW of it in the banks (SRAMs from their Liberty) | runs 26, 33 |
 | M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
-| SLVT at most 28% of cells | bank 20.57%; top 20.59% | runs 26 and 31 (`make slvt-share`) |
-| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.20% (611 buffers, 62.4 um2) | runs 26 and 31 (`make hold-share`) |
+| SLVT at most 28% of cells | bank 20.57%; top 20.52% | runs 26 and 33 (`make slvt-share`) |
+| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 1.42% (726 buffers, 73.5 um2) | runs 26 and 33 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after 14 passes (run 30: 127 after 10) | run 31 |
-| Clock arrival: banks' registers against the top's mean | -11.6 to -14.2 ps (SS), -0.4 to -2.7 ps (FF); register skew 50.3 ps (SS), window 50 ps (`make clock-skew`) | run 31, flat sessions |
-| Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 31 (`make channel-width`) |
-| Flat timing and IR sum across the levels | flat: setup -61.12 ps, hold -22.84 ps (88 endpoints out of the banks); IR sum 2.11% | run 31 |
+| Clock arrival: banks' registers against the top's mean | -14.1 ps (SS), -2.7 ps (FF) at worst; register skew 50.6 ps (SS), window 50 ps (`make clock-skew`, PASS) | run 33, flat sessions |
+| Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 33 (`make channel-width`) |
+| Flat timing and IR sum across the levels | flat: setup -324.15 ps, hold -0.28 ps (3 endpoints; run 31: 88 at -22.84 ps); IR sum 2.11% | run 33 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
-| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 31 (`make top-scan-shift`) |
+| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 33 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | CI under 20 minutes | 12 min 35 s on a clean clone, 11 of 11 steps | CI at 2b86fcd |
 
@@ -95,17 +98,19 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* The top's closing round (run 33) and, on its result, the top's whole
-  sign-off in both modes, flat timing, clock arrival, IR sum and scan
-  shift. Run 31's misses are setup -61.1 ps on 10 endpoints, 6 slew pins,
-  hold -4.05 ps at an input port, and 88 hold misses out of the banks that
-  only flat timing shows.
-* The banks' timing views give each output its latest clock to output,
-  so hold at the top on the views is optimistic by up to about 40 ps. The
+* The top's closing round again with the delay cells held back from
+  `repair_design`, then its sign-off and flat timing. Run 33 misses setup
+  (-208.4 ps) and 26 slew and capacitance limits behind HB1xp67
+  repeaters, and flat hold by 0.28 ps at 3 endpoints.
+* The banks' timing views give each output its latest clock to output, so
+  hold at the top on the views is optimistic by up to about 40 ps. The
   closing round mends this with delay cells where flat timing fails; the
   views themselves are unchanged.
-* The top's ECO revision (`make eco-top`), its views and its sign-off.
-* `make signoff` from a clean checkout, and release 1.0.
+* The clock root nets keep the tree builder's double spacing, and the
+  round's detailed route left 822 of its own markers between them and the
+  rails on M1 and M2, which sign-off's LEF-spacing check does not count.
+* The top's ECO revision's sign-off on the closed top, `make signoff` from
+  a clean checkout, and release 1.0.
 * The bank's worst hold at sign-off is +0.29 ps at the input port
   `ins_desc[39]` against its budget; register-to-register hold was
   repaired to 6 ps in the closing round.
