@@ -482,3 +482,28 @@ top-eco-views``) were written from run 33 and read back; their clk
 register mean arrival is 451.9 ps at SS, 351.1 ps at TT and 293.4 ps at
 FF. The ECO top's GDS merge first failed because its variant had no log
 folder; ``eco-top`` now makes it. The ECO top's sign-off was not run.
+
+Sign-off of the ECO top on run 33
+=================================
+
+``make eco-top`` copied the closed top's database and merged its GDS
+around the ECO bank's layout; ``signoff run signoff/umq_eco.toml -j 12
+--record`` (35 minutes) ended::
+
+    SIGNOFF FAIL umq_eco (not signed off): 26 passed; failed: frozen, macros, slack, electrical
+
+Slack (setup -208.9 ps, 7 endpoints) and electrical (21 slew and 5
+capacitance pins) are the base top's, behind the same HB1xp67 repeaters.
+The other two come from how the revision is built. The ECO top's database
+is a byte copy of the closed base top, which its [frozen] table names as
+the start, so the frozen check cannot run ("frozen.start is the final
+layout itself"). The copy also holds the base bank's abstract, whose
+``post_key[3:0]`` pins lack the wires that the ECO adds inside them, so
+the macros check finds 4 differences from the ECO views' LEF. ``make
+eco-top`` must write the top anew around the ECO bank's abstract (its
+DEF read with that LEF), so that both checks see a database of its own.
+
+Mutants passed at the bars, but with mutant 102 surviving: the ECO's tree
+(``build/eco/tree``) had been made before the bench gained its rebuild
+sweep, so its copy of the bench was the old one. ``make eco-tree`` makes
+it anew from the working tree, as a fresh ``make signoff`` does.

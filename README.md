@@ -52,8 +52,10 @@ Open:
   hold by 0.28 ps at 3 endpoints; run 31 had 88 hold misses out of the
   banks, which a timing view cannot show (it gives each output its latest
   clock to output) and which the round's delay cells mended.
-* The top's ECO revision is built (`make eco-top`) and its views written;
-  its sign-off is in `runs/top_route.rst` if it finished, else not run.
+* The top's ECO revision is built (`make eco-top`) and its views written.
+  Its sign-off (recorded) passes 26 checks and fails the base top's slack
+  and electrical, and frozen and macros, because `make eco-top` copies the
+  base top's database with the base bank's abstract inside.
 * `make signoff` from a clean checkout has not run to its end. A start
   this session was stopped in the bank's route so that the closure runs
   could use the cores; its graph now builds both revisions side by side
