@@ -478,27 +478,8 @@ if {$write} {
 # ============================================================================
 # Check of the abstract as read back
 # ============================================================================
-read_lef -library $lef
-set master ""
-foreach lib [[ord::get_db] getLibs] {
-  set found [$lib findMaster [$block getName]]
-  if {$found ne "NULL"} {
-    set master $found
-  }
-}
-if {$master eq ""} {
-  utl::error FLW 843 "no macro [$block getName] in $lef"
-}
-
-set failures 0
-proc report {name passed value} {
-  if {$passed} {
-    puts "PASS $name $value"
-  } else {
-    puts "FAIL $name $value"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] views_common.tcl]
+set master [abstract_master $lef [$block getName] 843]
 
 proc moved {rect dx dy} {
   lassign $rect xlo ylo xhi yhi

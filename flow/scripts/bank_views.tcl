@@ -23,6 +23,7 @@ if {($liberty eq "") == ($resolved eq "")} {
 # Routed bank
 # ----------------------------------------------------------------------------
 source $::env(PLATFORM_TCL)
+source [file join [file dirname [info script]] views_common.tcl]
 
 # The SRAMs have a typical view only, which every corner reads
 foreach file [concat $::env([dict get $libraries $corner]) $::env(ADDITIONAL_LIBS)] {
@@ -84,36 +85,16 @@ if {$resolved ne ""} {
   set design [$block getName]
   write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 
-  # write_timing_model gives the supply ports as plain inputs, which a reader
-  # takes for unconnected signal pins. They become pg_pin groups, as in the
-  # platform's cell libraries.
-  set handle [open $liberty]
-  set text   [read $handle]
-  close $handle
-  if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text nominal voltage]} {
-    utl::error FLW 853 "no nom_voltage in $liberty"
-  }
-  set maps {}
+  # The supply ports become pg_pin groups. The top's clock lead reads the
+  # registers' mean arrival, which the view's clock tree paths (an SRAM pin
+  # at the minimum) do not give.
+  set supplies {}
   foreach bterm [$block getBTerms] {
-    set kind [$bterm getSigType]
-    if {$kind ni {POWER GROUND}} {
-      continue
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      lappend supplies [$bterm getName] [$bterm getSigType]
     }
-    set name [$bterm getName]
-    set pg_group [format "\n    pg_pin(\"%s\") {\n      pg_type : primary_%s;\n      voltage_name : \"%s\";\n    }" \
-                    $name [string tolower $kind] $name]
-    set found [regsub "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}" \
-                 $text $pg_group text]
-    if {$found != 1} {
-      utl::error FLW 854 "supply port $name not found once in $liberty"
-    }
-    append maps "  voltage_map ($name, [expr {$kind eq "POWER" ? $voltage : 0}]);\n"
   }
-  # The top's clock lead reads the registers' mean arrival, which the
-  # view's clock tree paths (an SRAM pin at the minimum) do not give.
   set note [format "  /* clk register arrival mean %.1f ps */\n" $register_arrival]
-  set handle [open $liberty w]
-  puts -nonewline $handle [string map [list $nominal "$nominal$maps$note"] $text]
-  close $handle
+  liberty_supplies $liberty $supplies $note 1
   puts "Wrote $liberty"
 }

@@ -15,16 +15,7 @@ set libraries [dict create \
   fast    BC_NLDM_LIB_FILES]
 
 source $::env(PLATFORM_TCL)
-
-set failures 0
-proc report {name passed value} {
-  if {$passed} {
-    puts "PASS $name $value"
-  } else {
-    puts "FAIL $name $value"
-    incr ::failures
-  }
-}
+source [file join [file dirname [info script]] views_common.tcl]
 
 # ============================================================================
 # Abstract
@@ -37,17 +28,7 @@ if {$step eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $lef
 
   # Read back
-  read_lef -library $lef
-  set master ""
-  foreach lib [[ord::get_db] getLibs] {
-    set found [$lib findMaster [$block getName]]
-    if {$found ne "NULL"} {
-      set master $found
-    }
-  }
-  if {$master eq ""} {
-    utl::error FLW 862 "no macro [$block getName] in $lef"
-  }
+  set master [abstract_master $lef [$block getName] 862]
   report lef_size [expr {[$master getWidth] == [$die dx] && [$master getHeight] == [$die dy]}] \
     "[ord::dbu_to_microns [$master getWidth]] x [ord::dbu_to_microns [$master getHeight]] um"
 
@@ -270,33 +251,14 @@ set block   [ord::get_db_block]
 set design  [$block getName]
 write_timing_model -library_name ${design}_$corner -cell_name $design $liberty
 
-# Each supply net becomes a pg_pin group, as in the platform's cell
-# libraries. The top has no supply ports, so write_timing_model gives the
-# supplies no pin; a supply port would come as a plain input, which goes.
-set handle [open $liberty]
-set text   [read $handle]
-close $handle
-if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text nominal voltage]} {
-  utl::error FLW 864 "no nom_voltage in $liberty"
-}
-set anchor "\n    is_macro_cell : true;\n"
-if {[string first $anchor $text] < 0} {
-  utl::error FLW 865 "no macro cell in $liberty"
-}
-set maps   {}
-set groups {}
+# Each supply net becomes a pg_pin group. The top has no supply ports, so
+# write_timing_model gives the supplies no pin.
+set supplies {}
 foreach net [$block getNets] {
-  set kind [$net getSigType]
-  if {$kind ni {POWER GROUND}} {
-    continue
+  if {[$net getSigType] in {POWER GROUND}} {
+    lappend supplies [$net getName] [$net getSigType]
   }
-  set name [$net getName]
-  regsub "\n    pin\\(\"$name\"\\) \\{\n      direction : input;\n      capacitance : \[0-9.\]+;\n    \\}" $text "" text
-  append groups [format "    pg_pin(\"%s\") {\n      pg_type : primary_%s;\n      voltage_name : \"%s\";\n    }\n" \
-                   $name [string tolower $kind] $name]
-  append maps "  voltage_map ($name, [expr {$kind eq "POWER" ? $voltage : 0}]);\n"
 }
-set text [string map [list $anchor "$anchor$groups"] $text]
 
 # Mean register arrival of each clock, against which the port budgets count
 set notes {}
@@ -306,7 +268,5 @@ foreach clock [all_clocks] {
   puts [format "clock %s mean arrival at the registers, %s: %.1f ps" $name $corner $arrival]
   append notes [format "  /* %s register arrival mean %.1f ps */\n" $name $arrival]
 }
-set handle [open $liberty w]
-puts -nonewline $handle [string map [list $nominal "$nominal$maps$notes"] $text]
-close $handle
+liberty_supplies $liberty $supplies $notes 0
 puts "Wrote $liberty"
