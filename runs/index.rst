@@ -48,6 +48,8 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 31     top     33762cf          route, GDS   -61.1      -319        -4.05        0         0      5,180      top_route.rst (trunk at default width; sign-off)
 32     bank    1087fc0          ECO, GDS     +5.72      0           +0.15        0         0      4,231      eco_bank.rst (class term at each lane; sign-off)
 33     top     2b86fcd          ECO round    -208.4     -443        +1.93        0         0      5,192      top_route.rst (closing round; sign-off, HB repeaters)
+34     top     fcf8af7          ECO round    +9.95      0           +2.08        0         --     --         top_route.rst (first closing round, no flat-hold edit; stopped in pass 2)
+35     both    7cd2f8d          make signoff --         --          --           --        --     --         top_route.rst (clean checkout; stopped in the bank's route)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -64,3 +66,9 @@ at the SRAM clock pins until run 19 (bank_third_pass.rst). Run 18's WNS
 is after the clock tree's repair, and its overflow is global route's first
 pass.
 
+
+Runs 34 and 35 are numbered after run 33 though they started before it.
+Run 34 was the first closing round of the top; its WNS and hold are the
+figures after its repair, on sign-off's extraction, before it was stopped.
+Run 35 is ``make signoff`` from a clean checkout, stopped in the bank's
+detailed route.

@@ -507,3 +507,23 @@ Mutants passed at the bars, but with mutant 102 surviving: the ECO's tree
 (``build/eco/tree``) had been made before the bench gained its rebuild
 sweep, so its copy of the bench was the old one. ``make eco-tree`` makes
 it anew from the working tree, as a fresh ``make signoff`` does.
+
+Runs 34 and 35, stopped
+=======================
+
+Run 34 was the first closing round of run 31 (``make top-eco-round``, 6
+threads, before flat timing had run). Its repair brought setup from
+-61.12 ps to +9.95 ps and hold from -8.94 ps to +2.08 ps on sign-off's
+extraction, with 23 buffers from ``repair_design``, 2 flavour swaps and
+16 hold buffers. Its detailed route read 1,947 violations after the first
+pass and 804 after the second, at about 45 minutes a pass on the
+machine's shared cores. It was stopped in the third pass once flat timing
+had shown the 88 hold misses out of the banks, so that run 33 could
+carry both repairs through one route.
+
+Run 35 was ``make signoff`` from a clean clone at 7cd2f8d, started first
+in the session at 8 threads. By the time the bank reached its detailed
+route, an estimate of the whole run (bank, views, top route, both
+sign-off runs and the own checks) ran past the end of the session, so it
+was stopped, after 58 minutes, to give its cores to the closure runs. It
+produced no figure.
