@@ -214,13 +214,18 @@ eco-count-fault:
 # ----------------------------------------------------------------------------
 # The ECO bank's views are written as the base bank's are. The top's own
 # netlist, placement and wiring are the closed base top's, since the ECO
-# lies inside the banks, so its revision is that database with its GDS
-# merged again around the ECO bank's layout.
+# lies inside the banks. Its database is read anew from the closed top's
+# DEF with the ECO bank's LEF (flow/scripts/eco_top_db.tcl), so that the
+# banks refer to the abstract their ECO layout was written with, and its
+# GDS is merged around the ECO bank's layout.
 ECO_VIEWS       ?= $(BUILD)/eco/views
 ECO_TOP_VIEWS   ?= $(BUILD)/eco/views_top
 ECO_TOP_WORK    ?= $(BUILD)/eco/flow/umq
 ECO_TOP_RESULTS ?= $(ECO_TOP_WORK)/results/asap7/umq/eco
-ECO_TOP_FILES   := 6_final.odb 6_final.sdc 6_final.def 6_final.v 6_final.spef
+ECO_TOP_FILES   := 6_final.sdc 6_final.def 6_final.v 6_final.spef
+ECO_TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
+                     WORK_HOME=$(abspath $(ECO_TOP_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
+                     BANK_VIEWS=$(abspath $(ECO_VIEWS)) DONT_USE_CELLS='$(BANK_DONT_USE)'
 
 .PHONY: eco-views eco-top top-eco-views
 
@@ -232,10 +237,11 @@ top-eco-views:
 	  TOP_VIEWS_SOURCE=$(ECO_TOP_RESULTS) TOP_VIEWS_DIR=$(ECO_TOP_VIEWS)
 
 eco-top:
+	rm -rf $(ECO_TOP_RESULTS)
 	mkdir -p $(ECO_TOP_RESULTS) $(subst /results/,/logs/,$(ECO_TOP_RESULTS)) $(subst /results/,/reports/,$(ECO_TOP_RESULTS))
 	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_synth.sdc $(ECO_TOP_RESULTS)/
 	cp $(addprefix $(TOP_CLOSED)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)/
-	$(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
-	  WORK_HOME=$(abspath $(ECO_TOP_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
-	  BANK_VIEWS=$(abspath $(ECO_VIEWS)) DONT_USE_CELLS='$(BANK_DONT_USE)' do-gds
-	ls $(ECO_TOP_RESULTS)/6_final.gds
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/eco_top_db.tcl) RUN_LOG_NAME_STEM=6_eco_top \
+	  ECO_TOP_DEF=$(abspath $(TOP_CLOSED))/6_final.def ECO_TOP_ODB=$(abspath $(ECO_TOP_RESULTS))/6_final.odb
+	$(ECO_TOP_ORFS) do-gds
+	ls $(ECO_TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_final.gds
