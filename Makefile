@@ -75,6 +75,12 @@ top-spine-cut:
 # an incremental route, as variant eco_round, whose finish report and GDS
 # follow. TOP_ECO_SPEF gives corner and file pairs that belong to the
 # input database, the flow's own extraction by default or sign-off's.
+# The setup margin is 20 ps and the hold margin 5 ps, since after repair at
+# 5 ps and 2 ps on the views (run 33) flat timing read setup misses of up to
+# 19 ps and hold misses of 0.3 ps. TOP_ECO_CLEAR_NDR takes the clock root
+# nets' rule off their kept wires before the route, and TOP_ECO_MODE_SDC is
+# read after the parasitics, so that the port budgets count from the mean
+# clock arrival of this layout (both in flow/scripts/eco_round.tcl).
 TOP_ECO_VARIANT      ?= eco_round
 TOP_ECO_INPUT        ?= $(TOP_RESULTS)
 TOP_ECO_SPEF         ?= slow $(abspath $(TOP_ECO_INPUT))/6_final.spef \
@@ -82,14 +88,17 @@ TOP_ECO_SPEF         ?= slow $(abspath $(TOP_ECO_INPUT))/6_final.spef \
 TOP_ECO_REPAIR       ?= design setup hold
 TOP_ECO_SLEW_MARGIN  ?= 10
 TOP_ECO_CAP_MARGIN   ?= 10
-TOP_ECO_SETUP_MARGIN ?= 5
-TOP_ECO_HOLD_MARGIN  ?= 2
+TOP_ECO_SETUP_MARGIN ?= 20
+TOP_ECO_HOLD_MARGIN  ?= 5
 TOP_ECO_ROUTE_PASSES ?= 10
+TOP_ECO_CLEAR_NDR    ?= 1
+TOP_ECO_MODE_SDC     ?= flow/umq/umq.flow.sdc
 TOP_ECO_RESULTS       = $(TOP_WORK)/results/asap7/umq/$(TOP_ECO_VARIANT)
 
-# The closed top, which sign-off, the own checks, the views and the ECO
-# revision read
-TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_round
+# The closed top, the second round's result (below), which sign-off, the
+# own checks, the views and the ECO revision read
+TOP_ROUND_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_round
+TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
 
 # The banks' timing views give each output its latest clock to output, so
 # hold repair on them passes paths from bank to top registers that flat
@@ -124,10 +133,35 @@ top-eco-round:
 	  ECO_CAP_MARGIN=$(TOP_ECO_CAP_MARGIN) \
 	  ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
-	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES)
+	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
+	  ECO_CLEAR_NDR=$(TOP_ECO_CLEAR_NDR) \
+	  ECO_MODE_SDC=$(if $(TOP_ECO_MODE_SDC),$(abspath $(TOP_ECO_MODE_SDC)))
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
+
+# The second round (variant eco_close) starts from the first's result. It
+# reads the first round's own extraction, in which the nets that the first
+# round's repair_design made have wires (they were bare pins in its own
+# session, and sign-off of run 36 found setup -25.6 ps and one slew pin
+# behind them), and puts a delay cell ahead of each hold miss that flat
+# sessions of the first round's result list. Its hold margin on the views
+# is 10 ps: run 36's views held 5 ps at the endpoints from bank 2 to 6's
+# report_key, where flat timing read up to 1.45 ps of miss.
+TOP_CLOSE_FLAT_OUT    ?= $(BUILD)/own_checks/flat_round
+TOP_CLOSE_SPEF        ?= slow $(abspath $(TOP_ROUND_RESULTS))/6_final.spef \
+                         fast $(abspath $(TOP_ROUND_RESULTS))/6_final.spef
+TOP_CLOSE_HOLD_MARGIN ?= 10
+
+.PHONY: top-close-flat-hold-tables top-eco-close
+
+top-close-flat-hold-tables:
+	$(MAKE) top-flat-hold-tables TOP_ECO_INPUT=$(TOP_ROUND_RESULTS) TOP_FLAT_HOLD_OUT=$(TOP_CLOSE_FLAT_OUT)
+
+top-eco-close:
+	$(MAKE) top-eco-round TOP_ECO_VARIANT=eco_close TOP_ECO_INPUT=$(TOP_ROUND_RESULTS) \
+	  TOP_ECO_SPEF='$(TOP_CLOSE_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_CLOSE_FLAT_OUT) \
+	  TOP_ECO_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
 
 # ----------------------------------------------------------------------------
 # RTL and bench
@@ -241,6 +275,8 @@ $(STAMPS)/top: $(STAMPS)/views
 	$(MAKE) top-final BANK_VIEWS=$(abspath $(BUILD)/views) BANK_THREADS=$(SIGNOFF_TOP_THREADS)
 	$(MAKE) top-flat-hold-tables
 	$(MAKE) top-eco-round BANK_THREADS=$(SIGNOFF_TOP_THREADS)
+	$(MAKE) top-close-flat-hold-tables
+	$(MAKE) top-eco-close BANK_THREADS=$(SIGNOFF_TOP_THREADS)
 	touch $@
 
 $(STAMPS)/eco-bank: $(STAMPS)/bank

@@ -229,9 +229,15 @@ foreach {check side} {setup max hold min} {
   report_checks -path_delay $side -group_path_count 5 -format end >> $report
 
   # Every failing endpoint, for a repair at the top by its own deficit. A
-  # path's slack property is in the Liberty's unit, ps.
+  # path's slack property is in the Liberty's unit, ps. -slack_max 0 also
+  # returns paths at exactly zero, which the count above (slack below zero)
+  # leaves out, so they are skipped here.
   foreach path [find_timing_paths -path_delay $side -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
-    emit violation $check [format %.2f [get_property $path slack]] [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {$slack >= 0} {
+      continue
+    }
+    emit violation $check [format %.2f $slack] [get_full_name [get_property $path endpoint]]
   }
 }
 

@@ -12,7 +12,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 log_cmd read_db $::env(ECO_INPUT_ODB)
-log_cmd read_sdc $::env(ECO_INPUT_SDC)
+# ECO_MODE_SDC, where given, is read in place of the input's written SDC once
+# the parasitics are in (below), so that port budgets that count from the
+# mean clock arrival are measured on this layout as sign-off measures them.
+# The written SDC keeps the reference pins of the session that wrote it: on
+# run 36 its pin for scan_in[1] arrived 10 ps before sign-off's.
+set mode_sdc [env_var_exists_and_non_empty ECO_MODE_SDC]
+if {!$mode_sdc} {
+  log_cmd read_sdc $::env(ECO_INPUT_SDC)
+}
 if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
   source $::env(PLATFORM_DIR)/derate.tcl
 }
@@ -34,6 +42,11 @@ if {$signoff_parasitics} {
   }
 } else {
   estimate_parasitics -global_routing
+}
+if {$mode_sdc} {
+  set ::clock_tree_built 1
+  log_cmd read_sdc $::env(ECO_MODE_SDC)
+  set_propagated_clock [all_clocks]
 }
 
 puts "\nBefore the round"
@@ -232,6 +245,24 @@ puts "ECO nets to route: [lsort $to_route]"
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The tree's root nets carry a non-default rule (double spacing). A wire
+# that an earlier route made and this one reads back is checked against it
+# as a whole, pin access included, so the router of run 33 reported 822
+# spacing markers between kept clock root wires and the M1 and M2 rails,
+# worked on them for ten passes and left them, while sign-off's deck passed
+# the same shapes. With ECO_CLEAR_NDR set, the rule is taken off each net
+# whose routed wire is kept: its shapes stay as routed, spacing included.
+if {[env_var_equals ECO_CLEAR_NDR 1]} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "ECO nets whose kept wire loses its non-default rule: $cleared"
+}
+
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt \
                      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
 
