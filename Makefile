@@ -102,14 +102,32 @@ TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
 
 # The banks' timing views give each output its latest clock to output, so
 # hold repair on them passes paths from bank to top registers that flat
-# timing fails. The round's edit puts one delay cell ahead of each endpoint
-# that the flat sessions of the routed top list as a hold miss.
-TOP_ECO_EDIT         ?= flow/scripts/top_flat_hold.tcl
+# timing fails. The round's first edit puts one delay cell ahead of each
+# endpoint that the flat sessions of the routed top list as a hold miss,
+# or as meeting hold by less than TOP_FLAT_HOLD_WITHIN ps where setup has
+# TOP_FLAT_HOLD_SETUP_ROOM ps to spare.
+TOP_ECO_EDIT         ?= flow/scripts/top_flat_hold.tcl flow/scripts/top_port_buffers.tcl \
+                        flow/scripts/top_slew_split.tcl
 TOP_FLAT_HOLD_OUT    ?= $(BUILD)/own_checks/flat_routed
 TOP_FLAT_HOLD_TABLES ?= $(addprefix $(abspath $(TOP_FLAT_HOLD_OUT))/,flat_func_slow.tsv flat_func_fast.tsv \
                           flat_shift_slow.tsv flat_shift_fast.tsv)
 TOP_FLAT_HOLD_CELL   ?= HB4xp67_ASAP7_75t_R
 TOP_FLAT_HOLD_COVER  ?= 35
+TOP_FLAT_HOLD_WITHIN ?= 5
+TOP_FLAT_HOLD_SETUP_ROOM ?= 150
+
+# The second edit puts a buffer at each input port whose nearest load
+# stands farther than TOP_PORT_BUFFER_REACH um off (run 36: five ports,
+# scan_in[1] at 137 um, whose path missed setup by 25.6 ps)
+TOP_PORT_BUFFER_CELL  ?= BUFx4f_ASAP7_75t_R
+TOP_PORT_BUFFER_REACH ?= 50
+
+# The third puts a repeater halfway along each wire whose extracted slew
+# at a cell input exceeds TOP_SLEW_SPLIT_LIMIT ps, which repair_design,
+# timing wires by the platform's resistance, does not see (run 38:
+# place10863/A at 322 ps, 136 ps by the platform's figures)
+TOP_SLEW_SPLIT_CELL  ?= BUFx4f_ASAP7_75t_R
+TOP_SLEW_SPLIT_LIMIT ?= 290
 
 .PHONY: top-eco-round top-flat-hold-tables
 
@@ -124,7 +142,13 @@ top-eco-round:
 	  ECO_INPUT_ODB=$(abspath $(TOP_ECO_INPUT))/6_final.odb \
 	  ECO_INPUT_SDC=$(abspath $(TOP_ECO_INPUT))/6_final.sdc \
 	  ECO_SPEF='$(TOP_ECO_SPEF)' \
-	  ECO_EDIT_TCL=$(if $(TOP_ECO_EDIT),$(abspath $(TOP_ECO_EDIT))) \
+	  ECO_EDIT_TCL='$(if $(TOP_ECO_EDIT),$(abspath $(TOP_ECO_EDIT)))' \
+	  TOP_FLAT_HOLD_WITHIN=$(TOP_FLAT_HOLD_WITHIN) \
+	  TOP_FLAT_HOLD_SETUP_ROOM=$(TOP_FLAT_HOLD_SETUP_ROOM) \
+	  TOP_PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL) \
+	  TOP_SLEW_SPLIT_CELL=$(TOP_SLEW_SPLIT_CELL) \
+	  TOP_SLEW_SPLIT_LIMIT=$(TOP_SLEW_SPLIT_LIMIT) \
+	  TOP_PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH) \
 	  TOP_FLAT_HOLD_TABLES='$(TOP_FLAT_HOLD_TABLES)' \
 	  TOP_FLAT_HOLD_CELL=$(TOP_FLAT_HOLD_CELL) \
 	  TOP_FLAT_HOLD_COVER=$(TOP_FLAT_HOLD_COVER) \

@@ -23,7 +23,7 @@ def read_session(path):
     if not os.path.isfile(path):
         raise Unreadable(f"session file {path} does not exist")
     session = {"input": {}, "slack": {}, "crossing": {"setup": [], "hold": []}, "unclocked": [], "violations": [],
-               "complete": False}
+               "margins": [], "complete": False}
     for number, line in enumerate(open(path), 1):
         fields = line.rstrip("\n").split("\t")
         kind = fields[0]
@@ -41,6 +41,11 @@ def read_session(path):
                     session["crossing"][fields[1]].append((float(fields[2]), fields[3], fields[4]))
             elif kind == "violation":
                 session["violations"].append((fields[1], float(fields[2]), fields[3]))
+            elif kind == "margin":
+                # A hold endpoint that meets by a few ps, for the top's repair
+                if float(fields[2]) < 0:
+                    raise ValueError(kind)
+                session["margins"].append((fields[1], float(fields[2]), fields[3]))
             elif kind == "end":
                 session["complete"] = fields[1] == "complete"
             elif kind == "sink" and fields[1] == "none":

@@ -241,6 +241,16 @@ foreach {check side} {setup max hold min} {
   }
 }
 
+# Hold endpoints that meet by less than UMQ_HOLD_NEAR ps (10 by default),
+# for a repair at the top that leaves a margin in flat timing
+set near [expr {[info exists ::env(UMQ_HOLD_NEAR)] ? $::env(UMQ_HOLD_NEAR) : 10}]
+foreach path [find_timing_paths -path_delay min -slack_min 0 -slack_max $near -group_path_count 100000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  if {$slack >= 0 && $slack < $near} {
+    emit margin hold [format %.2f $slack] [get_full_name [get_property $path endpoint]]
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Paths across bank pins
 # ----------------------------------------------------------------------------

@@ -114,7 +114,9 @@ source [file join [file dirname [info script]] hold_cells.tcl]
 # did not touch too: those nets go on ECO_REROUTE_NETS for a second run.
 set ::eco_reroute_nets [expr {[env_var_exists_and_non_empty ECO_REROUTE_NETS] ? $::env(ECO_REROUTE_NETS) : {}}]
 if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
-  log_cmd source $::env(ECO_EDIT_TCL)
+  foreach edit $::env(ECO_EDIT_TCL) {
+    log_cmd source $edit
+  }
 }
 
 # Repairs to run (ECO_REPAIR), setup and hold by default; "design" adds

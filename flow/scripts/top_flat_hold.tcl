@@ -7,15 +7,26 @@
 # paths from a bank register to a top register that flat timing fails by
 # up to 23 ps (run 31). Every endpoint that a flat session lists as a hold
 # miss gets one delay cell ahead of its pin, which must cover the miss and
-# the margin; a larger miss stops the round.
+# the margin; a larger miss stops the round. Hold repair on the views
+# leaves endpoints a few ps either side of zero in flat timing (run 38:
+# -0.08 ps at two that the views held at 10 ps), so the near misses, which
+# the flat sessions list as margin lines, get one as well.
 set cell   $::env(TOP_FLAT_HOLD_CELL)
 set cover  $::env(TOP_FLAT_HOLD_COVER)
+# Endpoints that meet flat hold by less than TOP_FLAT_HOLD_WITHIN ps get a
+# cell too, where setup at the pin has TOP_FLAT_HOLD_SETUP_ROOM ps to give
+set within [expr {[info exists ::env(TOP_FLAT_HOLD_WITHIN)] ? $::env(TOP_FLAT_HOLD_WITHIN) : 0}]
+set room   [expr {[info exists ::env(TOP_FLAT_HOLD_SETUP_ROOM)] ? $::env(TOP_FLAT_HOLD_SETUP_ROOM) : 0}]
 set worst  [dict create]
 foreach table $::env(TOP_FLAT_HOLD_TABLES) {
   set handle [open $table]
+  set summary 0
   foreach line [split [read $handle] \n] {
     lassign [split $line \t] kind check slack pin
-    if {$kind ne "violation" || $check ne "hold"} {
+    if {$kind eq "slack" && $check eq "hold"} {
+      set summary 1
+    }
+    if {$check ne "hold" || !($kind eq "violation" || ($kind eq "margin" && $slack < $within))} {
       continue
     }
     if {![dict exists $worst $pin] || $slack < [dict get $worst $pin]} {
@@ -23,9 +34,10 @@ foreach table $::env(TOP_FLAT_HOLD_TABLES) {
     }
   }
   close $handle
-}
-if {[dict size $worst] == 0} {
-  utl::error FLW 950 "no hold miss listed in $::env(TOP_FLAT_HOLD_TABLES)"
+  # A table without its hold summary was not written to its end
+  if {!$summary} {
+    utl::error FLW 950 "no hold summary in $table"
+  }
 }
 
 # The delay cell is barred from the later repairs, so it is freed for the
@@ -33,6 +45,8 @@ if {[dict size $worst] == 0} {
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 unset_dont_use [get_lib_cells $cell]
+set tight    {}
+set inserted 0
 foreach pin [lsort [dict keys $worst]] {
   set slack [dict get $worst $pin]
   if {$slack < -$cover} {
@@ -42,11 +56,17 @@ foreach pin [lsort [dict keys $worst]] {
   if {[llength $load_pin] != 1} {
     utl::error FLW 952 "no single pin $pin in the top"
   }
+  if {$slack >= 0 && [get_property $load_pin slack_max] < $room} {
+    lappend tight $pin
+    continue
+  }
   set load [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
   lassign [$load getLocation] x y
+  incr inserted
   insert_buffer -buffer_cell $cell -load_pins $load_pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name flat_hold_stage -net_name flat_hold_net
 }
 set_dont_use [get_lib_cells $cell]
-puts "Delay cells ahead of flat hold misses: [dict size $worst] ($cell)"
+puts "Delay cells ahead of flat hold misses and near misses (under $within ps): $inserted ($cell)"
+puts "Near misses left, with under $room ps of setup: [llength $tight] [lsort $tight]"
