@@ -107,7 +107,7 @@ TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
 # or as meeting hold by less than TOP_FLAT_HOLD_WITHIN ps where setup has
 # TOP_FLAT_HOLD_SETUP_ROOM ps to spare.
 TOP_ECO_EDIT         ?= flow/scripts/top_flat_hold.tcl flow/scripts/top_port_buffers.tcl \
-                        flow/scripts/top_slew_split.tcl flow/scripts/top_wire_split.tcl
+                        flow/scripts/top_slew_split.tcl
 TOP_FLAT_HOLD_OUT    ?= $(BUILD)/own_checks/flat_routed
 TOP_FLAT_HOLD_TABLES ?= $(addprefix $(abspath $(TOP_FLAT_HOLD_OUT))/,flat_func_slow.tsv flat_func_fast.tsv \
                           flat_shift_slow.tsv flat_shift_fast.tsv)
@@ -129,13 +129,6 @@ TOP_PORT_BUFFER_REACH ?= 50
 TOP_SLEW_SPLIT_CELL  ?= BUFx4f_ASAP7_75t_R
 TOP_SLEW_SPLIT_LIMIT ?= 290
 
-# The fourth puts a repeater halfway along each wire of over
-# TOP_WIRE_SPLIT_PS ps on the worst path to an endpoint with less setup
-# slack than the round's margin: setup repair stopped at such wires on the
-# scan inputs' paths to u_bank0 (run 40, 73 ps on one of 137 um)
-TOP_WIRE_SPLIT_CELL  ?= BUFx4f_ASAP7_75t_R
-TOP_WIRE_SPLIT_PS    ?= 40
-
 .PHONY: top-eco-round top-flat-hold-tables
 
 # Flat sessions of the routed top before its round, with the flow's SPEF
@@ -155,9 +148,6 @@ top-eco-round:
 	  TOP_PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL) \
 	  TOP_SLEW_SPLIT_CELL=$(TOP_SLEW_SPLIT_CELL) \
 	  TOP_SLEW_SPLIT_LIMIT=$(TOP_SLEW_SPLIT_LIMIT) \
-	  TOP_WIRE_SPLIT_CELL=$(TOP_WIRE_SPLIT_CELL) \
-	  TOP_WIRE_SPLIT_PS=$(TOP_WIRE_SPLIT_PS) \
-	  TOP_WIRE_SPLIT_SLACK=$(TOP_ECO_SETUP_MARGIN) \
 	  TOP_PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH) \
 	  TOP_FLAT_HOLD_TABLES='$(TOP_FLAT_HOLD_TABLES)' \
 	  TOP_FLAT_HOLD_CELL=$(TOP_FLAT_HOLD_CELL) \
