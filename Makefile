@@ -106,8 +106,8 @@ TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
 # endpoint that the flat sessions of the routed top list as a hold miss,
 # or as meeting hold by less than TOP_FLAT_HOLD_WITHIN ps where setup has
 # TOP_FLAT_HOLD_SETUP_ROOM ps to spare.
-TOP_ECO_EDIT         ?= flow/scripts/top_flat_hold.tcl flow/scripts/top_port_buffers.tcl \
-                        flow/scripts/top_slew_split.tcl
+TOP_ECO_EDIT         ?= flow/scripts/top_bank_clock_delay.tcl flow/scripts/top_flat_hold.tcl \
+                        flow/scripts/top_port_buffers.tcl flow/scripts/top_slew_split.tcl
 TOP_FLAT_HOLD_OUT    ?= $(BUILD)/own_checks/flat_routed
 TOP_FLAT_HOLD_TABLES ?= $(addprefix $(abspath $(TOP_FLAT_HOLD_OUT))/,flat_func_slow.tsv flat_func_fast.tsv \
                           flat_shift_slow.tsv flat_shift_fast.tsv)
@@ -129,6 +129,12 @@ TOP_PORT_BUFFER_REACH ?= 50
 TOP_SLEW_SPLIT_CELL  ?= BUFx4f_ASAP7_75t_R
 TOP_SLEW_SPLIT_LIMIT ?= 290
 
+# The first edit of all delays u_bank0's clock by one buffer at its pin:
+# the banks' registers came 12.7 to 15.0 ps before the top's mean at SS
+# (run 39), and the scan inputs' paths into u_bank0 missed setup by 1.3 to
+# 8.3 ps after sizing (run 42)
+TOP_BANK_CLOCK_DELAY ?= u_bank0 BUFx4_ASAP7_75t_L
+
 .PHONY: top-eco-round top-flat-hold-tables
 
 # Flat sessions of the routed top before its round, with the flow's SPEF
@@ -148,6 +154,7 @@ top-eco-round:
 	  TOP_PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL) \
 	  TOP_SLEW_SPLIT_CELL=$(TOP_SLEW_SPLIT_CELL) \
 	  TOP_SLEW_SPLIT_LIMIT=$(TOP_SLEW_SPLIT_LIMIT) \
+	  TOP_BANK_CLOCK_DELAY='$(TOP_BANK_CLOCK_DELAY)' \
 	  TOP_PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH) \
 	  TOP_FLAT_HOLD_TABLES='$(TOP_FLAT_HOLD_TABLES)' \
 	  TOP_FLAT_HOLD_CELL=$(TOP_FLAT_HOLD_CELL) \
