@@ -176,7 +176,9 @@ class (ECO)   another only entries of its own class (key      closed base bank's
 The ECO changes only the inside of the banks. The bank's ports, outline,
 pins, clock tree and power grid stay as in the base, and the top's netlist
 is unchanged, so the top's ECO revision differs from the base only in the
-bank layout and views it holds. The ECO's netlist is a patch of the routed
+bank layout and views it holds. ``make eco-top`` reads the closed top's
+DEF with the ECO bank's LEF into a database of its own and merges its GDS
+around the ECO bank's layout. The ECO's netlist is a patch of the routed
 base bank: the cones of the changed registers from a synthesis of the
 patched RTL are copied into the database, four class flops join an
 existing scan chain and clock leaf, and the class term enters each compare
@@ -196,3 +198,23 @@ In mode shift ``scan_en`` and ``test_mode`` are 1, both resets are
 inactive, and both clocks run at 100 MHz. Chains 0 to 3 shift on clk and
 chain 4 on hclk. The SRAM chip enables are off while ``scan_en`` is high.
 The reset synchronizer's two flops are not on a chain.
+
+9 Open items
+============
+
+``signoff/pending`` lists every sign-off item that is open, with its
+figure and the run that measured it, and the README's status section
+says what is closed. For integration:
+
+* Bank 0's clock pin is driven through one more buffer than the other
+  banks' (a BUFx4_ASAP7_75t_L at the pin, ``bank_clock_stage_u_bank0``),
+  which the paths from the scan inputs ``scan_in[0]`` to ``scan_in[3]``
+  at the south edge to bank 0's scan inputs need to meet setup at SS in
+  mode func. Flat timing puts bank 0's registers 18.1 ps after the top's
+  mean at SS and 15.3 ps at FF, the other banks 12.7 to 16.0 ps before it
+  (run 43); the top's views carry the resulting clock-to-output and setup
+  arcs.
+* Those scan input paths run about 330 um, mostly on M2 and M3, and meet
+  setup by 26 to 55 ps at SS in mode func (run 43), against a miss of up
+  to 8.3 ps before bank 0's clock buffer; a chip that drives ``scan_in``
+  more slowly than the BUFx2 of the constraints eats into that.

@@ -50,6 +50,14 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 33     top     2b86fcd          ECO round    -208.4     -443        +1.93        0         0      5,192      top_route.rst (closing round; sign-off, HB repeaters)
 34     top     fcf8af7          ECO round    +9.95      0           +2.08        0         --     --         top_route.rst (first closing round, no flat-hold edit; stopped in pass 2)
 35     both    7cd2f8d          make signoff --         --          --           --        --     --         top_route.rst (clean checkout; stopped in the bank's route)
+36     top     778a810          ECO round    -25.6      -32.8       +3.85        0         0      5,196      top_route.rst (round again; sign-off)
+37     top     778a810          ECO round    --         --          --           --        --     --         top_route.rst (second round, stopped in route)
+38     top     778a810          ECO round    -34.9      -38.1       +9.73        0         0      5,228      top_route.rst (second round; sign-off)
+39     top     a4af274          ECO round    -18.6      -34.2       met          0         0      --         top_route.rst (port, slew, near-miss edits)
+40     top     a4af274          ECO round    --         --          --           --        --     --         top_route.rst (sizing; stopped before route)
+41     top     2a496b9          ECO round    -57.3      -177.4      met          0         0      --         top_route.rst (wire split; reverted)
+42     top     0077606          ECO round    -8.25      -12.8       met          0         0      --         top_route.rst (sizing only)
+43     top     1d05308          ECO round    +6.74      0           +10.03       0         0      --         top_route.rst (bank 0 clock buffer; sign-off)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -72,3 +80,13 @@ Run 34 was the first closing round of the top; its WNS and hold are the
 figures after its repair, on sign-off's extraction, before it was stopped.
 Run 35 is ``make signoff`` from a clean checkout, stopped in the bank's
 detailed route.
+
+Runs 36 to 43 are the top's closing rounds on its routed database; each
+row's commit holds the round's scripts as the run used them (run 36 ran
+with the changes of 778a810 before they were committed). The DRC column
+counts the round's router markers. WNS, TNS and hold are sign-off's, from
+its slack check; for runs 39, 41 and 42 the sign-off run was stopped after
+that check, which passed hold in both modes without a figure in its log,
+so hold reads "met" and area is not given. Run 37 was stopped when the
+reference-pin cause was found, run 40 when its setup repair had stopped
+short of what sign-off would need.

@@ -527,3 +527,229 @@ route, an estimate of the whole run (bank, views, top route, both
 sign-off runs and the own checks) ran past the end of the session, so it
 was stopped, after 58 minutes, to give its cores to the closure runs. It
 produced no figure.
+
+Run 36: the closing round again
+===============================
+
+``make top-eco-round`` ran again on run 31's database with sign-off's
+extraction of run 31 (SS and FF), 12 threads, after three changes to the
+round. The HB delay cells are freed for hold repair alone. The setup
+margin is 20 ps and the hold margin 5 ps (run 33: 5 and 2), since flat
+timing on run 33 read setup misses of up to 19 ps and hold misses of
+0.3 ps where the views had met both. And before the detailed route the
+clock root nets' non-default rule is taken off each kept wire
+(``ECO_CLEAR_NDR``): run 33's router had held those wires, as read back,
+to double spacing against the M1 and M2 rails, and worked ten passes on
+822 markers that sign-off's deck does not see. The flat-hold edit read
+run 31's and run 33's flat tables, 91 endpoints in all::
+
+    Before the round   worst slack max -61.12   min -8.94
+    After repair       worst slack max  11.22   min  5.07
+    ECO cells: 152 added, 0 removed, 7 resized, 1 moved
+    ECO wires: 33071 kept, 171 destroyed, 323 nets to route
+    ECO nets whose kept wire loses its non-default rule: 226
+    passes 1,551, 107, 87, 1, 1, 0; ECO detailed route took 1217 s in 1 attempts
+
+``repair_design`` inserted 23 buffers on 44 nets (no delay cell among
+them), setup repair made 7 flavour swaps and hold repair added 38
+buffers. The round took 35 minutes, against about 2 hours for run 33.
+
+``signoff run signoff/umq.toml -j 10 --record`` on it (38 minutes)::
+
+    SIGNOFF OPEN umq (not signed off): 27 passed; open: slack, electrical
+
+Setup misses by 25.6 ps at SS from ``scan_in[1]`` to ``u_bank0/scan_in[1]``
+(3 endpoints, 32.8 ps in all); hold is +3.85 ps; one slew pin is over
+(``place10863/A``, 0.3221 ns against 0.32). DRC, LVS, routing, static
+drop, gate simulation and the rest pass. The round had read -15.97 ps
+on the same path, for two reasons:
+
+* The round read the input's written SDC, whose port budget for
+  ``scan_in[1]`` counts from the reference pin that the flow chose from its
+  own clock arrivals (``u_alloc/live_count[59]``). Sign-off measures the
+  mean clock arrival on the layout it judges and chose
+  ``u_result/buffer[48]``, 8 to 10 ps later. A session that reads the
+  mode SDC after the parasitics (``ECO_MODE_SDC``) read -23.63 ps on run
+  36, with both corners loaded.
+* The 23 buffers from ``repair_design`` drive new nets, which the
+  round's session times with wire load models (EST-0027), not with wires.
+
+Own checks on run 36 (flow's extraction): flat timing fails, setup
+-42.45 ps at SS on ``u_bank0/insert_key[52]`` SI (the same scan path, seen
+flat) and hold -1.45 ps at FF on 12 ``u_select/key_held`` D pins, on paths from
+the banks' ``report_key`` outputs, none of them among the 91 edited
+endpoints; the views held these at 5 ps or more. Clock arrival passes
+(register skew 50.0 ps at SS, banks -14.6 ps from the top's mean), the
+channels are 4.896 to 5.040 um, the hold share is 1.45% at the top and
+3.41% in the bank, SLVT 20.52% and 20.57%, and the IR sum 2.106% (VDD)
+and 2.021% (VSS).
+
+Run 37 was the second round (below) with the written SDC; it was stopped
+in its detailed route once the reference-pin cause was found, so that run
+38 could carry the mode SDC.
+
+Run 38: the second closing round
+================================
+
+``make top-eco-close`` (variant ``eco_close``) ran on run 36's result with
+sign-off's extraction of run 36, 12 threads. It read the mode SDC after
+the parasitics (``ECO_MODE_SDC``), which put the worst setup at -23.63 ps
+before the round, as sign-off reads it; the flat-hold edit put HB4xp67
+ahead of run 36's 12 flat hold misses; the hold margin on the views was
+10 ps::
+
+    Before the round   worst slack max -23.63   min 3.85
+    After repair       worst slack max   0.12   min 10.00
+    ECO cells: 315 added, 0 removed, 15 resized, 1 moved
+    ECO wires: 33046 kept, 348 destroyed, 663 nets to route
+    passes 1,214, 91, 66, 2, 0; ECO detailed route took 1366 s in 1 attempts
+
+``repair_design`` inserted 3 buffers, setup repair made 20 swaps and
+stopped at +0.12 ps (RSZ-0062), and hold repair added 300 buffers.
+``signoff run signoff/umq.toml -j 8 --record``::
+
+    SIGNOFF OPEN umq (not signed off): 27 passed; open: slack, electrical
+
+Setup misses by 34.9 ps at SS from ``scan_in[1]`` to ``u_bank0/scan_in[1]``
+(2 endpoints), hold is met by 9.7 ps at FF, and ``place10863/A`` is still
+at 0.3222 ns of slew. Both have one cause, found by reading the paths and
+the cells' places on the layout:
+
+* ``scan_in[1]``'s input buffer stood 137 um from its pad (``scan_in[0]``
+  67 um, ``scan_in[3]`` 139 um, ``rst_n`` 129 um and ``test_mode`` 107 um;
+  every other input's first cell within 30 um). The BUFx2 that the
+  constraints give as the port's driver drove 26 fF, 86 to 107 ps before
+  the first cell. The new buffers that repair put on the rest of the way
+  drive new nets, which the round times with wire load models, so it read
+  the path as met.
+* ``repair_design`` times wires by the platform's resistance. On
+  ``net10863`` (a BUFx5 driving 129 um to ``place10863``) that gives 136 ps
+  of slew where the extracted wire gives 322 ps, so it saw nothing to
+  mend, with any margin.
+
+The round gained three edits for these (``flow/scripts/top_port_buffers.tcl``,
+``top_slew_split.tcl``, and near misses in ``top_flat_hold.tcl``). Flat
+timing of run 38 (flow's extraction) fails setup by 42.70 ps on the same
+scan path and hold by 0.08 ps at ``u_select/key_held[433]`` and 0.03 ps at
+``u_select/desc_held[167]``, which the views held at 10 ps; 99 hold
+endpoints meet flat by under 5 ps. Clock arrival, channels, hold share
+(2.05% at the top), SLVT (20.37%) pass.
+
+Run 39: the round with the port, slew and near-miss edits
+=========================================================
+
+``make top-eco-round`` (variant ``eco_close``) ran on a copy of run 38's
+result with sign-off's extraction of run 38 and run 38's flat tables, now
+with margin lines, hold margin 10 ps on the views, 12 threads::
+
+    Delay cells ahead of flat hold misses and near misses (under 5 ps): 99 (HB4xp67_ASAP7_75t_R)
+    Buffers at input ports farther than 50 um from their loads: 5: rst_n (128.9 um),
+      scan_in[0] (66.9 um), scan_in[1] (137.7 um), scan_in[3] (139.1 um), test_mode (107.5 um)
+    Repeaters halfway on nets with slew over 290 ps: 3: net10196 (291.5 ps),
+      net10863 (322.2 ps), net10867 (299.5 ps)
+    After repair       worst slack max 6.88   min 10.02
+    ECO cells: 111 added, 0 removed, 3 resized, 1 moved
+    passes 749, 67, 46, ..., 3, 0; ECO detailed route took 1223 s in 1 attempts
+
+Sign-off (``-j 8 --record``, electrical and slack read after 160 s):
+electrical now passes at every corner and mode, so its pending row goes.
+Setup misses by 18.6 ps at SS from ``scan_in[3]`` to ``u_bank0/scan_in[3]``
+(3 endpoints: ``scan_in[3]`` -18.6, ``[1]`` -13.2, ``[0]`` -2.3 ps). The port
+now drives 1.5 fF, but the wire from the port buffer to the next cell
+(137 um, 28 fF) is 73 ps. Flat timing (flow's extraction): hold is met,
+worst +4.99 ps at FF; setup fails only on the same scan paths (-15.11 ps
+at ``u_bank0/insert_key[52]`` SI, -10.76 ps at ``u_keystore/stored[272]``
+SI). Hold share 2.25% at the top, SLVT 20.31%, channels and clock arrival
+pass.
+
+Run 40 repeated the round on run 39 with sign-off's extraction of run 39.
+Setup repair sized 25 cells and stopped at +0.53 ps (RSZ-0062) with the
+wire from ``place12194`` to ``u_bank0/scan_in[0]`` (69.6 ps) as the delay;
+its session reads the mean-arrival reference pin from both corners and
+sits about 3 ps above sign-off (-15.71 ps against -18.58 ps on the same
+database), so the result would have missed by about 2 ps. It was stopped
+before its detailed route, and the round gained a fourth edit
+(``flow/scripts/top_wire_split.tcl``): a repeater halfway along each wire
+of over 40 ps on the worst path to an endpoint short of the setup margin.
+
+Run 41: wires split on the late paths
+=====================================
+
+The round on run 39 with the fourth edit put BUFx4f_ASAP7_75t_R halfway on
+five wires (``input294/A`` 72.9 ps, ``u_bank0/scan_in[3]`` 40.4 ps,
+``input292/A`` 52.5 ps, ``u_bank0/scan_in[0]`` 69.6 ps and
+``u_ingress/rebuffer12487/A`` 46.0 ps); its session, which times the new
+nets without wires, read +21.28 ps after repair. Sign-off (slack and
+electrical read, the run then stopped) found setup -57.3 ps from
+``scan_in[1]`` to ``u_bank0/scan_in[1]`` (4 endpoints, 177 ps in all),
+40 ps worse than run 39. On ``scan_in[1]`` the stage from the port buffer
+to ``input292`` had taken 94 ps; split, it took 79 ps to the new repeater
+and 56 ps from it. At 100 to 140 um these wires, which run on M2 and M3
+(``port_net13710``: 134 um of M3), are not long enough for a repeater to
+gain: the halved wire saves less than the added stage costs. The edit was
+taken out again.
+
+Run 42 is run 40 again (the round on run 39, sizing only, sign-off's
+extraction of run 39), carried through its route as the closed top.
+
+Run 42: sizing only
+===================
+
+The round on run 39 with sign-off's extraction of run 39 and no new edit
+(the same inputs as the stopped run 40): ``repair_design`` inserted one
+buffer, setup repair sized 25 cells (19 up, 6 flavour swaps) and stopped at
++0.53 ps (RSZ-0062), hold repair added none; its detailed route took
+1,033 s and ended with no violation. Sign-off (``-j 7 --record``)::
+
+    setup  -8.25 ps at SS, scan_in[1] to u_bank0/scan_in[1] (3 endpoints: -8.3, -3.2, -1.3 ps)
+    electrical passes at every corner; hold met in both modes
+
+The run was stopped after its gate simulation, to give the cores to run
+43, so it wrote no figures.
+
+Every cell on the three paths is now a BUFx6f to BUFx12f in SLVT; what is
+left is the wire from the port buffers up to the spine (113 ps and 125 ps
+on ``scan_in[1]`` and ``[3]``, 134 um of M3). Own checks on run 42: flat
+timing passes in both modes at both corners (setup +2.79 ps at SS, hold
++5.05 ps at FF), clock arrival passes (register skew 50.6 ps at SS, banks
+-15.0 ps from the top's mean), channels pass, hold share 2.25% at the
+top, SLVT 20.31%. The ECO top built from it (``make eco-top``) read the
+same setup miss (-8.66 ps) and passed frozen and macros before its run
+was stopped for run 43.
+
+Run 43: a clock buffer ahead of bank 0
+======================================
+
+The banks' registers came 12.7 to 15.0 ps before the top's mean clock
+arrival at SS (run 39's flat sessions), where the plan asks for the mean,
+and the three late paths all end on u_bank0. The round on run 42 (sign-off's
+extraction of run 42, run 42's flat func tables) gained a first edit,
+``flow/scripts/top_bank_clock_delay.tcl``: one BUFx4_ASAP7_75t_L ahead of
+u_bank0's clk pin, made in the database (``insert_buffer`` refuses a
+clock pin, RSZ-3017, and the tree's nets are dont_touch, so the mark is
+lifted for the edit and set again on both nets)::
+
+    Before the round   worst slack max  -5.39   min 10.03
+    Buffers ahead of bank clock pins: 1: u_bank0 (BUFx4_ASAP7_75t_L after clk_bank_2_0_buffer)
+    repair_timing: 0 iterations at +6.33 ps, one pin swap to +20.99 ps; no hold violation
+    ECO cells: 1 added, 0 removed, 0 resized, 0 moved; 4 nets to route
+    passes 37, ..., 0; ECO detailed route took 1242 s in 1 attempts
+
+Sign-off (``-j 9 --record``; a first start was stopped after 98 s because
+its slack check failed only on the pending rows, which no longer had a
+miss under them)::
+
+    setup +6.74 ps at SS (u_ingress/post_ready_q D), hold +10.03 ps at FF, both modes
+    electrical passes at every corner
+    u_bank0/scan_in[1], [3], [0], [2] at SS: +26.4, +31.5, +33.3, +55.0 ps
+
+Own checks on run 43: flat timing passes (setup +9.96 ps at SS, hold
++5.05 ps at FF, both modes); channels, hold share (2.25%) and SLVT
+(20.31%) pass; clock arrival passes, but bank 0's registers now come
+18.1 ps after the top's mean at SS (+15.3 ps at FF), 32 ps later than
+before, and one of them (``u_bank0/u_rows/predecessor[147]``) stands
+49.9 ps from the mean against the 50 ps window. The round's session,
+which reads the bank's clock pin from its timing view, saw about 12 ps;
+the flat sessions, which drive the bank's own clock net from the new
+buffer, read about 30 ps. A stronger cell at the pin would bring bank 0
+nearer the mean with the same setup gain at sign-off.
