@@ -39,12 +39,14 @@ Closed:
 * The top `umq` is closed by ECO rounds on its routed database (runs 36
   to 43, `runs/top_route.rst`): run 43's sign-off reads setup +6.74 ps at
   SS and hold +10.03 ps at FF in both modes, and electrical passes at
-  every corner. Its own checks pass (flat timing across the hierarchy,
-  clock arrival, channels, hold share 2.25%, SLVT 20.31%, run 42; run 43
-  below). TOP_RESULTS_PLACEHOLDER
+  every corner. Its own checks on run 43 pass: flat timing across the
+  hierarchy (setup +9.96 ps, hold +5.05 ps), clock arrival, channels, hold
+  share 2.25% and SLVT 20.31%. The whole sign-off run of run 43 was
+  still running at this commit; its verdict is added when it ends.
 * The top's ECO revision is written anew around the ECO bank's abstract
   (`make eco-top`, which reads the closed top's DEF with the ECO bank's
-  LEF); its frozen and macros checks pass. ECO_RESULTS_PLACEHOLDER
+  LEF); its frozen and macros checks pass on run 43, and its whole
+  sign-off run was still running at this commit.
 * The function sign-off passes at both levels; the top's mutants are
   caught at 96.7% and 95% (two survivors, argued in
   `runs/top_route.rst`).
