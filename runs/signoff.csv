@@ -3,19 +3,19 @@ umq,bench_insert_per_kcycle,1000
 umq,bench_post_per_kcycle,1000
 umq,bench_scan_hold,70
 umq,bench_unflagged_latency,7
-umq,cell_area_um2,5227.75
+umq,cell_area_um2,5240.5
 umq,core_area_um2,131011
 umq,die_area_um2,131850
 umq,excepted_endpoints,178
 umq,exceptions,14
-umq,hold_slack_ns,0.009725
+umq,hold_slack_ns,0.010032
 umq,max_delays_ns,13
 umq,period_ns,1
-umq,power_mw,273.473
-umq,setup_slack_ns,-0.034894
+umq,power_mw,273.477
+umq,setup_slack_ns,0.006743
 umq,synth_cells,27774
 umq,timed_endpoints,30394
-umq,wire_length_um,556365
+umq,wire_length_um,556359
 umq_bank,bench_insert_per_kcycle,1000
 umq_bank,bench_post_per_kcycle,1000
 umq_bank,bench_scan_hold,70

@@ -85,7 +85,7 @@ gives each run's commit.
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 43 (`make channel-width`) |
 | Flat timing and IR sum across the levels | flat timing PASS: setup +9.96 ps at SS, hold +5.05 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.11% | runs 43, 36 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
-| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 33 (`make top-scan-shift`) |
+| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
 | CI under 20 minutes | 11 min 29 s on a clean clone with an empty HOME, 11 of 11 steps | CI at 57f65ee |
 
@@ -115,8 +115,11 @@ run records in `runs/` say what failed. In short:
   load models, and `repair_design` times wires by the platform's
   resistance (136 ps where extraction reads 322 ps on one wire), so each
   round's result is judged by the next round's extraction.
-* `make signoff` from a clean checkout, the top's views of run 43, the
-  ECO top's views, the scan shift on run 43, and release 1.0.
+* `make signoff` from a clean checkout, and release 1.0. The top's views
+  are written from run 43 (`make top-views`, read back: clk register mean
+  arrival 453.2 ps at SS, 352.1 ps at TT, 294.3 ps at FF), and the ECO
+  top's from its revision of run 43 (`make top-eco-views`: 447.3, 347.4
+  and 290.1 ps).
 * The bank's worst hold at sign-off is +0.29 ps at the input port
   `ins_desc[39]` against its budget; register-to-register hold was
   repaired to 6 ps in the closing round.
