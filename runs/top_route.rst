@@ -753,3 +753,15 @@ which reads the bank's clock pin from its timing view, saw about 12 ps;
 the flat sessions, which drive the bank's own clock net from the new
 buffer, read about 30 ps. A stronger cell at the pin would bring bank 0
 nearer the mean with the same setup gain at sign-off.
+
+The whole run (``signoff run signoff/umq.toml -j 9 --record``, 40
+minutes, DRC on 265 of 1,325 windows) ended::
+
+    SIGNOFF PASS umq: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=5240.5 ... power_mw=273.48 setup_slack_ns=0.006743 hold_slack_ns=0.010032
+
+The top scan shift (``make top-scan-shift``) passes on run 43's netlist,
+5 chains and 39,917 flops. The top's views were written from run 43
+(``make top-views``) and the ECO top's from its revision of run 43
+(``make eco-top``, ``make top-eco-views``); both read back with VIEWS
+CHECK PASS.

@@ -41,8 +41,9 @@ Closed:
   SS and hold +10.03 ps at FF in both modes, and electrical passes at
   every corner. Its own checks on run 43 pass: flat timing across the
   hierarchy (setup +9.96 ps, hold +5.05 ps), clock arrival, channels, hold
-  share 2.25% and SLVT 20.31%. The whole sign-off run of run 43 was
-  still running at this commit; its verdict is added when it ends.
+  share 2.25% and SLVT 20.31%. Its whole sign-off run, recorded, ends
+  **SIGNOFF PASS umq: 29 passed** (DRC, LVS, routing, static drop, power,
+  gate simulation, equivalence, coverage and mutants among them).
 * The top's ECO revision is written anew around the ECO bank's abstract
   (`make eco-top`, which reads the closed top's DEF with the ECO bank's
   LEF); its frozen and macros checks pass on run 43, and its whole
