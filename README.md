@@ -88,7 +88,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 11 min 29 s on a clean clone with an empty HOME, 11 of 11 steps | CI at 57f65ee |
+| CI under 20 minutes | about 10 min 45 s on a clean clone with an empty HOME, 11 of 11 steps (clone to the log's last write) | CI at a78f1e0 |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
