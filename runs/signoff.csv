@@ -53,16 +53,16 @@ umq_eco,bench_insert_per_kcycle,1000
 umq_eco,bench_post_per_kcycle,1000
 umq_eco,bench_scan_hold,70
 umq_eco,bench_unflagged_latency,7
-umq_eco,cell_area_um2,5192.43
+umq_eco,cell_area_um2,5240.5
 umq_eco,core_area_um2,131011
 umq_eco,die_area_um2,131850
 umq_eco,excepted_endpoints,178
 umq_eco,exceptions,14
-umq_eco,hold_slack_ns,0.001929
+umq_eco,hold_slack_ns,0.010032
 umq_eco,max_delays_ns,13
 umq_eco,period_ns,1
-umq_eco,power_mw,273.646
-umq_eco,setup_slack_ns,-0.208862
+umq_eco,power_mw,273.66
+umq_eco,setup_slack_ns,0.006743
 umq_eco,synth_cells,27774
 umq_eco,timed_endpoints,30458
-umq_eco,wire_length_um,556293
+umq_eco,wire_length_um,556359

@@ -765,3 +765,14 @@ The top scan shift (``make top-scan-shift``) passes on run 43's netlist,
 (``make top-views``) and the ECO top's from its revision of run 43
 (``make eco-top``, ``make top-eco-views``); both read back with VIEWS
 CHECK PASS.
+
+The ECO top built from run 43 (``make eco-top``) was signed off with
+``signoff run signoff/umq_eco.toml -j 4 --record`` (93 minutes beside the
+other runs; a first start was stopped after its slack check failed only on
+the pending row, as for the base)::
+
+    SIGNOFF PASS umq_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Frozen (8 items, against the closed top) and macros (against the ECO
+bank's views) pass, and mutants pass with survivors 6 and 100 only: the
+ECO tree was made anew (``make eco-tree``), so mutant 102 is caught again.

@@ -46,8 +46,10 @@ Closed:
   gate simulation, equivalence, coverage and mutants among them).
 * The top's ECO revision is written anew around the ECO bank's abstract
   (`make eco-top`, which reads the closed top's DEF with the ECO bank's
-  LEF); its frozen and macros checks pass on run 43, and its whole
-  sign-off run was still running at this commit.
+  LEF). Its whole sign-off run on run 43, recorded, ends **SIGNOFF PASS
+  umq_eco: 30 passed** (frozen against the closed top, macros against the
+  ECO bank's views, setup +6.74 ps, hold +10.03 ps; the mutant that
+  survived in run 33's stale ECO tree is now caught).
 * The function sign-off passes at both levels; the top's mutants are
   caught at 96.7% and 95% (two survivors, argued in
   `runs/top_route.rst`).
