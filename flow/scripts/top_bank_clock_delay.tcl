@@ -19,8 +19,9 @@ foreach {bank cell} $::env(TOP_BANK_CLOCK_DELAY) {
     utl::error FLW 970 "no bank $bank in the top"
   }
   set iterm [$inst findITerm clk]
+  set net    [$iterm getNet]
   set driver ""
-  foreach other [[$iterm getNet] getITerms] {
+  foreach other [$net getITerms] {
     if {[$other isOutputSignal]} {
       set driver [[$other getInst] getName]
     }
@@ -38,7 +39,6 @@ foreach {bank cell} $::env(TOP_BANK_CLOCK_DELAY) {
   if {$master eq "NULL"} {
     utl::error FLW 971 "no cell $cell"
   }
-  set net    [$iterm getNet]
   set buffer [odb::dbInst_create $block $master "bank_clock_stage_$bank"]
   set output [odb::dbNet_create $block "bank_clock_net_$bank"]
   $output setSigType CLOCK
