@@ -18,7 +18,7 @@ include eco/eco.mk
 
 TOP_WORK    ?= $(BUILD)/flow/umq
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/umq/base
-TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) \
+TOP_ORFS     = $(MAKE) -j 1 -C $(FLOW_HOME) \
                  DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
                  WORK_HOME=$(abspath $(TOP_WORK)) \
                  NUM_CORES=$(BANK_THREADS) \
@@ -266,12 +266,17 @@ print-ci-steps:
 # ----------------------------------------------------------------------------
 # Both levels and both revisions from the RTL to GDS, their sign-off runs,
 # recorded, and the own checks. Steps that do not wait for each other run
-# side by side (make -j 3 over the graph below), so the top's layout takes
-# most of the cores and each sign-off run four. A sign-off step that fails
-# still lets the steps after it run; its exit status is kept under
-# $(STAMPS) and the last step fails if any of them failed.
-SIGNOFF_THREADS     ?= 4
-SIGNOFF_TOP_THREADS ?= 10
+# side by side (make -j 3 over the graph below). The thread counts follow
+# the longest chain: the bank's layout has the machine to itself, the top's
+# layout then takes most of it while the ECO bank and the bank-level
+# sign-off runs go beside it on few threads, and the two top-level sign-off
+# runs share it at the end. A sign-off step that fails still lets the steps
+# after it run; its exit status is kept under $(STAMPS) and the last step
+# fails if any of them failed.
+SIGNOFF_THREADS      ?= 6
+SIGNOFF_SIDE_THREADS ?= 2
+SIGNOFF_BANK_THREADS ?= 14
+SIGNOFF_TOP_THREADS  ?= 12
 STAMPS              := $(BUILD)/stamps
 
 .PHONY: signoff signoff-graph signoff-checks signoff-bank signoff-top views
@@ -294,8 +299,8 @@ signoff-graph: $(STAMPS)/verdict
 
 # Layout
 $(STAMPS)/bank:
-	$(MAKE) bank-final
-	$(MAKE) bank-close
+	$(MAKE) bank-final BANK_THREADS=$(SIGNOFF_BANK_THREADS)
+	$(MAKE) bank-close BANK_THREADS=$(SIGNOFF_BANK_THREADS)
 	touch $@
 
 $(STAMPS)/views: $(STAMPS)/bank
@@ -321,16 +326,16 @@ $(STAMPS)/eco-top: $(STAMPS)/top $(STAMPS)/eco-bank
 
 # Sign-off runs and own checks, each status kept
 $(STAMPS)/signoff-bank: $(STAMPS)/bank
-	$(MAKE) signoff-bank; echo $$? > $@
+	$(MAKE) signoff-bank SIGNOFF_THREADS=$(SIGNOFF_SIDE_THREADS); echo $$? > $@
 
 $(STAMPS)/signoff-top: $(STAMPS)/top $(STAMPS)/signoff-bank
 	$(MAKE) signoff-top; echo $$? > $@
 
 $(STAMPS)/signoff-bank-eco: $(STAMPS)/eco-bank $(STAMPS)/signoff-bank
-	{ $(MAKE) eco-count && signoff run signoff/umq_bank_eco.toml -j $(SIGNOFF_THREADS) --record \
+	{ $(MAKE) eco-count && signoff run signoff/umq_bank_eco.toml -j $(SIGNOFF_SIDE_THREADS) --record \
 	    --out $(BUILD)/signoff/umq_bank_eco; }; echo $$? > $@
 
-$(STAMPS)/signoff-top-eco: $(STAMPS)/eco-top $(STAMPS)/signoff-bank-eco $(STAMPS)/signoff-top
+$(STAMPS)/signoff-top-eco: $(STAMPS)/eco-top $(STAMPS)/signoff-bank-eco
 	signoff run signoff/umq_eco.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_eco; echo $$? > $@
 
 $(STAMPS)/own-checks: $(STAMPS)/signoff-top

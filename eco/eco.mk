@@ -63,7 +63,7 @@ signoff-eco-function: eco-tree
 ECO_WORK    ?= $(BUILD)/eco/flow/umq_bank
 ECO_THREADS ?= 2
 
-ECO_ORFS = $(MAKE) -C $(FLOW_HOME) \
+ECO_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(abspath eco/umq_bank_eco.config.mk) \
              UMQ_ECO_TREE=$(abspath $(ECO_TREE)) \
              WORK_HOME=$(abspath $(ECO_WORK)) \
@@ -223,7 +223,7 @@ ECO_TOP_VIEWS   ?= $(BUILD)/eco/views_top
 ECO_TOP_WORK    ?= $(BUILD)/eco/flow/umq
 ECO_TOP_RESULTS ?= $(ECO_TOP_WORK)/results/asap7/umq/eco
 ECO_TOP_FILES   := 6_final.sdc 6_final.def 6_final.v 6_final.spef
-ECO_TOP_ORFS     = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
+ECO_TOP_ORFS     = $(MAKE) -j 1 -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
                      WORK_HOME=$(abspath $(ECO_TOP_WORK)) FLOW_VARIANT=eco NUM_CORES=$(ECO_THREADS) \
                      BANK_VIEWS=$(abspath $(ECO_VIEWS)) DONT_USE_CELLS='$(BANK_DONT_USE)'
 

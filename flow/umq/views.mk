@@ -18,7 +18,7 @@ TOP_VIEWS_THREADS ?= 2
 TOP_VIEWS_ROUTED  = VIEWS_ODB=$(abspath $(TOP_VIEWS_SOURCE)/6_final.odb) \
                     VIEWS_SPEF=$(abspath $(TOP_VIEWS_SPEF)) \
                     VIEWS_BANK=$(abspath $(TOP_VIEWS_BANK))
-TOP_VIEWS_ORFS    = $(MAKE) -C $(FLOW_HOME) \
+TOP_VIEWS_ORFS    = $(MAKE) -j 1 -C $(FLOW_HOME) \
                       DESIGN_CONFIG=$(abspath flow/umq/config.mk) \
                       WORK_HOME=$(abspath $(TOP_VIEWS_WORK)) \
                       BANK_VIEWS=$(abspath $(TOP_VIEWS_BANK)) \

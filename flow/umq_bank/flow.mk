@@ -9,8 +9,11 @@ BANK_THREADS  ?= 8
 BANK_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 # The platform sets DONT_USE_CELLS itself, so DFFHQx4, which has no scan
-# twin, can only be barred from make's command line.
-BANK_ORFS = $(MAKE) -C $(FLOW_HOME) \
+# twin, can only be barred from make's command line. The flow's make runs
+# its stages one at a time (-j 1) even under a parallel make: its rule for
+# 2_floorplan.sdc names 2_1_floorplan.sdc, which only the floorplan step
+# makes, so on an empty build folder a parallel make stops with 'no rule'.
+BANK_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) \
               DESIGN_CONFIG=$(abspath flow/umq_bank/config.mk) \
               WORK_HOME=$(abspath $(BANK_WORK)) \
               NUM_CORES=$(BANK_THREADS) \

@@ -9,7 +9,7 @@ VIEWS_CORNERS := slow typical fast
 
 VIEWS_ROUTED   = VIEWS_ODB=$(abspath $(VIEWS_SOURCE)/6_final.odb) \
                  VIEWS_SPEF=$(abspath $(VIEWS_SOURCE)/6_final.spef)
-VIEWS_ORFS     = $(MAKE) -C $(FLOW_HOME) \
+VIEWS_ORFS     = $(MAKE) -j 1 -C $(FLOW_HOME) \
                    DESIGN_CONFIG=$(abspath flow/umq_bank/config.mk) \
                    WORK_HOME=$(abspath $(VIEWS_WORK)) \
                    NUM_CORES=2
