@@ -58,6 +58,7 @@ No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    
 41     top     2a496b9          ECO round    -57.3      -177.4      met          0         0      --         top_route.rst (wire split; reverted)
 42     top     0077606          ECO round    -8.25      -12.8       met          0         0      --         top_route.rst (sizing only)
 43     top     1d05308          ECO round    +6.74      0           +10.03       0         0      5,241      top_route.rst (bank 0 clock buffer; SIGNOFF PASS)
+44     both    22fb4fb          make signoff +13.24     0           +9.08        --        0      5,231      release.rst (clean checkout, 5 h 48 min; all PASS)
 =====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
 
 Run 1 used the RTL while its last changes were still being made, with 128

@@ -1,0 +1,163 @@
+.. ==========================================================================
+.. release.rst : release 1.0 and make signoff from a clean checkout
+.. ==========================================================================
+
+=======================================================
+Release 1.0 and ``make signoff`` from a clean checkout
+=======================================================
+
+Release 1.0
+===========
+
+Release 1.0 is commit 22fb4fb. Its configurations, constraints, scripts
+and RTL are those that made the databases below; the commits before it
+since the runs named changed only the sign-off graph's thread counts and
+make's job control (22fb4fb), records and documents, and one script's
+inner loop (8005204, exercised on run 42's database with the same
+result). ``signoff run --release`` was run at 22fb4fb on each of the four
+configurations, each in a folder of its own under ``build/signoff/``:
+
+==============  ==========================  ==========  =====  ======================================
+Configuration   Database                    Time        -j     Verdict
+==============  ==========================  ==========  =====  ======================================
+umq_bank        run 26 (``make bank-close``)  2,121 s   2      SIGNOFF PASS umq_bank: 29 passed
+umq_bank_eco    run 32 (``make eco-bank``)    2,237 s   2      SIGNOFF PASS umq_bank_eco: 30 passed
+umq             run 43 (``make top-eco-close``) 6,916 s 2      SIGNOFF PASS umq: 30 passed
+umq_eco         run 43's ECO revision         4,935 s   3      SIGNOFF PASS umq_eco: 31 passed
+==============  ==========================  ==========  =====  ======================================
+
+Not applicable in each: antenna (the kit has no antenna rules), rebuilt
+(no rebuilt view is listed) and faults (no fault run is listed); frozen
+for the two base configurations, which freeze nothing; levels for the
+two bank configurations, which hold no hardened block. The ECO
+configurations' frozen checks compared them with their bases and passed. In each the
+record check compared the run's figures with ``runs/signoff.csv`` and
+passed (18 or 19 figures). The figures of the runs, as printed:
+
+* umq_bank: setup +9.956 ps, hold +0.286 ps, 4,221.4 um2 of cells, 28,695
+  synthesized cells, 32.332 mW, 202,280 um of wire.
+* umq_bank_eco: setup +5.717 ps, hold +0.148 ps, 4,231.1 um2, 0.267% of
+  the cells changed, 32.352 mW.
+* umq: setup +6.743 ps, hold +10.032 ps, 5,240.5 um2 of the top's own
+  cells, 273.48 mW, 556,360 um of wire, 30,394 timed endpoints.
+* umq_eco: setup +6.743 ps, hold +10.032 ps, 5,240.5 um2, 273.66 mW,
+  30,458 timed endpoints (64 more than the base).
+
+Run 44: ``make signoff`` from a clean checkout
+==============================================
+
+Commit 22fb4fb was cloned into a new folder, ``build/`` linked to a new,
+empty folder, and ``make signoff`` started at 10:38 UTC.
+
+Its first start stopped at once: the flow's make, under the graph's
+``make -j 3``, reached ``2_floorplan.sdc`` before the floorplan step and
+has no rule for ``2_1_floorplan.sdc`` (run 35 had started the bank's
+flow outside the parallel graph). The flow's make now runs its stages
+one at a time under any parallel make (commit 22fb4fb), and the graph's
+thread counts follow its longest chain: the bank's layout at 14 threads
+with the machine to itself, the top's at 12, the ECO bank and the
+bank-level sign-off runs beside the top at 2, and the top-level sign-off
+runs at 6 each. The ECO top's sign-off no longer waits for the base
+top's, which reads nothing of it.
+
+Stage times (UTC, from the build folder's stamps and logs):
+
+=========================================  ===============  ==========
+Stage                                      From - to        Time
+=========================================  ===============  ==========
+Bank from the RTL to GDS                   10:38 - 11:13    35 min
+Bank closing round                         11:13 - 11:24    11 min
+Bank views, three corners, read back       11:24 - 11:27    3 min
+Bank sign-off, recorded (-j 2)             11:24 - 12:02    38 min
+ECO bank, two rounds and views (2 thr.)    11:24 - 13:21    1 h 57 min
+ECO bank sign-off, recorded (-j 2)         13:21 - 14:02    41 min
+Top from the bank's views to GDS           11:27 - 14:14    2 h 47 min
+  of it, detailed route (12 threads)       11:49 - 14:09    2 h 20 min
+Flat hold tables on the routed top         14:14 - 14:23    9 min
+First closing round                        14:23 - 14:50    27 min
+Flat hold tables on the first round        14:50 - 14:59    9 min
+Second closing round                       14:59 - 15:21    22 min
+ECO top written (``make eco-top``)         15:21 - 15:22    1 min
+Top sign-off, recorded (-j 6)              15:22 - 16:11    49 min
+ECO top sign-off, recorded (-j 6)          15:22 - 16:11    49 min
+Own checks and both scan shifts            16:11 - 16:26    15 min
+Whole run, exit status 0                   10:38 - 16:26    5 h 48 min
+=========================================  ===============  ==========
+
+The run shared the machine with the four ``--release`` runs above until
+14:15 (load 15 to 20 on 15 cores), so its detailed route of the top took
+2 h 20 min against 1 h 47 min for run 31's at 14 threads.
+
+The bank's recorded sign-off in the clean folder ended **SIGNOFF PASS
+umq_bank: 27 passed** (lock not applicable: the clean folder has no
+locked limits beside it to compare; record not applicable: its 16
+figures were written, not compared). Its figures equal run 26's to the
+last printed digit (setup +9.956 ps, hold +0.286 ps, 4,221.39 um2, 202,280
+um of wire), so the bank's flow repeats exactly at 14 threads, where run
+26 ran at 8: the hash of the routed database in the flow's log is equal
+(8b182f7722c5da446519). The ECO bank's recorded sign-off ended **SIGNOFF
+PASS umq_bank_eco: 28 passed** (lock and record not applicable as
+above), its figures again equal to run 32's (setup +5.717 ps, hold +0.148
+ps, 0.267% of the cells changed). The clean folder's ``runs/signoff.csv``
+came out unchanged by both.
+
+The top from scratch is not a replay of run 43
+-----------------------------------------------
+
+The top's placement in run 44 is the same database as run 30's (the
+placement log's hash of ``3_3_place_gp.odb`` is equal), but its clock
+tree is not. Release 1.0's top descends from run 31, whose clock tree
+was built at commit 3956fd2 (run 30), when the trunk's wiring rule was
+double width and double spacing. Run 31 took run 30's global route and
+gave the trunk's nets the rule of e46ff63, double spacing at the default
+width (``scripts/top_trunk_rule.tcl``, ``runs/top_route.rst``), before
+its detailed route; the tree was not built again for the narrower wire. At 22fb4fb the
+trunk script builds the tree for the wire it is routed with: the taps
+arrive at 306.1 ps at SS in place of 274.6 ps, the bank clock pins at
+253.2 ps in place of 223.9 ps, and the channel stem's lead takes two
+delay stages (52.5 ps for a gap of 43.9 ps) in place of one (28.9 ps for
+28.7 ps); the tree has 66 buffers in place of 65. Everything after the
+tree in run 44 is therefore a new layout that the closing rounds, whose
+edits were read from runs 36 to 43, meet for the first time. Run 43's
+own sign-off and the release runs stand as recorded; whether the
+committed flow closes the top from an empty folder is what run 44
+answers.
+
+Run 44's first closing round read -19.20 ps of setup and +0.94 ps of
+hold on its input (the base's extraction, the mode SDC), put one clock
+buffer ahead of bank 0, 132 delay cells at flat hold misses and near
+misses, and after repair read +20.26 ps and +5.10 ps in its own session
+(wire load models for the new nets); its detailed route ended with 0
+violations after 7 passes.
+
+Its second round read +7.17 ps and +5.11 ps on its input, added 13
+delay cells and one repeater, and its route ended with 0 violations.
+
+Verdicts of run 44
+------------------
+
+``make signoff`` ended with exit status 0 after 20,906 s (5 h 48 min 26 s),
+every step's status 0:
+
+* **SIGNOFF PASS umq_bank: 27 passed**, **SIGNOFF PASS umq_bank_eco: 28
+  passed** (as above).
+* **SIGNOFF PASS umq: 28 passed** (lock and record not applicable as
+  above): setup +13.24 ps at SS, hold +9.08 ps at FF, 5,231.3 um2 of the
+  top's cells, 557,250 um of wire, 273.48 mW; DRC, LVS, routing, IR,
+  gate simulation, coverage and mutants pass.
+* **SIGNOFF PASS umq_eco: 29 passed**: setup +12.89 ps, hold +9.08 ps,
+  frozen against run 44's closed top.
+* Own checks: flat timing PASS (func: setup +9.96 ps at SS, hold +4.91 ps
+  at FF; shift: hold +4.91 ps), clock arrival PASS (clk insertion 543.0
+  ps at SS, banks -16.8 ps from the top), IR sum PASS (VDD 2.106%, VSS
+  2.021%), hold share 2.09% at the top and 3.41% in the bank, SLVT 20.33%
+  and 20.57%, channels 4.896 to 5.040 um, SCAN PASS through the bank
+  (4 chains, 4,225 flops) and through the top with the banks joined (5
+  chains, 39,917 flops).
+
+Run 44's figures went into the clean folder's ``runs/signoff.csv``;
+the committed one keeps run 43's, which release 1.0 and its
+``--release`` runs compare with. The committed flow thus closes both
+levels and both revisions from an empty folder. Its top is not run 43's
+(above) and is not the release's database; it meets setup by 6.5 ps
+more and hold by 0.95 ps less at sign-off.

@@ -12,6 +12,25 @@ eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
 ![Closed top (run 43), clock wires and banks as abstracts](runs/umq_route.png)
 
+## Release 1.0
+
+Release 1.0 is commit 22fb4fb (tag `release-1.0`). `signoff run
+--release` at that commit passes on all four configurations
+(`runs/release.rst`):
+
+| Configuration | Database | Verdict |
+|---|---|---|
+| `umq_bank` | run 26 | **SIGNOFF PASS umq_bank: 29 passed** |
+| `umq_bank_eco` | run 32 | **SIGNOFF PASS umq_bank_eco: 30 passed** |
+| `umq` | run 43 | **SIGNOFF PASS umq: 30 passed** |
+| `umq_eco` | run 43's ECO revision | **SIGNOFF PASS umq_eco: 31 passed** |
+
+The hand-off views of both levels and both revisions are written from
+those databases (`make views`, `make top-views`, `make eco-views`, `make
+top-eco-views`), and `doc/integration.rst` gives the pins, budgets, clock
+insertion and the revisions' differences. What the release leaves open
+is listed under Open below.
+
 ## Status
 
 The RTL is frozen at commit 01a2e23 (the bank's last change is 11fc40e).
@@ -50,17 +69,26 @@ Closed:
   umq_eco: 30 passed** (frozen against the closed top, macros against the
   ECO bank's views, setup +6.74 ps, hold +10.03 ps; the mutant that
   survived in run 33's stale ECO tree is now caught).
+* `signoff run --release` passes on all four configurations at commit
+  22fb4fb (release 1.0, above).
+* `make signoff` from a clean checkout of 22fb4fb (run 44) ended with
+  exit status 0 in 5 h 48 min: SIGNOFF PASS on umq_bank (27), umq_bank_eco
+  (28), umq (28; setup +13.24 ps, hold +9.08 ps) and umq_eco (29), lock
+  and record not applicable in the clean folder, and every own check
+  passing (`runs/release.rst`).
 * The function sign-off passes at both levels; the top's mutants are
   caught at 96.7% and 95% (two survivors, argued in
   `runs/top_route.rst`).
 
 Open:
 
-* `make signoff` from a clean checkout has not run to its end; its graph
-  now runs two closing rounds of the top, and a run needs most of a
-  working day.
-* Release 1.0 is not made: `signoff run --release` has run on the two
-  bank configurations only.
+* Release 1.0's top (run 43) cannot be rebuilt bit for bit from its
+  commit: it descends from run 31, whose clock tree was built while the
+  trunk's rule was double width and then routed at the default width,
+  and the committed trunk script builds the tree for the default width
+  (taps 306.1 ps in place of 274.6 ps at SS). Run 44 builds that tree and
+  closes the top anew from it (`runs/release.rst`), to a different
+  database that is not the release's.
 
 `signoff/pending` lists every open sign-off item with its figure. The
 figures below come from the runs named beside them; `runs/index.rst`
@@ -90,7 +118,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | about 10 min 45 s on a clean clone with an empty HOME, 11 of 11 steps (clone to the log's last write) | CI at a78f1e0 |
+| CI under 20 minutes | 621 s (10 min 21 s) on a clean clone with an empty HOME, 11 of 11 steps, beside run 44 | CI at 22fb4fb |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -118,8 +146,7 @@ run records in `runs/` say what failed. In short:
   load models, and `repair_design` times wires by the platform's
   resistance (136 ps where extraction reads 322 ps on one wire), so each
   round's result is judged by the next round's extraction.
-* `make signoff` from a clean checkout, and release 1.0. The top's views
-  are written from run 43 (`make top-views`, read back: clk register mean
+* The top's views are written from run 43 (`make top-views`, read back: clk register mean
   arrival 453.2 ps at SS, 352.1 ps at TT, 294.3 ps at FF), and the ECO
   top's from its revision of run 43 (`make top-eco-views`: 447.3, 347.4
   and 290.1 ps).
