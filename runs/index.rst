@@ -12,54 +12,54 @@ SRAMs' 10% derate and the specification's uncertainties. Slack before the
 clock tree uses ideal clocks. Cell area excludes the SRAMs, taps and fill.
 Runs that decided something have a record of their own.
 
-=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
-No.    Level   Commit           Stage        WNS (ps)  TNS (ps)    Hold (ps)    Overflow  DRC    Area um2   Record
-=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
-1      bank    (RTL in work)    placement    -12.2     -180        -9.7 ideal   0 trial   --     --         first placement, FILTER_COUNTERS 128
-2      bank    169c0bd          placement    -2.5      -8.3        -9.7 ideal   0 trial   --     3,916      bank_place.rst
-3      bank    c465cc6          clock tree   --        --          met          --        --     --         bank_cts.rst (discarded: SRAM on a gated leaf)
-4      bank    633dcc2          clock tree   +2.3      0           met (+8)     --        --     --         bank_cts.rst
-5      bank    633dcc2          route (glb)  +1.4      0           met (+8)     0         --     4,441      bank_cts.rst
-6      top     012a6fe          placement    +0.2      0           -2.3 ideal   n/a       --     4,624      top_place.rst
-7      bank    633dcc2          route, GDS   -20.6     -1,072      -5.7 (14)    0         0      --         bank_route.rst
-8      bank    633dcc2          sign-off     -20.6     -1,072      -4.1 (10)    --        0      4,441      bank_signoff.rst
-9      bank    11fc40e          placement    +0.8       --          --           0 trial   --     --         bank_second_pass.rst
-10     bank    bba466e          clock tree   +0.1       --          4,538 bufs   --        --     --         bank_second_pass.rst
-11     bank    bba466e          route (glb)  --         --          stopped      --        --     --         bank_second_pass.rst (15 ps hold margin)
-12     bank    cf3db56          route, GDS   -0.54      -0.54       -0.46 (1)    0         1      4,428      bank_second_pass.rst
-13     top     8a66041          placement    +3.3       --          --           --        --     --         top_cts.rst (trial bank views)
-14     top     8a66041          clock tree   --         --          -55.9        --        --     --         top_cts.rst (three trials, stopped)
-15     bank    cf3db56          sign-off     -0.54      -0.54       +1.5         --        0      4,428      bank_second_pass.rst
-16     bank    e3fef5c          route, GDS   +3.86      0           +3.03        0         0      4,218      bank_third_pass.rst
-17     top     69feef0          clock tree   +1.1       --          2,730 bufs   --        --     --         top_cts.rst (own trunk, old placement)
-18     top     307297f          route (glb)  -1.04      --          536 bufs     50,060    --     --         top_route.rst (stopped in overflow)
-19     bank    c54fab3          ECO round    +6.69      0           --           0         0      --         bank_third_pass.rst (make bank-close)
-20     bank    6fa3b07          route, GDS   +10.05     0           +4.49        0         0      4,221      bank_rebuild.rst (fresh machine)
-21     bank    6fa3b07          sign-off     +9.95      0           +0.29        --        0      4,221      bank_rebuild.rst (make bank-close)
-22     top     6fa3b07          route (glb)  --         --          --           0         --     --         top_route.rst (early bank views, trial route)
-23     top     ba511b1          route (glb)  +4.49      --          +5.02        0         --     --         top_route.rst (detailed route lost with machine)
-24     bank    ba511b1          ECO round    +10.13     --          +4.60        0         0      --         eco_bank.rst (traffic class; lost with machine)
-25     bank    21a506d          route, GDS   +10.05     0           +3.42        0         0      4,221      bank_rebuild.rst (new machine, 40 min)
-26     bank    21a506d          sign-off     +9.96      0           +0.29        --        0      4,221      bank_rebuild.rst (close, 6 ps hold margin)
-27     top     21a506d          route (det)  --         --          --           0         9,759  --         top_route.rst (early views, two passes)
-28     bank    21a506d          sign-off     -222       --          -0.08        --        0      4,239      eco_bank.rst (ECO; fails equiv, gatesim)
-29     bank    0db73cf          ECO round    -101.6     --          +5.16        0         0      --         eco_bank.rst (proven cones, 3.48% cells)
-30     top     3956fd2          route (det)  +16.43     --          +5.03        0         127    --         top_route.rst (stopped after pass 10)
-31     top     33762cf          route, GDS   -61.1      -319        -4.05        0         0      5,180      top_route.rst (trunk at default width; sign-off)
-32     bank    1087fc0          ECO, GDS     +5.72      0           +0.15        0         0      4,231      eco_bank.rst (class term at each lane; sign-off)
-33     top     2b86fcd          ECO round    -208.4     -443        +1.93        0         0      5,192      top_route.rst (closing round; sign-off, HB repeaters)
-34     top     fcf8af7          ECO round    +9.95      0           +2.08        0         --     --         top_route.rst (first closing round, no flat-hold edit; stopped in pass 2)
-35     both    7cd2f8d          make signoff --         --          --           --        --     --         top_route.rst (clean checkout; stopped in the bank's route)
-36     top     778a810          ECO round    -25.6      -32.8       +3.85        0         0      5,196      top_route.rst (round again; sign-off)
-37     top     778a810          ECO round    --         --          --           --        --     --         top_route.rst (second round, stopped in route)
-38     top     778a810          ECO round    -34.9      -38.1       +9.73        0         0      5,228      top_route.rst (second round; sign-off)
-39     top     a4af274          ECO round    -18.6      -34.2       met          0         0      --         top_route.rst (port, slew, near-miss edits)
-40     top     a4af274          ECO round    --         --          --           --        --     --         top_route.rst (sizing; stopped before route)
-41     top     2a496b9          ECO round    -57.3      -177.4      met          0         0      --         top_route.rst (wire split; reverted)
-42     top     0077606          ECO round    -8.25      -12.8       met          0         0      --         top_route.rst (sizing only)
-43     top     1d05308          ECO round    +6.74      0           +10.03       0         0      5,241      top_route.rst (bank 0 clock buffer; SIGNOFF PASS)
-44     both    22fb4fb          make signoff +13.24     0           +9.08        --        0      5,231      release.rst (clean checkout, 5 h 48 min; all PASS)
-=====  ======  ===============  ===========  ========  ==========  ===========  ========  =====  =========  ============================
+===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
+No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflow  DRC    Area um2  Record
+===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
+1    bank   (RTL in work)  placement     -12.2     -180      -9.7 ideal  0 trial   --     --        first placement, FILTER_COUNTERS 128
+2    bank   169c0bd        placement     -2.5      -8.3      -9.7 ideal  0 trial   --     3,916     bank_place.rst
+3    bank   c465cc6        clock tree    --        --        met         --        --     --        bank_cts.rst (discarded: SRAM on a gated leaf)
+4    bank   633dcc2        clock tree    +2.3      0         met (+8)    --        --     --        bank_cts.rst
+5    bank   633dcc2        route (glb)   +1.4      0         met (+8)    0         --     4,441     bank_cts.rst
+6    top    012a6fe        placement     +0.2      0         -2.3 ideal  n/a       --     4,624     top_place.rst
+7    bank   633dcc2        route, GDS    -20.6     -1,072    -5.7 (14)   0         0      --        bank_route.rst
+8    bank   633dcc2        sign-off      -20.6     -1,072    -4.1 (10)   --        0      4,441     bank_signoff.rst
+9    bank   11fc40e        placement     +0.8      --        --          0 trial   --     --        bank_second_pass.rst
+10   bank   bba466e        clock tree    +0.1      --        4,538 bufs  --        --     --        bank_second_pass.rst
+11   bank   bba466e        route (glb)   --        --        stopped     --        --     --        bank_second_pass.rst (15 ps hold margin)
+12   bank   cf3db56        route, GDS    -0.54     -0.54     -0.46 (1)   0         1      4,428     bank_second_pass.rst
+13   top    8a66041        placement     +3.3      --        --          --        --     --        top_cts.rst (trial bank views)
+14   top    8a66041        clock tree    --        --        -55.9       --        --     --        top_cts.rst (three trials, stopped)
+15   bank   cf3db56        sign-off      -0.54     -0.54     +1.5        --        0      4,428     bank_second_pass.rst
+16   bank   e3fef5c        route, GDS    +3.86     0         +3.03       0         0      4,218     bank_third_pass.rst
+17   top    69feef0        clock tree    +1.1      --        2,730 bufs  --        --     --        top_cts.rst (own trunk, old placement)
+18   top    307297f        route (glb)   -1.04     --        536 bufs    50,060    --     --        top_route.rst (stopped in overflow)
+19   bank   c54fab3        ECO round     +6.69     0         --          0         0      --        bank_third_pass.rst (make bank-close)
+20   bank   6fa3b07        route, GDS    +10.05    0         +4.49       0         0      4,221     bank_rebuild.rst (fresh machine)
+21   bank   6fa3b07        sign-off      +9.95     0         +0.29       --        0      4,221     bank_rebuild.rst (make bank-close)
+22   top    6fa3b07        route (glb)   --        --        --          0         --     --        top_route.rst (early bank views, trial route)
+23   top    ba511b1        route (glb)   +4.49     --        +5.02       0         --     --        top_route.rst (detailed route lost with machine)
+24   bank   ba511b1        ECO round     +10.13    --        +4.60       0         0      --        eco_bank.rst (traffic class; lost with machine)
+25   bank   21a506d        route, GDS    +10.05    0         +3.42       0         0      4,221     bank_rebuild.rst (new machine, 40 min)
+26   bank   21a506d        sign-off      +9.96     0         +0.29       --        0      4,221     bank_rebuild.rst (close, 6 ps hold margin)
+27   top    21a506d        route (det)   --        --        --          0         9,759  --        top_route.rst (early views, two passes)
+28   bank   21a506d        sign-off      -222      --        -0.08       --        0      4,239     eco_bank.rst (ECO; fails equiv, gatesim)
+29   bank   0db73cf        ECO round     -101.6    --        +5.16       0         0      --        eco_bank.rst (proven cones, 3.48% cells)
+30   top    3956fd2        route (det)   +16.43    --        +5.03       0         127    --        top_route.rst (stopped after pass 10)
+31   top    33762cf        route, GDS    -61.1     -319      -4.05       0         0      5,180     top_route.rst (trunk at default width; sign-off)
+32   bank   1087fc0        ECO, GDS      +5.72     0         +0.15       0         0      4,231     eco_bank.rst (class term at each lane; sign-off)
+33   top    2b86fcd        ECO round     -208.4    -443      +1.93       0         0      5,192     top_route.rst (closing round; sign-off, HB repeaters)
+34   top    fcf8af7        ECO round     +9.95     0         +2.08       0         --     --        top_route.rst (first closing round, no flat-hold edit; stopped in pass 2)
+35   both   7cd2f8d        make signoff  --        --        --          --        --     --        top_route.rst (clean checkout; stopped in the bank's route)
+36   top    778a810        ECO round     -25.6     -32.8     +3.85       0         0      5,196     top_route.rst (round again; sign-off)
+37   top    778a810        ECO round     --        --        --          --        --     --        top_route.rst (second round, stopped in route)
+38   top    778a810        ECO round     -34.9     -38.1     +9.73       0         0      5,228     top_route.rst (second round; sign-off)
+39   top    a4af274        ECO round     -18.6     -34.2     met         0         0      --        top_route.rst (port, slew, near-miss edits)
+40   top    a4af274        ECO round     --        --        --          --        --     --        top_route.rst (sizing; stopped before route)
+41   top    2a496b9        ECO round     -57.3     -177.4    met         0         0      --        top_route.rst (wire split; reverted)
+42   top    0077606        ECO round     -8.25     -12.8     met         0         0      --        top_route.rst (sizing only)
+43   top    1d05308        ECO round     +6.74     0         +10.03      0         0      5,241     top_route.rst (bank 0 clock buffer; SIGNOFF PASS)
+44   both   22fb4fb        make signoff  +13.24    0         +9.08       --        0      5,231     release.rst (clean checkout, 5 h 48 min; all PASS)
+===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
 filter counters; its figures are kept only as the starting point of run 2.

@@ -9,29 +9,26 @@ Release 1.0 and ``make signoff`` from a clean checkout
 Release 1.0
 ===========
 
-Release 1.0 is commit 22fb4fb. Its configurations, constraints, scripts
-and RTL are those that made the databases below; the commits before it
-since the runs named changed only the sign-off graph's thread counts and
-make's job control (22fb4fb), records and documents, and one script's
-inner loop (8005204, exercised on run 42's database with the same
-result). ``signoff run --release`` was run at 22fb4fb on each of the four
-configurations, each in a folder of its own under ``build/signoff/``:
+Release 1.0 is commit 22fb4fb. ``signoff run --release`` read its
+configurations with the databases of runs 26, 32 and 43, one run for
+each of the four configurations, each in a folder of its own under
+``build/signoff/``:
 
-==============  ==========================  ==========  =====  ======================================
-Configuration   Database                    Time        -j     Verdict
-==============  ==========================  ==========  =====  ======================================
-umq_bank        run 26 (``make bank-close``)  2,121 s   2      SIGNOFF PASS umq_bank: 29 passed
-umq_bank_eco    run 32 (``make eco-bank``)    2,237 s   2      SIGNOFF PASS umq_bank_eco: 30 passed
-umq             run 43 (``make top-eco-close``) 6,916 s 2      SIGNOFF PASS umq: 30 passed
-umq_eco         run 43's ECO revision         4,935 s   3      SIGNOFF PASS umq_eco: 31 passed
-==============  ==========================  ==========  =====  ======================================
+=============  ===============================  =======  ==  ====================================
+Configuration  Database                         Time     -j  Verdict
+=============  ===============================  =======  ==  ====================================
+umq_bank       run 26 (``make bank-close``)     2,121 s  2   SIGNOFF PASS umq_bank: 29 passed
+umq_bank_eco   run 32 (``make eco-bank``)       2,237 s  2   SIGNOFF PASS umq_bank_eco: 30 passed
+umq            run 43 (``make top-eco-close``)  6,916 s  2   SIGNOFF PASS umq: 30 passed
+umq_eco        run 43's ECO revision            4,935 s  3   SIGNOFF PASS umq_eco: 31 passed
+=============  ===============================  =======  ==  ====================================
 
 Not applicable in each: antenna (the kit has no antenna rules), rebuilt
 (no rebuilt view is listed) and faults (no fault run is listed); frozen
 for the two base configurations, which freeze nothing; levels for the
 two bank configurations, which hold no hardened block. The ECO
-configurations' frozen checks compared them with their bases and passed. In each the
-record check compared the run's figures with ``runs/signoff.csv`` and
+configurations' frozen checks compared them with their bases and
+passed. In each the record check compared the run's figures with ``runs/signoff.csv`` and
 passed (18 or 19 figures). The figures of the runs, as printed:
 
 * umq_bank: setup +9.956 ps, hold +0.286 ps, 4,221.4 um2 of cells, 28,695
@@ -42,6 +39,13 @@ passed (18 or 19 figures). The figures of the runs, as printed:
   cells, 273.48 mW, 556,360 um of wire, 30,394 timed endpoints.
 * umq_eco: setup +6.743 ps, hold +10.032 ps, 5,240.5 um2, 273.66 mW,
   30,458 timed endpoints (64 more than the base).
+
+How far the databases follow from the release commit: run 44 (below)
+rebuilt the bank and the ECO bank from 22fb4fb to the same figures. The
+top's database was made by the closing rounds at 1d05308, whose scripts
+changed since only in one inner loop (8005204, exercised on run 42's
+database with the same result); but its clock tree comes from commit
+3956fd2, and 22fb4fb builds a different one (below).
 
 Run 44: ``make signoff`` from a clean checkout
 ==============================================
@@ -111,8 +115,8 @@ was built at commit 3956fd2 (run 30), when the trunk's wiring rule was
 double width and double spacing. Run 31 took run 30's global route and
 gave the trunk's nets the rule of e46ff63, double spacing at the default
 width (``scripts/top_trunk_rule.tcl``, ``runs/top_route.rst``), before
-its detailed route; the tree was not built again for the narrower wire. At 22fb4fb the
-trunk script builds the tree for the wire it is routed with: the taps
+its detailed route; the tree was not built again for the narrower
+wire. At 22fb4fb the trunk script builds the tree for the wire it is routed with: the taps
 arrive at 306.1 ps at SS in place of 274.6 ps, the bank clock pins at
 253.2 ps in place of 223.9 ps, and the channel stem's lead takes two
 delay stages (52.5 ps for a gap of 43.9 ps) in place of one (28.9 ps for
@@ -135,6 +139,14 @@ delay cells and one repeater, and its route ended with 0 violations.
 
 Verdicts of run 44
 ------------------
+
+.. image:: umq_run44_route.png
+   :alt: Run 44's closed top: banks as abstracts, the spine's clock wires
+
+The picture is written by ``flow/scripts/top_picture.tcl`` from run 44's
+closed top (the command of ``make top-picture`` with the picture's name
+changed): the eight banks as abstracts, the spine's clock wires and the
+clock stem up the central channel.
 
 ``make signoff`` ended with exit status 0 after 20,906 s (5 h 48 min 26 s),
 every step's status 0:

@@ -146,8 +146,8 @@ run records in `runs/` say what failed. In short:
   load models, and `repair_design` times wires by the platform's
   resistance (136 ps where extraction reads 322 ps on one wire), so each
   round's result is judged by the next round's extraction.
-* The top's views are written from run 43 (`make top-views`, read back: clk register mean
-  arrival 453.2 ps at SS, 352.1 ps at TT, 294.3 ps at FF), and the ECO
+* The top's views are written from run 43 (`make top-views`, read back:
+  clk register mean arrival 453.2 ps at SS, 352.1 ps at TT, 294.3 ps at FF), and the ECO
   top's from its revision of run 43 (`make top-eco-views`: 447.3, 347.4
   and 290.1 ps).
 * The bank's worst hold at sign-off is +0.29 ps at the input port
