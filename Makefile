@@ -15,6 +15,7 @@ include flow/umq_bank/flow.mk
 include flow/umq_bank/views.mk
 include flow/own_checks.mk
 include eco/eco.mk
+include tests/mutants.mk
 
 TOP_WORK    ?= $(BUILD)/flow/umq
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/umq/base
@@ -253,6 +254,7 @@ signoff-early-top:
 # one for the bank's early run and one for the lane between.
 CI_STEPS := signoff-function-top \
           | top-synth-blackbox signoff-early-top signoff-function-bank xcheck xcheck-fault \
+            mutant-proof mutant-proof-fault \
           | bank-global-place signoff-early-bank+bank-place check-floorplan+check-floorplan-fault
 
 ci:

@@ -401,21 +401,87 @@ passes on the RTL and fails on a hand copy with that mutant. A trial
 ``signoff run signoff/umq.toml --only lock,design,bench,mutants`` then
 caught 29 of 30 and 19 of 20.
 
-Two survive, for the following reasons, which are arguments and not
-proofs:
+Two survive. ``signoff run signoff/umq.toml --only lock,design,bench,mutants
+-j 3`` on the present RTL and bench caught 29 of 30 and 19 of 20 (mutants
+check 841 s, bench check 124 s, the eleven runs 24.0 s together) and names them::
 
-* 6, bank 5's ``read_select`` inverted. The mutation also inverts the
-  flop's own feedback, so the flop shows a wrong value only in the cycle
-  after a read. The descriptor read data has one user, the report
-  register, which loads it two cycles after a read, when the value is
-  right again. Two reads in consecutive cycles would expose it, and the
-  design never issues them, since the next scan waits for this one's
-  report. A copy with the mutant beside the original register in all
-  eight banks compared them at each of 91,129 uses in the bench, and
-  found them equal.
-* 100, bit 31 of the post counter stuck at 0. The counter rises by one a
-  post and is cleared only by a core reset; the register interface has no
-  preset. Its first difference needs 2^31 posts, some 2.1e9 cycles.
+    survivor 6 (all): rtl/umq_descstore.sv:116: u_bank5.u_descstore.read_select inverted
+    survivor 100 (control): rtl/umq_regs.sv:333: bit 31 of 'post_count + {31'd0, stat_post}'
+      stuck at 0 in 'if (!core_reset_n) begin', in the logic of u_regs.post_count
+
+Mutant 6 inverts the output of the select flop, which also feeds the
+flop's own hold path (an XOR on its Q in sign-off's ``mutated.v``). The
+select is then wrong in the cycle after a read and alternates while no
+read follows. The report register, the only reader of the read data,
+loads it two cycles after a read, when the select is right again, unless
+the bank reads in two consecutive cycles. No test can show it, so
+``make mutant-proof`` now proves it equivalent in two steps
+(``tests/formal/read_select.sby``, SBY with ABC's PDR, registers starting
+at zero as in sign-off's own proof):
+
+* On the top, ``candidate_hit`` implies ``candidate_done``, and
+  ``candidate_done`` never stands in two consecutive cycles in bank 5's
+  scan (a checker bound into ``umq_scan``). The other seven banks, the
+  register unit, ingress, hashes, allocator, selector and result queue,
+  and bank 5's filters, key store, rows, rehash and descriptor store are
+  cut to free values, so the result holds whatever they do.
+* On the bank, a second descriptor store and report, bound beside the
+  bank's own with the same connections, carry sign-off's mutation. With
+  the candidate signals free under the two properties above as
+  assumptions, every output of the second report (``scan_ending``
+  among them) equals the bank's own in every cycle, so the mutated bank
+  shows the same outputs as the original.
+
+``make mutant-proof-fault`` runs the same proofs on two faults and passes
+only when each fails on its own assertion: bit 0 of the post sequencer's
+phase stuck at 0, so that it issues the next scan before the reports, and
+the select stuck at 0. The proofs read, in the build folder::
+
+    SBY [formal/environment] DONE (PASS, rc=0)
+    SBY [formal/equivalence] DONE (PASS, rc=0)
+    failed assertion umq.u_bank5.u_scan.u_candidate_check.done_apart ... step 19
+    failed assertion umq_bank.u_descstore_shadow.same_report_desc ... step 5
+
+The four proofs took the following times, with other runs on the machine.
+
+========================  ==========================  ==========  =========
+Proof                     Mutation                    Result      Time
+========================  ==========================  ==========  =========
+``environment``           none                        PASS        8 s
+``equivalence``           select inverted (6)         PASS        4 s
+``environment_fault``     sequencer phase bit stuck   FAIL        10 s
+``equivalence_fault``     select stuck at 0           FAIL        8 s
+========================  ==========================  ==========  =========
+
+Mutant 100 is not equivalent and no test within the bench's time can
+reach it. The counter rises by one a post and is cleared only by a core
+reset, and the register interface has no preset, so the first difference
+needs 2^31 posts since the last core reset. The bench simulates about
+40,000 cycles a second (``capacity``: 105 us in 2.65 s), so that is some
+15 hours. Depositing a count just below the wrap from the bench was tried
+and dropped. Sign-off's bench rules forbid reaching inside ``dut``, and
+the mutated top that sign-off builds is one flattened module with no
+``u_regs`` scope: a probe writing ``dut.u_regs.post_count`` elaborates on
+the RTL and fails on sign-off's ``mutated.v`` with "Can't find definition
+of 'u_regs' in dotted scope", so every mutant build would fail. Mutant 100
+stays an argued survivor, with no proof.
+
+Sign-off's own proof leaves mutant 6 undecided within its minute on the
+whole top, so ``mutants.csv`` still lists it as a survivor and the
+figures of the bench are unchanged.
+
+==========================  ====================================  ==========================
+Survivor                    Before                                Now
+==========================  ====================================  ==========================
+6, read select inverted     argued, compared in simulation at     proved equivalent
+                            91,129 uses                           (``make mutant-proof``)
+100, post counter bit 31    argued                                argued, not reachable
+Caught by the bench         29 of 30, 19 of 20                    29 of 30, 19 of 20
+==========================  ====================================  ==========================
+
+The top's proof covers bank 5, the bank of mutant 6, and the bank's proof
+holds for any bank. Neither proof was run from any start other than
+zeros.
 
 Run 33: the top's closing round
 ===============================
