@@ -101,13 +101,17 @@ TOP_ECO_RESULTS       = $(TOP_WORK)/results/asap7/umq/$(TOP_ECO_VARIANT)
 TOP_ROUND_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_round
 TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
 
+# The round's first edit trims the banks' clock branch (the flavour of its
+# head and pair buffers) to the top's mean clock arrival, from the flat
+# sessions' bank offsets: on the routed top the banks' registers came 12.7
+# to 16.8 ps before the top's at SS (runs 39 to 44).
 # The banks' timing views give each output its latest clock to output, so
 # hold repair on them passes paths from bank to top registers that flat
-# timing fails. The round's first edit puts one delay cell ahead of each
+# timing fails. The round's second edit puts one delay cell ahead of each
 # endpoint that the flat sessions of the routed top list as a hold miss,
 # or as meeting hold by less than TOP_FLAT_HOLD_WITHIN ps where setup has
 # TOP_FLAT_HOLD_SETUP_ROOM ps to spare.
-TOP_ECO_EDIT         ?= flow/scripts/top_bank_clock_delay.tcl flow/scripts/top_flat_hold.tcl \
+TOP_ECO_EDIT         ?= flow/scripts/top_bank_clock_trim.tcl flow/scripts/top_flat_hold.tcl \
                         flow/scripts/top_port_buffers.tcl flow/scripts/top_slew_split.tcl
 TOP_FLAT_HOLD_OUT    ?= $(BUILD)/own_checks/flat_routed
 TOP_FLAT_HOLD_TABLES ?= $(addprefix $(abspath $(TOP_FLAT_HOLD_OUT))/,flat_func_slow.tsv flat_func_fast.tsv \
@@ -117,24 +121,18 @@ TOP_FLAT_HOLD_COVER  ?= 35
 TOP_FLAT_HOLD_WITHIN ?= 5
 TOP_FLAT_HOLD_SETUP_ROOM ?= 150
 
-# The second edit puts a buffer at each input port whose nearest load
+# The third edit puts a buffer at each input port whose nearest load
 # stands farther than TOP_PORT_BUFFER_REACH um off (run 36: five ports,
 # scan_in[1] at 137 um, whose path missed setup by 25.6 ps)
 TOP_PORT_BUFFER_CELL  ?= BUFx4f_ASAP7_75t_R
 TOP_PORT_BUFFER_REACH ?= 50
 
-# The third puts a repeater halfway along each wire whose extracted slew
+# The fourth puts a repeater halfway along each wire whose extracted slew
 # at a cell input exceeds TOP_SLEW_SPLIT_LIMIT ps, which repair_design,
 # timing wires by the platform's resistance, does not see (run 38:
 # place10863/A at 322 ps, 136 ps by the platform's figures)
 TOP_SLEW_SPLIT_CELL  ?= BUFx4f_ASAP7_75t_R
 TOP_SLEW_SPLIT_LIMIT ?= 290
-
-# The first edit of all delays u_bank0's clock by one buffer at its pin:
-# the banks' registers came 12.7 to 15.0 ps before the top's mean at SS
-# (run 39), and the scan inputs' paths into u_bank0 missed setup by 1.3 to
-# 8.3 ps after sizing (run 42)
-TOP_BANK_CLOCK_DELAY ?= u_bank0 BUFx4_ASAP7_75t_L
 
 .PHONY: top-eco-round top-flat-hold-tables
 
@@ -155,7 +153,6 @@ top-eco-round:
 	  TOP_PORT_BUFFER_CELL=$(TOP_PORT_BUFFER_CELL) \
 	  TOP_SLEW_SPLIT_CELL=$(TOP_SLEW_SPLIT_CELL) \
 	  TOP_SLEW_SPLIT_LIMIT=$(TOP_SLEW_SPLIT_LIMIT) \
-	  TOP_BANK_CLOCK_DELAY='$(TOP_BANK_CLOCK_DELAY)' \
 	  TOP_PORT_BUFFER_REACH=$(TOP_PORT_BUFFER_REACH) \
 	  TOP_FLAT_HOLD_TABLES='$(TOP_FLAT_HOLD_TABLES)' \
 	  TOP_FLAT_HOLD_CELL=$(TOP_FLAT_HOLD_CELL) \

@@ -30,6 +30,8 @@ IR_TOP_RUN       ?= $(OWN_TOP_RUN)
 IR_LIMIT_PCT     ?= 3.0
 CLOCK_WINDOW_PCT ?= 5.0
 CLOCK_WINDOW_PS  ?= 30.0
+CLOCK_LEVEL_PS   ?= 15.0
+CLOCK_EDGE_PS    ?= 5.0
 CHANNEL_ODB      ?= $(OWN_TOP)/6_final.odb
 CHANNEL_LIMIT_UM ?= 10.0
 SHARE_BANK_ODB   ?= $(OWN_BANK)/6_final.odb
@@ -105,6 +107,7 @@ flat-timing-clock-fault:
 # ----------------------------------------------------------------------------
 clock-skew: flat-sessions
 	python3 scripts/clock_skew.py --window-pct $(CLOCK_WINDOW_PCT) --window-ps $(CLOCK_WINDOW_PS) \
+	  --level-ps $(CLOCK_LEVEL_PS) --edge-ps $(CLOCK_EDGE_PS) \
 	  --out $(OWN_OUT) $(FLAT_TABLES)
 
 # The check must fail on delay cells before one bank's clock pin
@@ -118,6 +121,7 @@ clock-skew-fault:
 	  UMQ_LIB_DIR=$(OWN_LIB_DIR) UMQ_OUT=$(OWN_OUT)/fault_clock \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(OWN_OUT)/fault_clock/session.log 2>&1
 	! python3 scripts/clock_skew.py --window-pct $(CLOCK_WINDOW_PCT) --window-ps $(CLOCK_WINDOW_PS) \
+	  --level-ps $(CLOCK_LEVEL_PS) --edge-ps $(CLOCK_EDGE_PS) \
 	  --out $(OWN_OUT)/fault_clock $(OWN_OUT)/fault_clock/flat_func_slow.tsv > $(OWN_OUT)/fault_clock/verdict.log
 	tail -n 1 $(OWN_OUT)/fault_clock/verdict.log | grep -q "^CLOCK_SKEW FAIL .*func slow clk bank u_bank3 mean +"
 	echo "clock skew failed on the late u_bank3 clock, as it must"

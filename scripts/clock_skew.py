@@ -2,15 +2,16 @@
 # ============================================================================
 # clock_skew.py : clock arrival across top and banks, from flat sessions
 # ============================================================================
-"""Usage: python3 scripts/clock_skew.py [--window-pct P] [--window-ps T] [--out DIR] SESSION.tsv ...
+"""Usage: python3 scripts/clock_skew.py [--window-pct P] [--window-ps T] [--level-ps L] [--edge-ps E] [--out DIR] SESSION.tsv ...
 
 Each session file comes from scripts/flat_timing.tcl and lists the clock
 arrival, early and late, at every register and SRAM clock pin of the top and
 the banks. A sink's arrival is the mean of the two. Every register of a clock
 must arrive within the window of that clock's mean arrival over both levels,
-and each bank's mean arrival within the window of the top's, since the port
-budgets at the bank pins count from each level's own mean arrival. The
-window is the larger of P% of the period and T ps.
+and each bank's mean arrival within L ps of the top's, since the port budgets
+at the bank pins count from each level's own mean arrival. The window is the
+larger of P% of the period and T ps, and no register may come within E ps of
+its edge.
 """
 
 import argparse
@@ -71,6 +72,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--window-pct", type=float, default=5.0)
     parser.add_argument("--window-ps", type=float, default=30.0)
+    parser.add_argument("--level-ps", type=float, default=15.0)
+    parser.add_argument("--edge-ps", type=float, default=5.0)
     parser.add_argument("--out", default="build/own_checks")
     parser.add_argument("sessions", nargs="+")
     options = parser.parse_args()
@@ -127,8 +130,9 @@ def main():
                 sram_offsets = [arrival - centre for pin, arrival, late, cell in sram_pins]
                 say(f"  SRAM clock pins, not judged: {min(sram_offsets):+.1f} to {max(sram_offsets):+.1f} ps "
                     f"from the register mean")
-            if abs(offset) > window:
-                failures.append(f"{mode} {corner} {clock} sink {worst_pin} {offset:+.1f} ps from the mean (window {window:.1f})")
+            if abs(offset) > window - options.edge_ps:
+                failures.append(f"{mode} {corner} {clock} sink {worst_pin} {offset:+.1f} ps from the mean "
+                                f"(window {window:.1f}, at least {options.edge_ps:.1f} inside its edge)")
 
             # Each level's mean against the top's
             by_level = {}
@@ -146,9 +150,9 @@ def main():
                 if top_mean is not None and level != "top":
                     if worst_level is None or abs(level_mean - top_mean) > abs(worst_level[1]):
                         worst_level = (level, level_mean - top_mean)
-            if worst_level and abs(worst_level[1]) > window:
+            if worst_level and abs(worst_level[1]) > options.level_ps:
                 failures.append(f"{mode} {corner} {clock} bank {worst_level[0]} mean {worst_level[1]:+.1f} ps "
-                                f"from the top's (window {window:.1f})")
+                                f"from the top's (at most {options.level_ps:.1f})")
             banks_seen = [level for level in by_level if level != "top"]
             if banks_seen and top_mean is None:
                 failures.append(f"{mode} {corner} {clock} reaches banks but no top register")
