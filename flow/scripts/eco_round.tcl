@@ -31,7 +31,7 @@ set_thread_count $::env(NUM_CORES)
 set block [ord::get_db_block]
 
 # Sign-off's parasitics of the input, as corner and file pairs. Without them
-# the repair reads global-route estimates. Extraction (extract_parasitics)
+# every net is timed on its global route. Extraction (extract_parasitics)
 # must not run in this session: it rewrites every wire, the router then
 # reads the old wires as broken ("pin not visited") and routes every net
 # again on top of them.
@@ -49,11 +49,15 @@ if {$mode_sdc} {
   set_propagated_clock [all_clocks]
 }
 
-puts "\nBefore the round"
-report_worst_slack -max -digits 2
-report_tns -max -digits 2
-report_worst_slack -min -digits 2
-report_tns -min -digits 2
+proc report_round {title} {
+  puts "\n$title"
+  report_worst_slack -max -digits 2
+  report_tns -max -digits 2
+  report_worst_slack -min -digits 2
+  report_tns -min -digits 2
+}
+
+report_round "Before the round"
 
 # ----------------------------------------------------------------------------
 # Cells, pins and wires as routed
@@ -98,8 +102,189 @@ foreach net [$block getNets] {
 }
 
 # ----------------------------------------------------------------------------
-# Edits and repair
+# Legalisation and parasitics from global routes
 # ----------------------------------------------------------------------------
+# Cells that were not placed as routed, or whose master has changed, are
+# legalised around the others, which are locked for the step.
+proc legalise_new_cells {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_routed $name]
+        && [lindex [dict get $::cells_routed $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  log_cmd detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# New nets, and nets whose pins or cells differ from the routed database
+proc changed_nets {} {
+  set names {}
+  foreach net [[ord::get_db_block] getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $::pins_routed $name]
+        || [dict get $::pins_routed $name] ne [net_pins $net])} {
+      lappend names $name
+    }
+  }
+  return $names
+}
+
+# Units of a SPEF header, as factors of the SI unit
+proc spef_units {line units} {
+  set scale [dict create FF 1e-15 PF 1e-12 NF 1e-9 OHM 1 KOHM 1e3 MOHM 1e6]
+  lassign $line key value unit
+  if {![dict exists $scale $unit]} {
+    utl::error FLW 926 "SPEF unit $unit of $key is not read"
+  }
+  dict set units $key [expr {$value * [dict get $scale $unit]}]
+  return $units
+}
+
+# One SPEF of the extraction's nets, less the named ones, and of the named
+# nets' global route estimates, turned into the extraction's units.
+# read_spef replaces every parasitic of its corner, so the two cannot be
+# read one over the other. Returns the names of the nets estimated.
+proc merge_spef {extraction estimates names target} {
+  set wanted [dict create]
+  foreach name $names {
+    dict set wanted [string map {\\ {}} $name] 1
+  }
+  set output [open $target w]
+
+  set input    [open $extraction]
+  set units    [dict create]
+  set mapped   [dict create]
+  set in_map   0
+  set keep     1
+  while {[gets $input line] >= 0} {
+    switch -glob -- $line {
+      {\*C_UNIT *} - {\*R_UNIT *} {
+        set units [spef_units $line $units]
+      }
+      {\*NAME_MAP*} {
+        set in_map 1
+      }
+      {\*D_NET *} {
+        set name [lindex [split $line] 1]
+        if {[dict exists $mapped $name]} {
+          set name [dict get $mapped $name]
+        }
+        set keep [expr {![dict exists $wanted [string map {\\ {}} $name]]}]
+      }
+      {\**} {
+        if {$in_map && [regexp {^(\*[0-9]+) (\S+)$} $line match index name]} {
+          dict set mapped $index $name
+        } else {
+          set in_map 0
+        }
+      }
+    }
+    if {$keep} {
+      puts $output $line
+    }
+  }
+  close $input
+
+  set input     [open $estimates]
+  set estimated {}
+  set factors   [dict create]
+  set keep      0
+  set section   {}
+  while {[gets $input line] >= 0} {
+    switch -glob -- $line {
+      {\*C_UNIT *} - {\*R_UNIT *} {
+        set factors [spef_units $line $factors]
+        continue
+      }
+      {\*D_NET *} {
+        lassign [split $line] key name total
+        set keep [dict exists $wanted [string map {\\ {}} $name]]
+        if {$keep} {
+          lappend estimated [string map {\\ {}} $name]
+          set cap_scale [expr {[dict get $factors *C_UNIT] / [dict get $units *C_UNIT]}]
+          set res_scale [expr {[dict get $factors *R_UNIT] / [dict get $units *R_UNIT]}]
+          set line "$key $name [expr {$total * $cap_scale}]"
+        }
+        set section {}
+      }
+      {\*CAP} - {\*RES} - {\*CONN} - {\*END} {
+        set section $line
+      }
+      default {
+        if {$keep && $section in {*CAP *RES} && [regexp {^(\d+ .*) (\S+)$} $line match head value]} {
+          set scale [expr {$section eq "*CAP" ? $cap_scale : $res_scale}]
+          set line "$head [expr {$value * $scale}]"
+        }
+      }
+    }
+    if {$keep} {
+      puts $output $line
+    }
+  }
+  close $input
+  close $output
+  return $estimated
+}
+
+# Every net is first estimated from its global route. With the input's
+# extraction given, each corner then reads the extraction for the nets as
+# routed and the estimates for the new and changed nets, merged into one
+# file. The resizer keeps estimating the nets it changes from their global
+# routes.
+proc route_parasitics {} {
+  set estimates $::env(OBJECTS_DIR)/6_eco_global_route
+  file delete -force {*}[glob -nocomplain $estimates*.spef]
+  log_cmd estimate_parasitics -global_routing -spef_file $estimates.spef
+  if {!$::signoff_parasitics} {
+    set ::parasitics_source "every net from its global route"
+    return
+  }
+
+  # With more than one corner the estimates are written one file a corner
+  set changed [changed_nets]
+  foreach {corner spef} $::env(ECO_SPEF) {
+    set source $estimates.spef
+    if {[llength [get_scenes *]] > 1} {
+      set source ${estimates}_$corner.spef
+    }
+    set merged $::env(OBJECTS_DIR)/6_eco_parasitics_$corner.spef
+    set estimated [merge_spef $spef $source $changed $merged]
+    log_cmd read_spef -corner $corner $merged
+  }
+
+  # A changed net without a global route has no parasitics
+  set unrouted {}
+  foreach name $changed {
+    set net [[ord::get_db_block] findNet $name]
+    if {[lsearch -exact $estimated [string map {\\ {}} $name]] < 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend unrouted $name
+    }
+  }
+  set ::parasitics_source [format "%d changed nets from global routes, %d without one, the rest extracted" \
+                             [llength $estimated] [llength $unrouted]]
+  puts "ECO parasitics: $::parasitics_source"
+  if {[llength $unrouted] > 0} {
+    puts "ECO changed nets without a global route: [lsort $unrouted]"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Edits
+# ----------------------------------------------------------------------------
+# The resizer builds the trees of the nets it repairs from their global
+# routes and stops with RSZ-0074 on a net that has none, so the routes of
+# every net are loaded from the guides before the incremental route.
+if {![grt::have_routes]} {
+  utl::error FLW 925 "the input database holds no global route guides"
+}
 log_cmd global_route -start_incremental
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
@@ -119,6 +304,15 @@ if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
   }
 }
 
+legalise_new_cells
+log_cmd global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/6_eco_edit_congestion.rpt
+route_parasitics
+report_round "After the edits"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
 # Repairs to run (ECO_REPAIR), setup and hold by default; "design" adds
 # slew and capacitance repair ahead of them. ECO_SETUP_MOVES can narrow
 # setup repair to moves that leave every cell where it stands.
@@ -142,30 +336,13 @@ if {"hold" in $repairs} {
   log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 }
 
-puts "\nAfter repair"
-report_worst_slack -max -digits 2
-report_tns -max -digits 2
-report_worst_slack -min -digits 2
-report_tns -min -digits 2
+report_round "After repair"
 
 # ----------------------------------------------------------------------------
 # Legalisation of new and resized cells
 # ----------------------------------------------------------------------------
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_routed $name]
-      && [lindex [dict get $cells_routed $name] 0] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-log_cmd detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
+log_cmd global_route -start_incremental
+legalise_new_cells
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion.rpt
 
@@ -186,6 +363,20 @@ if {$unguided > 0} {
   log_cmd global_route -congestion_iterations 30 \
     -congestion_report_file $::env(REPORTS_DIR)/6_eco_congestion_full.rpt
 }
+
+# ----------------------------------------------------------------------------
+# Round's end figures
+# ----------------------------------------------------------------------------
+# The legalised cells' nets are estimated again from their final global
+# routes, and the figures are printed in one fixed form for the run records.
+route_parasitics
+foreach corner [concat [get_scenes *] all] {
+  set scope [expr {$corner eq "all" ? {} : [list -corner $corner]}]
+  puts [format "ECO round end %-5s setup WNS %+8.2f ps TNS %9.2f ps  hold WNS %+8.2f ps TNS %9.2f ps" \
+          $corner [worst_slack -max {*}$scope] [total_negative_slack -max {*}$scope] \
+          [worst_slack -min {*}$scope] [total_negative_slack -min {*}$scope]]
+}
+puts "ECO round end parasitics: $parasitics_source"
 
 # ----------------------------------------------------------------------------
 # Wires given back
