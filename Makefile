@@ -278,17 +278,30 @@ SIGNOFF_BANK_THREADS ?= 14
 SIGNOFF_TOP_THREADS  ?= 12
 STAMPS              := $(BUILD)/stamps
 
-.PHONY: signoff signoff-graph signoff-checks signoff-bank signoff-top views
+# The runs write their figures to runs/signoff.csv. A release is signed off
+# with SIGNOFF_FLAG=--release in place, which applies the release bars and
+# compares the figures with the committed runs/signoff.csv.
+SIGNOFF_FLAG         ?= --record
+
+.PHONY: signoff signoff-graph signoff-checks signoff-bank signoff-top views release-hashes
 
 views: bank-views top-views
 
 signoff-bank:
-	signoff run signoff/umq_bank.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_bank
+	signoff run signoff/umq_bank.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAG) --out $(BUILD)/signoff/umq_bank
 
 signoff-top:
-	signoff run signoff/umq.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq
+	signoff run signoff/umq.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAG) --out $(BUILD)/signoff/umq
 
 signoff-checks: signoff-bank signoff-top own-checks
+
+# The GDS files carry their time of writing, so only the databases are hashed
+RELEASE_FILES = $(foreach results,$(BANK_CLOSED) $(ECO_BANK_RESULTS) $(TOP_CLOSED) $(ECO_TOP_RESULTS), \
+                  $(results)/6_final.odb)
+
+release-hashes:
+	mkdir -p $(BUILD)/release
+	sha256sum $(RELEASE_FILES) | tee $(BUILD)/release/hashes.txt
 
 signoff:
 	mkdir -p $(STAMPS)
@@ -303,7 +316,7 @@ $(STAMPS)/bank:
 	touch $@
 
 $(STAMPS)/views: $(STAMPS)/bank
-	$(MAKE) bank-views
+	$(MAKE) bank-views-late
 	touch $@
 
 $(STAMPS)/top: $(STAMPS)/views
@@ -331,17 +344,25 @@ $(STAMPS)/signoff-top: $(STAMPS)/top $(STAMPS)/signoff-bank
 	$(MAKE) signoff-top; echo $$? > $@
 
 $(STAMPS)/signoff-bank-eco: $(STAMPS)/eco-bank $(STAMPS)/signoff-bank
-	{ $(MAKE) eco-count && signoff run signoff/umq_bank_eco.toml -j $(SIGNOFF_SIDE_THREADS) --record \
+	{ $(MAKE) eco-count && signoff run signoff/umq_bank_eco.toml -j $(SIGNOFF_SIDE_THREADS) $(SIGNOFF_FLAG) \
 	    --out $(BUILD)/signoff/umq_bank_eco; }; echo $$? > $@
 
 $(STAMPS)/signoff-top-eco: $(STAMPS)/eco-top $(STAMPS)/signoff-bank-eco
-	signoff run signoff/umq_eco.toml -j $(SIGNOFF_THREADS) --record --out $(BUILD)/signoff/umq_eco; echo $$? > $@
+	signoff run signoff/umq_eco.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAG) --out $(BUILD)/signoff/umq_eco; echo $$? > $@
 
 $(STAMPS)/own-checks: $(STAMPS)/signoff-top
 	$(MAKE) -k own-checks top-scan-shift scan-shift; echo $$? > $@
 
+# Hand-off views of both levels and revisions, and the hashes of the
+# databases that sign-off and the views read
+$(STAMPS)/views-min: $(STAMPS)/views
+	$(MAKE) bank-views; echo $$? > $@
+
+$(STAMPS)/hand-off: $(STAMPS)/top $(STAMPS)/eco-top $(STAMPS)/views-min
+	{ $(MAKE) top-views && $(MAKE) top-eco-views && $(MAKE) release-hashes; }; echo $$? > $@
+
 $(STAMPS)/verdict: $(STAMPS)/signoff-bank $(STAMPS)/signoff-top $(STAMPS)/signoff-bank-eco \
-                   $(STAMPS)/signoff-top-eco $(STAMPS)/own-checks
+                   $(STAMPS)/signoff-top-eco $(STAMPS)/own-checks $(STAMPS)/views-min $(STAMPS)/hand-off
 	for step in $(notdir $^); do echo "$$step: exit status $$(cat $(STAMPS)/$$step)"; done
 	! grep -qv '^0$$' $^
 

@@ -69,7 +69,10 @@ revision, whose class is zero).
 
 The top is 528.498 um by 249.48 um in ASAP7, with the stream ports on the
 west and east edges within the spine's height and AHB-Lite, clocks, resets
-and test ports at the south edge. Signals use M2 to M7, and the block's
+and test ports at the south edge. The scan inputs of the clk chains
+(``scan_in[0]`` to ``scan_in[3]``) are the exception: they enter on the west
+edge in the top 4 um of the spine band (135.54 um to 139.54 um), about
+70 um from bank 0's scan pins, where those chains begin. Signals use M2 to M7, and the block's
 supply straps are on M7 to M9. Static drop is budgeted as 2.0% in the top
 and 1.0% in each bank, 3% together, at 3 mW per SRAM. The block has no
 supply pins of its own: the chip's bumps feed its M9 straps. Drop was
@@ -84,19 +87,58 @@ and the run records.
 
 ``make top-views`` writes the top's hand-off views into
 ``build/views_top`` from the closed top, in the same way as the bank's:
-``umq.lef`` (abstract of the whole block), ``umq_slow.lib``,
-``umq_typical.lib`` and ``umq_fast.lib`` (one session a corner, without the
-clock ports' driving cell), ``umq.func.sdc`` and ``umq.shift.sdc`` (port
-budgets resolved), ``umq.gds``, ``umq.v`` and ``umq.spef``. Each Liberty
-view notes the mean clock arrival at the block's registers, which the
-chip's clock tree must allow for at the clk and hclk pins.
+``umq.lef`` (abstract of the whole block), a late and an early timing view
+at each corner (``umq_slow.lib`` and ``umq_slow_min.lib``, and the same
+for ``typical`` and ``fast``, one session a corner, without the clock
+ports' driving cell), ``umq.func.sdc`` and ``umq.shift.sdc`` (port budgets
+resolved), ``umq.gds``, ``umq.v`` and ``umq.spef``. Each late view notes
+the mean clock arrival at the block's registers, which the chip's clock
+tree must allow for at the clk and hclk pins.
 
-The timing views carry one clock-to-output arc an output, from the
-latest path. A hold check that reads them is optimistic by the spread
-between the latest and earliest paths to the output (up to about 40 ps
-for the bank at FF). Hold across a block's outputs must therefore be
-judged flat, with the block's netlist and parasitics, as the project
-does for the banks inside the top (``make flat-timing``).
+5.2 Setup and hold views
+------------------------
+
+The late view is written by ``write_timing_model``. It gives each output
+one clock-to-output arc from the latest path, so hold timed on it reads
+16 ps to 24 ps optimistic at the bank's outputs at FF against flat timing
+of the bank alone, and up to about 40 ps across the levels. Hold must not
+be timed on it. The early view gives each output its earliest clock-to-output
+delay and each input the hold constraint of its shortest path to a
+register. Both are tabulated against the slew at the clock pin, at the
+slews that drivers from BUFx24_ASAP7_75t_R to a BUFx2_ASAP7_75t_R with
+100 fF beside the pin give there, and the delays also against the output
+load at the late view's points. The two views of a corner are read
+together, the early one as the minimum library (in OpenSTA,
+``read_liberty -max umq_fast.lib`` and ``read_liberty -min
+umq_fast_min.lib``).
+
+The following table gives the view that serves each check.
+
+==================  ========================  =========================
+Check               File                      Read as
+==================  ========================  =========================
+Setup, recovery     ``umq_CORNER.lib``        maximum (late) library
+Hold                ``umq_CORNER_min.lib``    minimum (early) library
+==================  ========================  =========================
+
+The early delays are written without derates, because the reader derates
+every delay arc. A reader does not derate a constraint, so the early hold
+constraints already hold the block's own derates (5% each way, 10% on the
+SRAMs), and they leave out the hold uncertainty, which the reader adds.
+Wherever a view cannot follow flat timing exactly it errs on the early
+side. The clock-to-output delays start at the first cells behind the clock
+pin, so the wire to them is left out. The hold constraints count that wire
+at its Elmore delay, leave out the wire from a data pin to its first cell,
+and are the largest over data pin slews from a BUFx24_ASAP7_75t_R to a
+BUFx2_ASAP7_75t_R with 10 fF. The early view gives a data pin no
+capacitance and the clock pin its net's least capacitance, so that the
+driver outside is no slower than in flat timing.
+
+``make top-views`` reads each early view back at every point of its tables
+against the flat figures of the session that wrote it, and ``make
+top-hold-views TOP_HOLD_RESULTS=DIR`` compares hold at every bank pin of a
+routed top, timed on the banks' views, with flat timing of the banks'
+netlists and parasitics.
 
 6 Bank partition
 ================
@@ -105,23 +147,33 @@ does for the banks inside the top (``make flat-timing``).
 ---------
 
 ``make bank-views`` writes the hand-off views of the routed and closed
-bank into ``build/views``. The timing views are written in one session a
-corner, from the functional constraints without the clock port's driving
-cell, which ``write_timing_model`` would otherwise add to every arc.
+bank into ``build/views``. The late and the early timing view of a corner
+are each written in a session of their own, from the functional
+constraints without the clock port's driving cell, which
+``write_timing_model`` would otherwise add to every arc. The top's flow
+reads the late views only (``make bank-views-late``), so the early ones
+are written beside the top's layout. They serve setup and hold as the top's do (section 5.2).
+``make bank-views`` reads each early view back, and ``make
+bank-hold-views`` compares hold at every pin of the bank alone, timed on
+its views, with flat timing of its netlist and parasitics under the same
+constraints.
 
-=========================  ====================================================
-File                       Contents
-=========================  ====================================================
-``umq_bank.lef``           abstract, 125.874 um by 104.94 um, M1 to M6
-                           obstructed but for the pins and the M6 band
-``umq_bank_slow.lib``,     timing views at SS, TT and FF, supply pins as
-``_typical``, ``_fast``    pg_pin groups
-``umq_bank.func.sdc``,     constraints of modes func and shift, port budgets
-``umq_bank.shift.sdc``     resolved
-``umq_bank.gds``           layout
-``umq_bank.v``             netlist
-``umq_bank.spef``          parasitics (ASAP7 has one set of extraction rules)
-=========================  ====================================================
+===========================  ====================================================
+File                         Contents
+===========================  ====================================================
+``umq_bank.lef``             abstract, 125.874 um by 104.94 um, M1 to M6
+                             obstructed but for the pins and the M6 band
+``umq_bank_slow.lib``,       late timing views at SS, TT and FF, supply pins
+``_typical``, ``_fast``      as pg_pin groups, for setup
+``umq_bank_slow_min.lib``,   early timing views at SS, TT and FF, read as the
+``_typical_min``,            minimum library, for hold
+``_fast_min``
+``umq_bank.func.sdc``,       constraints of modes func and shift, port budgets
+``umq_bank.shift.sdc``       resolved
+``umq_bank.gds``             layout
+``umq_bank.v``               netlist
+``umq_bank.spef``            parasitics (ASAP7 has one set of extraction rules)
+===========================  ====================================================
 
 The abstract's check compares it with the layout. The M6 band from the
 bank's spine edge to 38.88 um holds 607 tracks, of which 568 are free of

@@ -48,7 +48,8 @@ if {$::env(VIEWS_SPEF) eq "placement"} {
 set placed [expr {$::env(VIEWS_SPEF) eq "placement"}]
 set ::clock_tree_built [expr {!$placed}]
 set ::views_without_clock_driver [expr {$liberty ne ""}]
-read_sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : $::env(BANK_FUNC_SDC)}]
+set sdc [expr {[info exists ::env(VIEWS_SDC)] ? $::env(VIEWS_SDC) : $::env(BANK_FUNC_SDC)}]
+read_sdc $sdc
 
 # A placed bank has no clock tree: its clock net alone reads some 3 ns and
 # 2 pF at the pin. Its view takes one buffer at the pin, as the tree's root
@@ -97,4 +98,10 @@ if {$resolved ne ""} {
   set note [format "  /* clk register arrival mean %.1f ps */\n" $register_arrival]
   liberty_supplies $liberty $supplies $note 1
   puts "Wrote $liberty"
+
+  # Early view beside it, read as the minimum library
+  if {[info exists ::env(VIEWS_MIN_LIBERTY)]} {
+    write_early_view $liberty $::env(VIEWS_MIN_LIBERTY) ${design}_${corner}_min $sdc $::env(VIEWS_MIN_FIGURES)
+    puts "Wrote $::env(VIEWS_MIN_LIBERTY)"
+  }
 }

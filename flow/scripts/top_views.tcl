@@ -81,7 +81,7 @@ if {$step eq "check"} {
   # Files
   set files [list $design.gds $design.lef $design.v $design.spef $design.func.sdc $design.shift.sdc]
   foreach corner $corners {
-    lappend files ${design}_$corner.lib
+    lappend files ${design}_$corner.lib ${design}_${corner}_min.lib
   }
   set missing {}
   foreach file $files {
@@ -185,12 +185,14 @@ if {$step eq "check"} {
     return [list [lsort $signals] [lsort $supplies]]
   }
   foreach corner $corners {
-    set problem [read_view [list read_liberty [file join $folder ${design}_$corner.lib]]]
-    set cell [get_lib_cells -quiet ${design}_$corner/$design]
-    lassign [expr {[llength $cell] == 1 ? [liberty_pins $cell] : {{} {}}}] signals liberty_supplies
-    report view_liberty_$corner \
-      [expr {$problem eq "" && [llength $cell] == 1 && $signals eq $ports && $liberty_supplies eq $supplies}] \
-      "${design}_$corner.lib [llength $signals] signal pins, supplies {$liberty_supplies} $problem"
+    foreach library [list ${design}_$corner ${design}_${corner}_min] {
+      set problem [read_view [list read_liberty [file join $folder $library.lib]]]
+      set cell [get_lib_cells -quiet $library/$design]
+      lassign [expr {[llength $cell] == 1 ? [liberty_pins $cell] : {{} {}}}] signals liberty_supplies
+      report view_liberty_[string range $library [string length $design]+1 end] \
+        [expr {$problem eq "" && [llength $cell] == 1 && $signals eq $ports && $liberty_supplies eq $supplies}] \
+        "$library.lib [llength $signals] signal pins, supplies {$liberty_supplies} $problem"
+    }
   }
 
   if {$failures > 0} {
@@ -205,7 +207,8 @@ if {$step eq "check"} {
 # Routed top at one corner
 # ============================================================================
 # One corner a session: with several loaded, the fast view takes the slow
-# clock to output. The bank is read as its own view of the same corner.
+# clock to output. The bank is read as its own views of the same corner,
+# the early one as the minimum library.
 set corner $::env(VIEWS_CORNER)
 if {![dict exists $libraries $corner]} {
   utl::error FLW 863 "VIEWS_CORNER is $corner, not one of [dict keys $libraries]"
@@ -214,6 +217,7 @@ foreach file [concat $::env([dict get $libraries $corner]) \
                 [file join $::env(VIEWS_BANK) umq_bank_$corner.lib]] {
   read_liberty $file
 }
+read_liberty -min [file join $::env(VIEWS_BANK) umq_bank_${corner}_min.lib]
 read_db $::env(VIEWS_ODB)
 read_spef $::env(VIEWS_SPEF)
 
@@ -270,3 +274,7 @@ foreach clock [all_clocks] {
 }
 liberty_supplies $liberty $supplies $notes 0
 puts "Wrote $liberty"
+
+# Early view beside it, read as the minimum library
+write_early_view $liberty $::env(VIEWS_MIN_LIBERTY) ${design}_${corner}_min $sdc $::env(VIEWS_MIN_FIGURES)
+puts "Wrote $::env(VIEWS_MIN_LIBERTY)"
