@@ -258,15 +258,16 @@ The reset synchronizer's two flops are not on a chain.
 figure and the run that measured it, and the README's status section
 says what is closed. For integration:
 
-* Bank 0's clock pin is driven through one more buffer than the other
-  banks' (a BUFx4_ASAP7_75t_L at the pin, ``bank_clock_stage_u_bank0``),
-  which the paths from the scan inputs ``scan_in[0]`` to ``scan_in[3]``
-  at the south edge to bank 0's scan inputs need to meet setup at SS in
-  mode func. Flat timing puts bank 0's registers 18.1 ps after the top's
-  mean at SS and 15.3 ps at FF, the other banks 12.7 to 16.0 ps before it
-  (run 43); the top's views carry the resulting clock-to-output and setup
-  arcs.
-* Those scan input paths run about 330 um, mostly on M2 and M3, and meet
-  setup by 26 to 55 ps at SS in mode func (run 43), against a miss of up
-  to 8.3 ps before bank 0's clock buffer; a chip that drives ``scan_in``
-  more slowly than the BUFx2 of the constraints eats into that.
+* The layout of release 1.0 (run 43) has the scan inputs ``scan_in[0]``
+  to ``scan_in[3]`` at the south edge and bank 0's clock pin driven
+  through one more buffer than the other banks' (``bank_clock_stage_u_bank0``).
+  Flat timing puts bank 0's registers 18.1 ps after the top's mean at SS
+  and the other banks 12.7 to 16.0 ps before it. The present flow places
+  those inputs on the west edge (section 5), gives bank 0 no buffer of its
+  own and trims the whole bank branch. Its layout is not yet closed, so
+  the pin positions of this document and the views of release 1.0
+  differ for those four ports.
+* The scan input paths to bank 0 in release 1.0 run about 330 um, mostly
+  on M2 and M3, and meet setup by 26 to 55 ps at SS in mode func. A chip
+  that drives ``scan_in`` more slowly than the BUFx2 of the constraints
+  eats into that.

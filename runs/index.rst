@@ -59,6 +59,8 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 42   top    0077606        ECO round     -8.25     -12.8     met         0         0      --        top_route.rst (sizing only)
 43   top    1d05308        ECO round     +6.74     0         +10.03      0         0      5,241     top_route.rst (bank 0 clock buffer; SIGNOFF PASS)
 44   both   22fb4fb        make signoff  +13.24    0         +9.08       --        0      5,231     release.rst (clean checkout, 5 h 48 min; all PASS)
+45   bank   38b0992        ECO round     +9.96     0         +0.29       --        0      --        round_parasitics.rst (round timed on routes; slack check only)
+46   both   262b00a        top route     +16.0     0         +5.07       0         --     --        top_scan_clock.rst (west scan inputs; global route figures)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -91,3 +93,10 @@ that check, which passed hold in both modes without a figure in its log,
 so hold reads "met" and area is not given. Run 37 was stopped when the
 reference-pin cause was found, run 40 when its setup repair had stopped
 short of what sign-off would need.
+
+Run 45 is the bank's closing round with the script of 38b0992, run in a
+build folder of its own on the routed bank of run 46; its WNS and hold are
+sign-off's slack check, the only check run. Run 46 built both levels from
+the working tree of 262b00a with the bank's closing round of 0ddd2de; its
+WNS and hold are the flow's own after the repair at global route, and its
+detailed route had not ended when the record was written.

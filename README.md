@@ -28,8 +28,43 @@ Release 1.0 is commit 22fb4fb (tag `release-1.0`). `signoff run
 The hand-off views of both levels and both revisions are written from
 those databases (`make views`, `make top-views`, `make eco-views`, `make
 top-eco-views`), and `doc/integration.rst` gives the pins, budgets, clock
-insertion and the revisions' differences. What the release leaves open
-is listed under Open below.
+insertion and the revisions' differences. Its top (run 43) cannot be
+rebuilt bit for bit from its commit (Open, below). It carries bank 0's
+own clock buffer and the scan inputs at the south edge, its views give
+late arcs only, and its closing rounds timed their new nets with wire
+load models (`runs/top_route.rst`); the flow has since changed on each
+of these (release 1.1, below).
+
+## Release 1.1, not yet cut
+
+Release 1.1 is to be cut from databases that its own commit rebuilds. The
+flow since release 1.0 mends four causes that release 1.0's records left
+open, and the graph can sign off a release by itself:
+
+* The scan inputs of the clk chains (`scan_in[0]` to `scan_in[3]`) enter
+  on the west edge beside bank 0, where the chains begin, in place of the
+  south edge, about 70 um of wire in place of about 330 um. Bank 0 has no
+  clock buffer of its own any more. The closing round trims the bank
+  clock branch as a whole by the flavour of its head and pair buffers, to
+  the top's mean clock arrival (`runs/top_scan_clock.rst`).
+* The closing round times its repairs on the routes: the input's
+  extraction for nets as routed and global-route estimates for new and
+  changed nets, with no wire load models (`runs/round_parasitics.rst`).
+* Each level's views have an early view at each corner beside the late
+  one, for hold (`runs/early_views.rst`, `doc/integration.rst` section
+  5.2).
+* Mutant 6 of the top's draw is proved equivalent (`make mutant-proof`).
+* `make signoff SIGNOFF_FLAG=--release` runs the four sign-off runs with
+  the release bars in place of recording them, writes the views of both
+  levels and revisions, and lists the hashes of the four final databases
+  (`make release-hashes`).
+
+The release is cut in two clean runs of one commit: `make signoff` from
+a clean checkout writes the figures that `runs/signoff.csv` commits, and
+a second clean checkout of the commit with those figures runs `make
+signoff SIGNOFF_FLAG=--release`, whose databases must hash as the first
+run's. Neither has run yet. Run 46 (below) built the bank and the top to
+the routed top with the new flow; its closing rounds have not run.
 
 ## Status
 
@@ -39,7 +74,8 @@ The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 528.498 um by 249.48 um for the top (131,850 um2), within the
 specification's outline goals. The figures below are from the runs named
 beside them; the top's closing rounds and their sign-off runs are those of
-commits 778a810 to 1d05308 (`runs/index.rst`).
+commits 778a810 to 1d05308, run 45 is of 38b0992 and run 46 of 262b00a
+(`runs/index.rst`).
 
 Closed:
 
@@ -77,8 +113,23 @@ Closed:
   and record not applicable in the clean folder, and every own check
   passing (`runs/release.rst`).
 * The function sign-off passes at both levels; the top's mutants are
-  caught at 96.7% and 95% (two survivors, argued in
-  `runs/top_route.rst`).
+  caught at 96.7% and 95%. Of the two survivors, mutant 6 (bank 5's
+  descriptor read select inverted) is proved equivalent by `make
+  mutant-proof` (SBY with ABC's PDR, from a start of zeros), which fails
+  on two faults (`make mutant-proof-fault`); mutant 100 is argued in
+  `runs/top_route.rst`.
+* The bank's early views (run 46's bank): hold timed on them is never
+  more optimistic than flat hold of the bank alone at any pin, at SS, TT
+  and FF (`make bank-hold-views`: views less flat -49.6 to -2.0 ps,
+  against +15.1 to +29.6 ps at FF for the late view read as minimum),
+  and each early view reads back at every table point (`make
+  bank-views-min-check`), `runs/early_views.rst`.
+* The closing round's own end figures on the bank (run 45): setup +10.05
+  ps against sign-off's +9.96 ps on the same database (gap 0.09 ps); hold
+  +6.15 ps against sign-off's +0.29 ps, a gap of 5.86 ps that comes from
+  the constraints (the round reads the written SDC, whose input budgets
+  count from the flow's reference pin), of which 0.23 ps is parasitics
+  (`runs/round_parasitics.rst`).
 
 Open:
 
@@ -101,8 +152,9 @@ gives each run's commit.
 | 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
 | A scan holds its bank at most 70 cycles | 70 | same run |
 | Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: run 31 sign-off |
-| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95% (survivors 6 and 100, argued) | top: CI's function sign-off at 2b86fcd |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95%: survivor 6 proved equivalent (`make mutant-proof`), 100 argued | top: function sign-off at 0ddd2de's RTL and bench, proof at b8d6117 |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
+| Partition utilization 50% at start | 49.3% of the bank's core outside its SRAMs, at its floorplan (`make check-floorplan`, which holds it to 45% to 55%) | run 46 |
 | Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; ECO bank: +5.72 ps, +0.15 ps; top: setup +6.74 ps, hold +10.03 ps (run 42: -8.25 ps; run 31: -61.1 ps, -4.05 ps) | runs 26, 32, 43 (sign-off) |
 | Slew, capacitance, fanout, DRC, LVS, power grid | bank and ECO bank pass; top: electrical passes at every corner (runs 39 to 43), DRC, LVS, routing and grid as below | runs 26, 32, 43 |
 | Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.11% (`make ir-sum`) | runs 26, 36 |
@@ -112,7 +164,7 @@ gives each run's commit.
 | Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 2.25% | runs 26 and 43 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after each closing round's route (run 33: 822 of the router's own markers) | runs 36 to 43 |
-| Clock arrival: banks' registers against the top's mean | bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps (`make clock-skew`, PASS) | run 43, flat sessions |
+| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 46: -3.4 ps at the tree on placement estimates, routed figures not yet measured | run 43, flat sessions; run 46 |
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 43 (`make channel-width`) |
 | Flat timing and IR sum across the levels | flat timing PASS: setup +9.96 ps at SS, hold +5.05 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.11% | runs 43, 36 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
@@ -128,28 +180,34 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 Each open item stands in `signoff/pending` with its figure or cause, and the
 run records in `runs/` say what failed. In short:
 
-* The banks' timing views give each output its latest clock to output, so
-  hold at the top on the views is optimistic by up to about 40 ps. The
-  closing rounds mend this with delay cells where flat timing fails or
-  meets hold by under 5 ps; the views themselves are unchanged.
-* Bank 0's clock now arrives through one more buffer (run 43), which
-  mended the scan inputs' setup into it but put its registers 18.1 ps
-  after the top's mean at SS, where the plan asks for the mean; one
-  register of it stands 49.9 ps from the mean against the 50 ps window.
-  A stronger cell there would add less delay. The flat sessions read
-  about 30 ps more from that buffer than sign-off's views do.
-* The paths from the scan inputs at the south edge to bank 0 run about
-  330 um, mostly on M2 and M3; they now meet setup by the clock buffer
-  above, not by their wires. Routing them on upper metal is the fix at
-  the cause.
-* The round's own session times the nets of buffers it adds with wire
-  load models, and `repair_design` times wires by the platform's
-  resistance (136 ps where extraction reads 322 ps on one wire), so each
-  round's result is judged by the next round's extraction.
-* The top's views are written from run 43 (`make top-views`, read back:
-  clk register mean arrival 453.2 ps at SS, 352.1 ps at TT, 294.3 ps at FF), and the ECO
-  top's from its revision of run 43 (`make top-eco-views`: 447.3, 347.4
-  and 290.1 ps).
+* Release 1.1 is not cut (above). Release 1.0's top (run 43) cannot be
+  rebuilt bit for bit from its commit: it descends from run 31, whose
+  clock tree was built while the trunk's rule was double width and then
+  routed at the default width, and the committed trunk script builds the
+  tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
+* The top with the scan inputs on the west edge and the bank clock trim
+  (run 46) has reached detailed route only. Whether every bank's register
+  mean comes within 15 ps of the top's at SS and FF, and no register
+  within 5 ps of the window's edge, is not yet measured on a closed top;
+  nor are the shift simulation and sign-off's scan checks on it.
+* The new round has run on the bank only (run 45), not on the top. The
+  bank's round reads the written SDC, so its hold reads 5.86 ps above
+  sign-off's (above); reading the flow SDC after the parasitics, as the
+  top's rounds do, would close that gap and repair those input paths,
+  and is not done.
+* The top's early views (`make top-views`) and the comparison across the
+  bank pins at the top (`make top-hold-views TOP_HOLD_RESULTS=DIR`) have
+  not run on a routed top. The top's own flow reads the banks' late views
+  only, so its hold repair still needs the flat-timing delay cells of the
+  closing rounds. The late views' setup constraints leave out the bank's
+  internal derates, which is optimistic for setup; only hold was studied.
+* The bank's early views take about 40 minutes for three corners on one
+  thread each (run 46), against about 3 minutes for the late views; in
+  `make signoff` they are written beside the top's layout.
+* The top's views of release 1.0 are written from run 43 (`make top-views`,
+  read back: clk register mean arrival 453.2 ps at SS, 352.1 ps at TT,
+  294.3 ps at FF), and the ECO top's from its revision of run 43 (`make
+  top-eco-views`: 447.3, 347.4 and 290.1 ps).
 * The bank's worst hold at sign-off is +0.29 ps at the input port
   `ins_desc[39]` against its budget; register-to-register hold was
   repaired to 6 ps in the closing round.
@@ -157,16 +215,23 @@ run records in `runs/` say what failed. In short:
   synthesized cells against 23,000, and the top about 32,000 placed cells
   against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
   that reason (`runs/first_synthesis.rst`).
-* Two of the top's mutants survive the bench (a descriptor read select
-  whose error never reaches a user, and bit 31 of a 32-bit counter); the
-  arguments are in `runs/top_route.rst`.
+* Mutant 100 of the top's draw (bit 31 of the post counter) survives and
+  cannot be caught within the bench's time: its first difference needs
+  2^31 posts after a core reset, and sign-off's mutant netlist is one
+  flattened module, so the bench cannot deposit a count. It is not
+  equivalent, so no proof can stand in (`runs/top_route.rst`).
+* Repeated code: `scripts/hold_views.tcl` and `scripts/flat_timing.tcl`
+  list the platform's Liberty files alike, and `flow/scripts/top_clock_report.tcl`
+  keeps its own copy of the clock arrival procedure of
+  `flow/scripts/clock_arrival.tcl`.
 
 ## Use
 
 The project needs the installed `signoff` command (its verdict is the sign-off),
 OpenROAD-flow-scripts with the asap7 platform in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and KLayout, and the Debian
-package `rumur` for `make model`.
+`read_slang`, SBY with ABC (`yosys-abc`) for `make mutant-proof`, Verilator,
+Icarus Verilog, OpenROAD and KLayout, and the Debian package `rumur` for
+`make model`.
 
 | Command | What it does |
 |---|---|
@@ -176,7 +241,9 @@ package `rumur` for `make model`.
 | `make bank-cts`, `make bank-route`, `make bank-final` | the bank's later stages |
 | `make bank-stage-cts` (or `route`, `finish`) | one bank stage on the previous database, without make's source check |
 | `make bank-close` | one ECO round on the routed bank, whose result sign-off and the views read |
-| `make bank-views` | the bank's hand-off views in `build/views` (LEF, Liberty per corner, SDC, GDS, netlist, SPEF) |
+| `make bank-views` | the bank's hand-off views in `build/views` (LEF, late and early Liberty per corner, SDC, GDS, netlist, SPEF), each read back |
+| `make bank-views-late` | the views that the top's flow reads, without the early Liberty |
+| `make bank-hold-views`, `make top-hold-views TOP_HOLD_RESULTS=DIR` | hold across the bank's pins on the views against flat timing, for the bank alone and inside a routed top |
 | `make bank-views-early` | trial views of the placed bank, for trying the top while the bank routes |
 | `make check-floorplan` | the project's floorplan and scan check of the placed bank |
 | `make xcheck` | four-state Icarus run: no control output unknown after reset |
@@ -185,10 +252,11 @@ package `rumur` for `make model`.
 | `make top-picture` | picture of the routed top with its clock wires |
 | `make top-spine-cut` | east-west nets against free tracks across the spine |
 | `make scan-shift`, `make top-scan-shift` | scan shift simulation through the bank's chains, and through the top's with the banks joined |
-| `make top-eco-round` | the top's first closing round on its routed database: a clock buffer ahead of bank 0, delay cells where flat timing fails or nearly fails hold (`make top-flat-hold-tables` first), buffers at far input ports, repeaters on wires whose extracted slew is over 290 ps, then repair and an incremental route |
+| `make top-eco-round` | the top's first closing round on its routed database: the bank clock branch trimmed by flavour, delay cells where flat timing fails or nearly fails hold (`make top-flat-hold-tables` first), buffers at far input ports, repeaters on wires whose extracted slew is over 290 ps, then repair and an incremental route |
 | `make top-eco-close` | the second closing round on the first's extraction (`make top-close-flat-hold-tables` first); its result is the closed top |
 | `make views`, `make top-views` | hand-off views of both levels (top in `build/views_top`), each read back |
-| `make signoff` | both levels and both revisions to GDS, their views, all four sign-off runs recorded, and the own checks, as a graph run side by side |
+| `make signoff` | both levels and both revisions to GDS, their views, all four sign-off runs recorded, the own checks and the databases' hashes, as a graph run side by side; with `SIGNOFF_FLAG=--release` the runs apply the release bars in place of recording |
+| `make mutant-proof` | the proof that the top's mutant 6 changes no output |
 | `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
 | `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
 | `make eco-synth`, `make eco-cones`, `make eco-bank` | the ECO's synthesis, its cones copied into the routed bank and proven, and its two ECO rounds |
