@@ -170,7 +170,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 621 s (10 min 21 s) on a clean clone with an empty HOME, 11 of 11 steps, beside run 44 | CI at 22fb4fb |
+| CI under 20 minutes | 1,019 s (17 min) on a clean clone with an empty HOME, 13 of 13 steps, beside run 46's detailed route on 10 threads (621 s at 22fb4fb beside run 44) | CI at fa99c38 |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
