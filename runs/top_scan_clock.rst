@@ -95,3 +95,48 @@ Global route           0 overflow after 30 extra iterations (34.5 min, against
                        15 ps margin ended at setup +16.0 ps, hold +5.07 ps
                        with 167 more hold buffers
 =====================  ==========================================================
+
+An OpenROAD session on run 46's global-route database (``5_1_grt.odb``
+with its SDC, the banks' late views, and the global routes' estimates)
+timed the scan inputs into bank 0 at SS (setup) and FF (hold)::
+
+    Endpoint                   Setup SS   Hold FF
+    u_bank0/scan_in[0]         +164.20    +40.48
+    u_bank0/scan_in[1]         +198.76    +13.92
+    u_bank0/scan_in[2]         +197.34    +28.37
+    u_bank0/scan_in[3]         +206.61    +18.49
+
+On ``scan_in[1]`` the input buffer (``input292``, BUFx2_ASAP7_75t_L)
+drives 12.8 fF, and the wire from it to the bank pin takes 7.2 ps. Run
+30, with the inputs at the south edge, read its worst setup at global
+route on the same paths (+4.49 ps at ``u_bank0/scan_in[0]`` with the
+repair's 15 ps margin), and the routed runs 39 to 42 missed by up to
+35 ps there.
+
+The same session measured each bank's register mean as its clock pin's
+arrival plus the register mean that its late view notes (225.3 ps at SS,
+146.9 ps at FF), against the mean of the top's 6,087 clk registers, in
+ps:
+
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+Corner   bank 0  bank 1  bank 2  bank 3  bank 4  bank 5  bank 6  bank 7
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+SS       -8.6    -9.0    -11.8   -3.3    -8.8    -9.1    -11.2   -2.7
+FF       +6.9    +6.6    +3.7    +11.5   +6.7    +6.5    +4.3    +12.0
+=======  ======  ======  ======  ======  ======  ======  ======  ======
+
+These rest on global-route estimates and on the views, not on flat timing
+of the routed top, which decides the trim in the closing round. In runs
+30 to 44 the tree step's placement estimates put the banks about 4 ps
+before the top at SS, and flat timing of the routed top 12 to 17 ps.
+
+Not run
+=======
+
+Run 46's detailed route of the top was still in its second pass when
+this record was written (31,297 violations after the first pass, 21,025
+at 40% of the second), so the routed top's flat sessions, the trim on
+them, the closing rounds with the new round script, the clock arrival
+check, the scan shift through the top and sign-off were not run. The
+bank and top layouts of release 1.1 come from its clean run, not from
+run 46.

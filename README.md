@@ -164,7 +164,7 @@ gives each run's commit.
 | Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 2.25% | runs 26 and 43 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after each closing round's route (run 33: 822 of the router's own markers) | runs 36 to 43 |
-| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 46: -3.4 ps at the tree on placement estimates, routed figures not yet measured | run 43, flat sessions; run 46 |
+| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 46: -3.4 ps at the tree on placement estimates; at global route, by the views, -11.8 to -2.7 ps at SS and +3.7 to +12.0 ps at FF; routed figures not yet measured | run 43, flat sessions; run 46 |
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 43 (`make channel-width`) |
 | Flat timing and IR sum across the levels | flat timing PASS: setup +9.96 ps at SS, hold +5.05 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.11% | runs 43, 36 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
@@ -186,7 +186,9 @@ run records in `runs/` say what failed. In short:
   routed at the default width, and the committed trunk script builds the
   tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
 * The top with the scan inputs on the west edge and the bank clock trim
-  (run 46) has reached detailed route only. Whether every bank's register
+  (run 46) has reached detailed route only. At global route the scan
+  inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
+  +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). Whether every bank's register
   mean comes within 15 ps of the top's at SS and FF, and no register
   within 5 ps of the window's edge, is not yet measured on a closed top;
   nor are the shift simulation and sign-off's scan checks on it.
