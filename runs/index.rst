@@ -61,6 +61,7 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 44   both   22fb4fb        make signoff  +13.24    0         +9.08       --        0      5,231     release.rst (clean checkout, 5 h 48 min; all PASS)
 45   bank   38b0992        ECO round     +9.96     0         +0.29       --        0      --        round_parasitics.rst (round timed on routes; slack check only)
 46   both   262b00a        top route     +16.0     0         +5.07       0         --     --        top_scan_clock.rst (west scan inputs; global route figures)
+47   bank   e13d7d3        ECO round     +9.79     0         +5.92       --        0      --        round_parasitics.rst (flow SDC in the round; slack check only)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -99,4 +100,7 @@ build folder of its own on the routed bank of run 46; its WNS and hold are
 sign-off's slack check, the only check run. Run 46 built both levels from
 the working tree of 262b00a with the bank's closing round of 0ddd2de; its
 WNS and hold are the flow's own after the repair at global route, and its
-detailed route had not ended when the record was written.
+detailed route had not ended when the record was written. Run 47 is the
+bank's closing round of run 45 with the flow SDC read after the
+parasitics (commit e13d7d3 with that change, committed after it), on a
+copy of run 46's routed bank.

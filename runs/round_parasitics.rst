@@ -125,3 +125,26 @@ Not checked
 * Whether ``repair_design`` now sees the extracted slew on wires like the
   top's ``net10863`` was not tested, since the bank's round does not run
   it.
+
+Run 47: the bank's round on the flow SDC
+========================================
+
+The bank's round now reads the flow SDC again once the parasitics are
+in (``BANK_ECO_MODE_SDC``, as the top's rounds do), so that the input
+budgets count from this layout's mean clock arrival. Run 47 ran ``make
+bank-close BANK_THREADS=5`` from a clone of e13d7d3 with that change, on
+a copy of run 46's routed bank, and sign-off's slack check on its output
+(``signoff run signoff/umq_bank.toml --only slack -j 6``, 36 of 36 items
+passed). On its input the round read hold +0.02 ps in place of +4.49 ps,
+and hold repair inserted 26 buffers in place of 7. Its detailed route
+ended with 0 violations. In ps:
+
+==========================  =============  =============
+Figure                      Round's end    Sign-off
+==========================  =============  =============
+Setup, func SS              +10.05         +9.79
+Hold, func FF               +6.15          +5.92
+==========================  =============  =============
+
+Both gaps are under 0.3 ps, and sign-off's hold rises from +0.29 ps (runs
+26 and 45) to +5.92 ps. The other sign-off checks were not run on run 47.

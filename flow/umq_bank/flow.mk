@@ -98,6 +98,12 @@ BANK_ECO_RESULTS       = $(BANK_WORK)/results/asap7/umq_bank/$(BANK_ECO_VARIANT)
 # more passes, each of up to two minutes, so the round stops at pass 10.
 BANK_ECO_ROUTE_PASSES ?= 10
 
+# The round reads the flow SDC again once the parasitics are in, so that
+# the input budgets count from this layout's mean clock arrival as
+# sign-off's do. With the written SDC, which keeps the flow's reference
+# pin, the round read hold 5.86 ps above sign-off's at ins_desc[39] (run 45).
+BANK_ECO_MODE_SDC     ?= flow/umq_bank/umq_bank.flow.sdc
+
 .PHONY: bank-eco-round
 
 bank-eco-round:
@@ -110,7 +116,8 @@ bank-eco-round:
 	  ECO_REROUTE_NETS='$(BANK_ECO_REROUTE)' \
 	  ECO_SETUP_MARGIN=$(BANK_ECO_SETUP_MARGIN) \
 	  ECO_HOLD_MARGIN=$(BANK_ECO_HOLD_MARGIN) \
-	  DETAILED_ROUTE_END_ITERATION=$(BANK_ECO_ROUTE_PASSES)
+	  DETAILED_ROUTE_END_ITERATION=$(BANK_ECO_ROUTE_PASSES) \
+	  ECO_MODE_SDC=$(if $(BANK_ECO_MODE_SDC),$(abspath $(BANK_ECO_MODE_SDC)))
 	cp $(BANK_ECO_RESULTS)/6_1_fill.sdc $(BANK_ECO_RESULTS)/6_final.sdc
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-6_report
 	$(BANK_ORFS) FLOW_VARIANT=$(BANK_ECO_VARIANT) do-gds

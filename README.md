@@ -124,12 +124,11 @@ Closed:
   against +15.1 to +29.6 ps at FF for the late view read as minimum),
   and each early view reads back at every table point (`make
   bank-views-min-check`), `runs/early_views.rst`.
-* The closing round's own end figures on the bank (run 45): setup +10.05
-  ps against sign-off's +9.96 ps on the same database (gap 0.09 ps); hold
-  +6.15 ps against sign-off's +0.29 ps, a gap of 5.86 ps that comes from
-  the constraints (the round reads the written SDC, whose input budgets
-  count from the flow's reference pin), of which 0.23 ps is parasitics
-  (`runs/round_parasitics.rst`).
+* The closing round's own end figures on the bank, with the flow SDC read
+  after the parasitics (run 47): setup +10.05 ps and hold +6.15 ps,
+  against sign-off's +9.79 ps and +5.92 ps on the same database (gaps
+  0.26 ps and 0.23 ps; slack check only). With the written SDC (run 45)
+  hold read 5.86 ps above sign-off's (`runs/round_parasitics.rst`).
 
 Open:
 
@@ -192,11 +191,10 @@ run records in `runs/` say what failed. In short:
   mean comes within 15 ps of the top's at SS and FF, and no register
   within 5 ps of the window's edge, is not yet measured on a closed top;
   nor are the shift simulation and sign-off's scan checks on it.
-* The new round has run on the bank only (run 45), not on the top. The
-  bank's round reads the written SDC, so its hold reads 5.86 ps above
-  sign-off's (above); reading the flow SDC after the parasitics, as the
-  top's rounds do, would close that gap and repair those input paths,
-  and is not done.
+* The new round has run on the bank only (runs 45 and 47), not on the
+  top. Run 47's bank (26 hold buffers in its round, sign-off hold +5.92
+  ps) has had only the slack check; the bank of release 1.1 comes from
+  its clean run.
 * The top's early views (`make top-views`) and the comparison across the
   bank pins at the top (`make top-hold-views TOP_HOLD_RESULTS=DIR`) have
   not run on a routed top. The top's own flow reads the banks' late views
