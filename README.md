@@ -208,9 +208,9 @@ run records in `runs/` say what failed. In short:
   read back: clk register mean arrival 453.2 ps at SS, 352.1 ps at TT,
   294.3 ps at FF), and the ECO top's from its revision of run 43 (`make
   top-eco-views`: 447.3, 347.4 and 290.1 ps).
-* The bank's worst hold at sign-off is +0.29 ps at the input port
-  `ins_desc[39]` against its budget; register-to-register hold was
-  repaired to 6 ps in the closing round.
+* Release 1.0's bank has its worst hold at sign-off of +0.29 ps at the
+  input port `ins_desc[39]` against its budget; the round on the flow
+  SDC (run 47) brings it to +5.92 ps.
 * Both levels are larger than the plan's estimates: the bank has 28,695
   synthesized cells against 23,000, and the top about 32,000 placed cells
   against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
