@@ -353,11 +353,12 @@ $(STAMPS)/signoff-top-eco: $(STAMPS)/eco-top $(STAMPS)/signoff-bank-eco
 $(STAMPS)/own-checks: $(STAMPS)/signoff-top
 	$(MAKE) -k own-checks top-scan-shift scan-shift; echo $$? > $@
 
-# Hand-off views of both levels and revisions, and the hashes of the
-# databases that sign-off and the views read
+# The bank's early views, beside the top's layout
 $(STAMPS)/views-min: $(STAMPS)/views
 	$(MAKE) bank-views; echo $$? > $@
 
+# Hand-off views of both levels and revisions, and the hashes of the
+# databases that sign-off and the views read
 $(STAMPS)/hand-off: $(STAMPS)/top $(STAMPS)/eco-top $(STAMPS)/views-min
 	{ $(MAKE) top-views && $(MAKE) top-eco-views && $(MAKE) release-hashes; }; echo $$? > $@
 

@@ -96,6 +96,14 @@ Global route           0 overflow after 30 extra iterations (34.5 min, against
                        with 167 more hold buffers
 =====================  ==========================================================
 
+.. image:: umq_run46_grt.png
+   :alt: Run 46 at global route: the eight banks as abstracts, the spine's cells and the channel stem
+
+The picture is written by ``flow/scripts/top_picture.tcl`` from run 46's
+global-route database (``ODB`` set to ``5_1_grt.odb``, ``PICTURE`` to
+this file): the spine's cells between the bank rows, the central channel
+below it, and the banks as abstracts.
+
 An OpenROAD session on run 46's global-route database (``5_1_grt.odb``
 with its SDC, the banks' late views, and the global routes' estimates)
 timed the scan inputs into bank 0 at SS (setup) and FF (hold)::
