@@ -282,8 +282,33 @@ proc route_parasitics {} {
 # The resizer builds the trees of the nets it repairs from their global
 # routes and stops with RSZ-0074 on a net that has none, so the routes of
 # every net are loaded from the guides before the incremental route.
+#
+# An input edited outside a round, such as the ECO bank's cones, holds nets
+# that have no guides, and the router then loads none. The whole database
+# is then routed globally under the platform's layers, which gives every
+# net its guides and leaves the detailed wires as they are: the router later
+# routes again only the nets whose wires the round removes.
 if {![grt::have_routes]} {
-  utl::error FLW 925 "the input database holds no global route guides"
+  set unguided 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [llength [$net getGuides]] == 0
+        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unguided
+    }
+  }
+  if {$unguided == 0} {
+    utl::error FLW 925 "the input database holds no global route guides"
+  }
+  puts "ECO input: $unguided nets without global route guides; global route of the whole database"
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_input_congestion.rpt
+  if {![grt::have_routes]} {
+    utl::error FLW 926 "global route of the input left nets without routes"
+  }
 }
 log_cmd global_route -start_incremental
 

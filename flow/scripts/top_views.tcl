@@ -77,11 +77,19 @@ if {$step eq "check"} {
   set folder $::env(VIEWS_CHECK_DIR)
   set design $::env(VIEWS_CHECK_DESIGN)
   set corners [dict keys $libraries]
+  # VIEWS_CHECK_EARLY=0 checks a folder of late views only, such as the
+  # one the top's flow reads before the early views are written
+  set kinds [list ""]
+  if {![info exists ::env(VIEWS_CHECK_EARLY)] || $::env(VIEWS_CHECK_EARLY)} {
+    lappend kinds _min
+  }
 
   # Files
   set files [list $design.gds $design.lef $design.v $design.spef $design.func.sdc $design.shift.sdc]
   foreach corner $corners {
-    lappend files ${design}_$corner.lib ${design}_${corner}_min.lib
+    foreach kind $kinds {
+      lappend files ${design}_$corner$kind.lib
+    }
   }
   set missing {}
   foreach file $files {
@@ -185,7 +193,7 @@ if {$step eq "check"} {
     return [list [lsort $signals] [lsort $supplies]]
   }
   foreach corner $corners {
-    foreach library [list ${design}_$corner ${design}_${corner}_min] {
+    foreach library [lmap kind $kinds {string cat ${design}_$corner $kind}] {
       set problem [read_view [list read_liberty [file join $folder $library.lib]]]
       set cell [get_lib_cells -quiet $library/$design]
       lassign [expr {[llength $cell] == 1 ? [liberty_pins $cell] : {{} {}}}] signals liberty_supplies

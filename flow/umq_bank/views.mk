@@ -39,9 +39,9 @@ bank-views: $(VIEWS_FILES)
 	$(VIEWS_CHECK)
 	$(MAKE) bank-views-min-check
 
-# What the top's flow reads
+# What the top's flow reads, checked without the early views
 bank-views-late: $(VIEWS_LATE)
-	$(VIEWS_CHECK)
+	VIEWS_CHECK_EARLY=0 $(VIEWS_CHECK)
 
 bank-views-lef: $(VIEWS_DIR)/umq_bank.lef
 
