@@ -62,6 +62,7 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 45   bank   38b0992        ECO round     +9.96     0         +0.29       --        0      --        round_parasitics.rst (round timed on routes; slack check only)
 46   both   262b00a        top route     +16.0     0         +5.07       0         --     --        top_scan_clock.rst (west scan inputs; global route figures)
 47   bank   e13d7d3        ECO round     +9.79     0         +5.92       --        0      --        round_parasitics.rst (flow SDC in the round; slack check only)
+48   both   f0a1832        make signoff  --        --        --          --        --     --        release.rst (clean checkout for release 1.1; bank: +9.79, +5.92, PASS)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -104,3 +105,8 @@ detailed route had not ended when the record was written. Run 47 is the
 bank's closing round of run 45 with the flow SDC read after the
 parasitics (commit e13d7d3 with that change, committed after it), on a
 copy of run 46's routed bank.
+
+Run 48 is ``make signoff`` from a clean checkout for release 1.1: its
+bank comes from 7044d4c's start and the rest from f0a1832 in the same
+folder (release.rst). Its row gives the top's sign-off figures once
+they are written.

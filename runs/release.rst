@@ -173,3 +173,52 @@ the committed one keeps run 43's, which release 1.0 and its
 levels and both revisions from an empty folder. Its top is not run 43's
 (above) and is not the release's database; it meets setup by 6.5 ps
 more and hold by 0.95 ps less at sign-off.
+
+Run 48: ``make signoff`` from a clean checkout, for release 1.1
+===============================================================
+
+Commit 7044d4c was cloned into a new folder beside the working checkout,
+so that sign-off's lock check compares the locked limits, ``build/``
+linked to a new, empty folder, and ``make signoff`` (recording) started
+at 04:19 UTC.
+
+Its bank, from the RTL to GDS at 14 threads, ended at 05:31 and its
+closing round at 05:56. Every database of the bank's flow hashed equal,
+stage by stage from ``1_synth.odb`` to ``6_final.odb``, to run 46's,
+which the same inputs built at 262b00a a day before. The closing round
+ended as run 47's did (setup +10.05 ps, hold +6.15 ps, 26 hold buffers).
+
+Two steps of the graph then stopped, each at a fault of the flow that
+no run had reached before:
+
+* The bank's views that the top's flow reads (``make bank-views-late``)
+  were written, but their read-back asked for the early views too, which
+  only ``make bank-views`` writes (``FAIL view_files 9 of 12 present``).
+  The late-only read-back now leaves them out (``VIEWS_CHECK_EARLY=0``);
+  ``make bank-views`` still checks all twelve.
+* The ECO bank's first closing round stopped at once with FLW-0925: the
+  cones' edit (``5_eco_cones.odb``) adds 68 nets without global route
+  guides, and the router then loads none. The round now routes such an
+  input globally as a whole under the platform's layers before its
+  incremental route; the detailed wires stay, and only the nets whose
+  wires the round removes are routed again.
+
+Both are commit f0a1832, whose flow differs from 7044d4c's only there;
+the bank's flow and its closing round do not take either branch. The
+run was stopped at 06:16 (the bank's sign-off had started) and ``make -k
+signoff`` started again in the same folder at f0a1832 at 06:17, from
+the bank's stamp: so the bank comes from 7044d4c's run and everything
+after it from f0a1832's. ``-k`` lets independent steps go on if one
+fails; the verdict step fails if any step did.
+
+The late views' read-back passed, and the ECO bank's first round routed
+the 68 nets globally, repaired, and ended at setup +10.13 ps and hold
++6.16 ps in its own session (10 cells added, 9 resized; 149 nets to
+route).
+
+The bank's recorded sign-off in this folder ended **SIGNOFF PASS
+umq_bank: 28 passed** at 07:29, with the lock check passing (2 of 2
+items) and the record not applicable (its figures written): setup +9.787
+ps, hold +5.922 ps, 4,223.33 um2 of cells, 28,695 synthesized cells,
+32.334 mW, 202,286 um of wire. Release 1.0's bank read setup +9.956 ps
+and hold +0.286 ps; the difference is the round's flow SDC (run 47).
