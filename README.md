@@ -63,8 +63,14 @@ The release is cut in two clean runs of one commit: `make signoff` from
 a clean checkout writes the figures that `runs/signoff.csv` commits, and
 a second clean checkout of the commit with those figures runs `make
 signoff SIGNOFF_FLAG=--release`, whose databases must hash as the first
-run's. Neither has run yet. Run 46 (below) built the bank and the top to
-the routed top with the new flow; its closing rounds have not run.
+run's. The first is run 48 (`runs/release.rst`): started clean at
+7044d4c, it stopped at two faults of the graph that no run had reached
+(the late views' read-back asked for the early views; the ECO bank's
+first round found nets without global routes), mended in f0a1832, and
+went on from the bank in the same folder at f0a1832. Its bank hashes
+equal to run 46's at every stage and signs off with **SIGNOFF PASS
+umq_bank: 28 passed** (lock check passing; setup +9.79 ps, hold +5.92
+ps). The second clean run has not run.
 
 ## Status
 
