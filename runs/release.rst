@@ -222,3 +222,53 @@ items) and the record not applicable (its figures written): setup +9.787
 ps, hold +5.922 ps, 4,223.33 um2 of cells, 28,695 synthesized cells,
 32.334 mW, 202,286 um of wire. Release 1.0's bank read setup +9.956 ps
 and hold +0.286 ps; the difference is the round's flow SDC (run 47).
+
+In the same folder, beside the top's layout:
+
+* The ECO bank's second round ended at setup +10.20 ps and hold +6.18 ps
+  in its own session. Its detailed routes on 2 threads took about 1 h
+  47 min and more than 1 h 20 min, against 1 h 57 min for both rounds
+  and the views in run 44.
+* The bank's early views were written and read back (``make
+  bank-views``, exit status 0 at 08:17). Each corner's check passed:
+  at FF, 18,396 clock-to-output points no later than flat and 6,084
+  hold points no smaller than flat.
+
+The top from the bank's late views: synthesis to the clock tree
+06:17 - 06:42. Global route 06:42 - 06:58 ended without overflow after
+the extra iterations (6 min). Its repair left setup +15.23 ps and hold
++5.14 ps on global-route estimates, with 621,847 um of routed wire. Its
+detailed route on 12 threads began at 06:58:
+
+===========================  ==========  ==========
+Pass                         Time        Violations
+===========================  ==========  ==========
+First                        40 min      29,784
+Second                       59 min      7,498
+Third                        50 min      5,332
+Fourth, 60% when stopped     25 min      2,674
+===========================  ==========  ==========
+
+Run 44's detailed route of the top took 2 h 20 min in all. Runs 23 and
+27 (``runs/top_route.rst``) read the same slow fall after the first pass.
+On this machine the bank's layout took 1 h 11 min to GDS at 14 threads,
+against 35 min in run 44.
+
+Where run 48 stopped
+--------------------
+
+Run 48 was stopped at 10:00 UTC, while the top's fourth detailed route
+pass ran and the ECO bank's second round wrote its final report. Stopping ends every step that
+is running, and the flow keeps no partial route, so the top's detailed
+route starts again from ``5_1_grt.odb`` when the graph goes on. What was
+not run: the top's detailed route to its end, the flat sessions, both
+closing rounds (the clock trim and the new round at the top), the ECO
+bank's views and sign-off, the ECO top, both top-level sign-off runs,
+the own checks with the new clock bounds, both scan shifts through the
+top, the top's views and the hashes.
+
+From the stage times above, the whole graph takes about 7 h on this
+machine along its longest chain: the bank to its views about 1 h 45 min,
+the top to GDS about 3 h 30 min, the two closing rounds with their flat
+sessions about 1 h 10 min, the top's sign-off about 50 min and the own
+checks about 15 min. Run 44 took 5 h 48 min.

@@ -70,7 +70,14 @@ first round found nets without global routes), mended in f0a1832, and
 went on from the bank in the same folder at f0a1832. Its bank hashes
 equal to run 46's at every stage and signs off with **SIGNOFF PASS
 umq_bank: 28 passed** (lock check passing; setup +9.79 ps, hold +5.92
-ps). The second clean run has not run.
+ps). The bank's early views pass their check, and the ECO bank's two
+rounds end at setup +10.20 ps and hold +6.18 ps in their own session.
+Run 48 was stopped in the top's fourth detailed route pass (2,674
+violations at 60%), before the top's closing rounds, the ECO bank's
+views and every top-level sign-off; none of the top's release 1.1
+figures exist yet. On this machine the graph's longest chain takes
+about 7 h (run 44's took 5 h 48 min), most of it the top's detailed
+route. The second clean run has not run.
 
 ## Status
 
@@ -80,7 +87,8 @@ The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 528.498 um by 249.48 um for the top (131,850 um2), within the
 specification's outline goals. The figures below are from the runs named
 beside them; the top's closing rounds and their sign-off runs are those of
-commits 778a810 to 1d05308, run 45 is of 38b0992 and run 46 of 262b00a
+commits 778a810 to 1d05308, run 45 is of 38b0992, run 46 of 262b00a,
+and run 48's bank of 7044d4c with the rest of f0a1832
 (`runs/index.rst`).
 
 Closed:
@@ -190,8 +198,14 @@ run records in `runs/` say what failed. In short:
   clock tree was built while the trunk's rule was double width and then
   routed at the default width, and the committed trunk script builds the
   tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
+* `make signoff` from a clean checkout takes about 7 h on this machine
+  along its longest chain (run 48, `runs/release.rst`): the bank to its
+  views about 1 h 45 min, the top to GDS about 3 h 30 min, of which the
+  detailed route is over 2 h 30 min, then the closing rounds, the top's
+  sign-off and the own checks. The flow keeps no partial detailed route,
+  so a stopped run repeats the route that it was in.
 * The top with the scan inputs on the west edge and the bank clock trim
-  (run 46) has reached detailed route only. At global route the scan
+  (runs 46 and 48) has reached detailed route only. At global route the scan
   inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
   +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). Whether every bank's register
   mean comes within 15 ps of the top's at SS and FF, and no register
