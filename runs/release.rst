@@ -212,9 +212,9 @@ after it from f0a1832's. ``-k`` lets independent steps go on if one
 fails; the verdict step fails if any step did.
 
 The late views' read-back passed, and the ECO bank's first round routed
-the 68 nets globally, repaired, and ended at setup +10.13 ps and hold
-+6.16 ps in its own session (10 cells added, 9 resized; 149 nets to
-route).
+the 68 nets globally, repaired, and ended its repair at setup +10.13 ps
+and hold +6.16 ps in its own session (10 cells added, 9 resized; 149
+nets to route).
 
 The bank's recorded sign-off in this folder ended **SIGNOFF PASS
 umq_bank: 28 passed** at 07:29, with the lock check passing (2 of 2
@@ -225,10 +225,12 @@ and hold +0.286 ps; the difference is the round's flow SDC (run 47).
 
 In the same folder, beside the top's layout:
 
-* The ECO bank's second round ended at setup +10.20 ps and hold +6.18 ps
-  in its own session. Its detailed routes on 2 threads took about 1 h
-  47 min and more than 1 h 20 min, against 1 h 57 min for both rounds
-  and the views in run 44.
+* The ECO bank's second round ended its repair at setup +10.20 ps and
+  hold +6.18 ps in its own session (13 nets to route). On 2 threads the
+  first round took 1 h 47 min (06:17 - 08:04) and the second, from
+  08:04, routed to 0 violations by 09:55 and was in its GDS merge at
+  10:00; the first round's route too ended with 0 violations. Run 44
+  took 1 h 57 min for both rounds and the views.
 * The bank's early views were written and read back (``make
   bank-views``, exit status 0 at 08:17). Each corner's check passed:
   at FF, 18,396 clock-to-output points no later than flat and 6,084
@@ -258,17 +260,20 @@ Where run 48 stopped
 --------------------
 
 Run 48 was stopped at 10:00 UTC, while the top's fourth detailed route
-pass ran and the ECO bank's second round wrote its final report. Stopping ends every step that
-is running, and the flow keeps no partial route, so the top's detailed
-route starts again from ``5_1_grt.odb`` when the graph goes on. What was
+pass ran and the ECO bank's second round merged its GDS.
+Stopping ends every step that is running, and the flow keeps no partial
+route, so the top's detailed route starts again from ``5_1_grt.odb``
+when the graph goes on. What was
 not run: the top's detailed route to its end, the flat sessions, both
 closing rounds (the clock trim and the new round at the top), the ECO
 bank's views and sign-off, the ECO top, both top-level sign-off runs,
 the own checks with the new clock bounds, both scan shifts through the
 top, the top's views and the hashes.
 
-From the stage times above, the whole graph takes about 7 h on this
-machine along its longest chain: the bank to its views about 1 h 45 min,
-the top to GDS about 3 h 30 min, the two closing rounds with their flat
-sessions about 1 h 10 min, the top's sign-off about 50 min and the own
-checks about 15 min. Run 44 took 5 h 48 min.
+From the stage times above, the whole graph takes over 7 h on this
+machine along its longest chain: the bank to its views 1 h 42 min
+(04:19 - 06:01), the top to GDS over 3 h 45 min (its detailed route had
+run 3 h 2 min, in its fourth pass, when stopped), then by run 44's
+times the two closing rounds with their flat sessions about 1 h 10 min,
+the top's sign-off about 50 min and the own checks about 15 min. Run 44
+took 5 h 48 min.

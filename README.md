@@ -70,13 +70,14 @@ first round found nets without global routes), mended in f0a1832, and
 went on from the bank in the same folder at f0a1832. Its bank hashes
 equal to run 46's at every stage and signs off with **SIGNOFF PASS
 umq_bank: 28 passed** (lock check passing; setup +9.79 ps, hold +5.92
-ps). The bank's early views pass their check, and the ECO bank's two
-rounds end at setup +10.20 ps and hold +6.18 ps in their own session.
+ps). The bank's early views pass their check, and the ECO bank's second
+round ends its repair at setup +10.20 ps and hold +6.18 ps in its own
+session and routes to 0 violations.
 Run 48 was stopped in the top's fourth detailed route pass (2,674
 violations at 60%), before the top's closing rounds, the ECO bank's
 views and every top-level sign-off; none of the top's release 1.1
 figures exist yet. On this machine the graph's longest chain takes
-about 7 h (run 44's took 5 h 48 min), most of it the top's detailed
+over 7 h (run 44's took 5 h 48 min), most of it the top's detailed
 route. The second clean run has not run.
 
 ## Status
@@ -183,7 +184,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 1,019 s (17 min) on a clean clone with an empty HOME, 13 of 13 steps, beside run 46's detailed route on 10 threads (621 s at 22fb4fb beside run 44) | CI at fa99c38 |
+| CI under 20 minutes | 846 s (14 min) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself (1,019 s at fa99c38 beside run 46's detailed route) | CI at dc0b15c |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -198,12 +199,13 @@ run records in `runs/` say what failed. In short:
   clock tree was built while the trunk's rule was double width and then
   routed at the default width, and the committed trunk script builds the
   tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
-* `make signoff` from a clean checkout takes about 7 h on this machine
+* `make signoff` from a clean checkout takes over 7 h on this machine
   along its longest chain (run 48, `runs/release.rst`): the bank to its
-  views about 1 h 45 min, the top to GDS about 3 h 30 min, of which the
-  detailed route is over 2 h 30 min, then the closing rounds, the top's
-  sign-off and the own checks. The flow keeps no partial detailed route,
-  so a stopped run repeats the route that it was in.
+  views 1 h 42 min, the top to GDS over 3 h 45 min, of which the
+  detailed route had run 3 h 2 min when stopped, then the closing
+  rounds, the top's sign-off and the own checks. The flow keeps no
+  partial detailed route, so a stopped run repeats the route that it
+  was in.
 * The top with the scan inputs on the west edge and the bank clock trim
   (runs 46 and 48) has reached detailed route only. At global route the scan
   inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
