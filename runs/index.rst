@@ -108,5 +108,8 @@ copy of run 46's routed bank.
 
 Run 48 is ``make signoff`` from a clean checkout for release 1.1: its
 bank comes from 7044d4c's start and the rest from f0a1832 in the same
-folder (release.rst). Its row gives the top's sign-off figures once
-they are written.
+folder (release.rst), which went on twice from its stamps (from 06:17
+and from 11:04 UTC). Its row gives the top's sign-off figures once they
+are written; so far the bank's and the ECO bank's recorded sign-offs
+have passed (ECO bank: setup +10.57 ps, hold +6.19 ps), as has the
+bank's ``--release`` run in the same folder.

@@ -245,11 +245,18 @@ detailed route on 12 threads began at 06:58:
 ===========================  ==========  ==========
 Pass                         Time        Violations
 ===========================  ==========  ==========
-First                        40 min      29,784
-Second                       59 min      7,498
-Third                        50 min      5,332
-Fourth, 60% when stopped     25 min      2,674
+First                        40 min      24,517
+Second                       59 min      7,155
+Third                        50 min      4,941
+Fourth, 80% when stopped     --          1,561
 ===========================  ==========  ==========
+
+Each pass's figure is its last line (``Completing 100% with N
+violations``) in the route's log, and for the stopped pass the last line
+that it printed. This table first gave, for each pass, the figure that the
+next pass printed at 10% (29,784, 7,498, 5,332), and for the fourth pass
+a line read before the stop (2,674 at 60%); the log gives the figures
+above.
 
 Run 44's detailed route of the top took 2 h 20 min in all. Runs 23 and
 27 (``runs/top_route.rst``) read the same slow fall after the first pass.
@@ -277,3 +284,85 @@ run 3 h 2 min, in its fourth pass, when stopped), then by run 44's
 times the two closing rounds with their flat sessions about 1 h 10 min,
 the top's sign-off about 50 min and the own checks about 15 min. Run 44
 took 5 h 48 min.
+
+Run 48 goes on
+--------------
+
+The graph went on in the same folder at 11:04 UTC (``make -k signoff``
+at f0a1832, from the stamps), with the machine to itself apart from the
+sign-off runs below.
+
+The ECO bank's second round had ended before the stop: its route at
+09:55, its report and its GDS at 09:59 (``6_final.gds`` and the merge
+log complete), and the ``ls`` that ends ``make eco-bank`` passed; the
+stop fell in ``make eco-views``, which had written the slow late view.
+The graph's ``eco-bank`` step repeats both of the ECO bank's rounds
+whenever it runs, since those rounds are make's phony targets and not
+files (Open, README), and would have taken about 3 h 40 min on 2
+threads beside the top. Its stamp was therefore set by hand at 11:03,
+with the ECO bank's two round databases hashed first
+(``6_final.odb`` of variants ``eco_route`` and ``eco``), and ``make
+eco-views`` ran by itself beside the graph. It ended with exit status 0
+at 11:59 (57 min): the slow, typical and fast late and early views
+written, and each corner's early view check passing (18,396
+clock-to-output points no later than flat and 6,156 hold points no
+smaller than flat, least margin 0.000 ps).
+
+One more thing touched the folder before the graph went on: a dry run
+(``make -n -k signoff``, piped into ``head``) executes recipe lines that
+name ``$(MAKE)``, and the ECO bank's sign-off step is one such line. It
+started ``signoff run signoff/umq_bank_eco.toml`` for a moment, which
+emptied ``build/signoff/umq_bank_eco`` (empty before) and wrote exit
+status 141 into its stamp. The stamp was deleted before the graph
+started, and the graph ran that sign-off in full.
+
+Sign-off of the ECO bank in the graph (recorded, 2 threads, 11:04 -
+12:19): **SIGNOFF PASS umq_bank_eco: 29 passed** (not applicable:
+antenna, rebuilt, levels, faults, record), lock check passing. Setup
++10.573 ps at SS, hold +6.185 ps at FF, 4,233.59 um2 of cells, 76 cells
+added, 11 resized, 0 removed and 0 moved (0.286% of the cells against
+2%), 32.354 mW, 203,336 um of wire. The second round's own end of repair
+read +10.20 ps and +6.18 ps on the same database: gaps of 0.37 ps and
+0.005 ps.
+
+``signoff run --release`` of the bank configurations, each in its own
+folder under ``build/signoff/`` of the same build, on the databases
+that the graph had finished (the bank's and the ECO bank's do not
+change after their stamps), with the figures just recorded in the
+folder's ``runs/signoff.csv``:
+
+=============  =====================  ===========  ==  ========================================
+Configuration  Folder                 Time         -j  Verdict
+=============  =====================  ===========  ==  ========================================
+umq_bank       release_umq_bank       1 h 8 min    2   SIGNOFF PASS umq_bank: 29 passed
+umq_bank_eco   release_umq_bank_eco   1 h 16 min   2   SIGNOFF PASS umq_bank_eco: 30 passed
+=============  =====================  ===========  ==  ========================================
+
+Not applicable in the bank's: frozen, antenna, rebuilt, levels and
+faults; in the ECO bank's: antenna, rebuilt, levels and faults (its
+frozen check compared it with the base bank and passed, 7 of 7). Both
+lock checks passed, and the record check passed against the figures
+that the graph had written (18 of 18 items in the bank's, 19 of 19 in the ECO bank's). These runs
+started at 12:13 and 14:25 UTC, beside the top's detailed route, so
+before the graph had ended. The top's databases play no part in them,
+but the release runs all four after the graph has ended, so these two
+stand as a first pass of the bank configurations.
+
+The top's detailed route started again from ``5_1_grt.odb`` at 11:04 on
+12 threads. Its first three passes ended with the same counts as the
+first segment's (24,517, 7,155 and 4,941 violations), so the route
+repeats on this machine at 12 threads. From the sixth pass the router
+works on guide tiles, one at a time: those passes used one core (29
+min of processor time in 23 min):
+
+===========================  ==========  ==========
+Pass                         Time        Violations
+===========================  ==========  ==========
+First                        42 min      24,517
+Second                       57 min      7,155
+Third                        47 min      4,941
+Fourth                       36 min      413
+Fifth                        13 min      17
+Sixth (guide tiles)          23 min      15
+Seventh (guide tiles)        21 min      10
+===========================  ==========  ==========

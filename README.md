@@ -59,26 +59,34 @@ open, and the graph can sign off a release by itself:
   levels and revisions, and lists the hashes of the four final databases
   (`make release-hashes`).
 
-The release is cut in two clean runs of one commit: `make signoff` from
-a clean checkout writes the figures that `runs/signoff.csv` commits, and
-a second clean checkout of the commit with those figures runs `make
-signoff SIGNOFF_FLAG=--release`, whose databases must hash as the first
-run's. The first is run 48 (`runs/release.rst`): started clean at
-7044d4c, it stopped at two faults of the graph that no run had reached
-(the late views' read-back asked for the early views; the ECO bank's
-first round found nets without global routes), mended in f0a1832, and
-went on from the bank in the same folder at f0a1832. Its bank hashes
-equal to run 46's at every stage and signs off with **SIGNOFF PASS
-umq_bank: 28 passed** (lock check passing; setup +9.79 ps, hold +5.92
-ps). The bank's early views pass their check, and the ECO bank's second
-round ends its repair at setup +10.20 ps and hold +6.18 ps in its own
-session and routes to 0 violations.
-Run 48 was stopped in the top's fourth detailed route pass (2,674
-violations at 60%), before the top's closing rounds, the ECO bank's
-views and every top-level sign-off; none of the top's release 1.1
-figures exist yet. On this machine the graph's longest chain takes
-over 7 h (run 44's took 5 h 48 min), most of it the top's detailed
-route. The second clean run has not run.
+The release is cut from one clean run of its commit: `make signoff` in a
+clean clone beside the working checkout, with `build/` linked to an empty
+folder, writes the figures that `runs/signoff.csv` commits; then `signoff
+run --release` of the four configurations runs in that folder on exactly
+the databases it built, and their hashes (`make release-hashes`) go into
+the release record. That run is run 48 (`runs/release.rst`): started clean
+at 7044d4c, it stopped at two faults of the graph that no run had reached
+(the late views' read-back asked for the early views; the ECO bank's first
+round found nets without global routes), mended in f0a1832, and went on
+from the bank's stamp in the same folder at f0a1832, twice (stopped at
+10:00 UTC in the top's fourth detailed route pass, and again from 11:04).
+What it has given so far:
+
+| Configuration | Recorded sign-off in the graph | `--release` in the same folder |
+|---|---|---|
+| `umq_bank` | **SIGNOFF PASS umq_bank: 28 passed** (setup +9.79 ps, hold +5.92 ps) | **SIGNOFF PASS umq_bank: 29 passed** |
+| `umq_bank_eco` | **SIGNOFF PASS umq_bank_eco: 29 passed** (setup +10.57 ps, hold +6.19 ps, 0.29% of cells changed) | **SIGNOFF PASS umq_bank_eco: 30 passed** |
+| `umq` | not yet run | not yet run |
+| `umq_eco` | not yet run | not yet run |
+
+The bank's databases hash equal to run 46's at every stage, and both
+levels' early views pass their checks. The top's detailed route is
+deterministic here (its first three passes repeat to the violation in
+both starts) but slow: four passes to 413 violations took 3 h 2 min at
+12 threads, and its passes on guide tiles, which run on one core, take
+over 20 minutes each (10 violations after the seventh pass). TOP_STATE
+None of the top's release 1.1 figures exist yet, and release 1.1 is not
+cut.
 
 ## Status
 
@@ -142,7 +150,10 @@ Closed:
 * The closing round's own end figures on the bank, with the flow SDC read
   after the parasitics (run 47): setup +10.05 ps and hold +6.15 ps,
   against sign-off's +9.79 ps and +5.92 ps on the same database (gaps
-  0.26 ps and 0.23 ps; slack check only). With the written SDC (run 45)
+  0.26 ps and 0.23 ps; slack check only). On the ECO bank (run 48) the
+  second round ended its repair at +10.20 ps and +6.18 ps, and the whole
+  recorded sign-off of that database read +10.57 ps and +6.19 ps (gaps
+  0.37 ps and 0.005 ps). With the written SDC (run 45)
   hold read 5.86 ps above sign-off's (`runs/round_parasitics.rst`).
 
 Open:
@@ -201,11 +212,17 @@ run records in `runs/` say what failed. In short:
   tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
 * `make signoff` from a clean checkout takes over 7 h on this machine
   along its longest chain (run 48, `runs/release.rst`): the bank to its
-  views 1 h 42 min, the top to GDS over 3 h 45 min, of which the
-  detailed route had run 3 h 2 min when stopped, then the closing
+  views 1 h 42 min, the top's detailed route alone over 4 h (four passes
+  to 413 violations in 3 h 2 min at 12 threads, then passes on guide
+  tiles that run on one core, over 20 minutes each), then the closing
   rounds, the top's sign-off and the own checks. The flow keeps no
   partial detailed route, so a stopped run repeats the route that it
   was in.
+* The graph's `eco-bank` step repeats both of the ECO bank's rounds
+  (about 3 h 40 min on 2 threads) whenever it runs, since the rounds are
+  phony targets of make and not files; a graph that goes on after a stop
+  reruns them even when their databases are complete. Run 48's second
+  start set that stamp by hand instead (`runs/release.rst`).
 * The top with the scan inputs on the west edge and the bank clock trim
   (runs 46 and 48) has reached detailed route only. At global route the scan
   inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
