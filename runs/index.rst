@@ -111,5 +111,6 @@ bank comes from 7044d4c's start and the rest from f0a1832 in the same
 folder (release.rst), which went on twice from its stamps (from 06:17
 and from 11:04 UTC). Its row gives the top's sign-off figures once they
 are written; so far the bank's and the ECO bank's recorded sign-offs
-have passed (ECO bank: setup +10.57 ps, hold +6.19 ps), as has the
-bank's ``--release`` run in the same folder.
+have passed (ECO bank: setup +10.57 ps, hold +6.19 ps), as have the
+bank's and the ECO bank's ``--release`` runs in the same folder, and
+the top's detailed route ended with 0 violations after 4 h 46 min.

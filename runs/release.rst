@@ -366,3 +366,51 @@ Fifth                        13 min      17
 Sixth (guide tiles)          23 min      15
 Seventh (guide tiles)        21 min      10
 ===========================  ==========  ==========
+
+The router writes its markers every fifth pass. After the fifth pass
+(``5_route_drc.rpt-5.rpt``, 14:45) 24 markers stood for its 15
+violations, most of them at nets with a non-default rule of double
+spacing:
+
+* ``hclk`` against ``ahb_hready`` and ``ahb_hwdata[2]`` on M5 at the
+  south edge (x = 261.9 um, from y = 0). The pin placer packs the south
+  ports of the central channel one track apart (M5 pins at 261.852,
+  261.900 and 261.948 um), and the clock tree gives ``hclk``'s root net,
+  the port's own, its double spacing rule (``CTS_NDR_0``, read from
+  ``5_1_grt.odb``), so the route must leave the pin within very little
+  room. The four scan inputs that left the south list (262b00a) changed
+  the order of that packing; whether release 1.0's or run 44's top had
+  ``hclk`` so placed was not looked up.
+* ``clk_bank_0_0`` against ``VSS`` on M6 at y = 124.77 um, four times
+  between x = 260.7 and 287.7 um, and ``clk_bank_1_0`` against ``VDD``
+  on M4: bank clock trunk nets, whose rule is double spacing
+  (``clock_trunk``, flow/scripts/top_clock_trunk.tcl), beside the power
+  straps. Bank 0's trunk net changed when its own clock buffer went
+  (262b00a).
+* One postctl clock net (M4 and V4 beside x = 82.9 um), two pairs of
+  signal nets in ``u_alloc`` (M2, M3) and nine re-check markers of one
+  net beside x = 82.3 um, none with a rule of its own.
+
+The eighth pass, the first on "stubborn" tiles, ran on all 12 threads
+for 23 min and left 2 violations; the passes after it took seconds to a
+minute each. The router's reports after the tenth and the fifteenth pass
+(``5_route_drc.rpt-10.rpt``, ``-15.rpt``) hold only the two ``hclk``
+markers, on M5 at x = 261.86 and 261.91 um from y = 0: the trunk nets
+beside the straps and the rest were cleared. The twentieth pass, the
+last that the flow allows (``DETAILED_ROUTE_END_ITERATION = 20``), a
+stubborn-tile pass of 51 s, cleared those two as well: the route ended
+at 15:54 with **0 violations** (``Number of violations = 0``, an empty
+``5_route_drc.rpt``) and 554,316 um of wire, after 4 h 46 min (4 h 51
+min for the step). Its antenna check found no violation.
+
+So the pins' packing does not stop the route, but it cost eleven passes
+and cleared only in the last allowed one: a pin one track from each
+neighbour, on a net with a double spacing rule, leaves the router
+almost no room. A free M5 track on each side of ``hclk``'s pin would
+take that risk out (``clk``'s net, the project's own trunk, has no rule
+at the port); it changes the top's placement, so it waits for a build of
+the top that is not a release candidate. It is listed under Open in the
+README.
+
+The graph went on to the fill cells and the final stage of the top at
+15:55.

@@ -79,14 +79,21 @@ What it has given so far:
 | `umq` | not yet run | not yet run |
 | `umq_eco` | not yet run | not yet run |
 
-The bank's databases hash equal to run 46's at every stage, and both
-levels' early views pass their checks. The top's detailed route is
+The bank's databases hash equal to run 46's at every stage, and the
+bank's and the ECO bank's early views pass their checks. The top's detailed route is
 deterministic here (its first three passes repeat to the violation in
 both starts) but slow: four passes to 413 violations took 3 h 2 min at
 12 threads, and its passes on guide tiles, which run on one core, take
-over 20 minutes each (10 violations after the seventh pass). TOP_STATE
-None of the top's release 1.1 figures exist yet, and release 1.1 is not
-cut.
+over 20 minutes each (10 violations after the seventh pass, 2 after
+the eighth, which ran on 12 threads). The route ended with 0 violations
+at 15:54, after 4 h 46 min: the last 2, at `hclk`'s pin, cleared only in
+the twentieth pass, the last that the flow allows. That pin sits one M5
+track from each of two AHB pins in the packed south channel, and the
+clock tree gives the port's net a double spacing rule (Open). The graph
+goes on from the top's routed database: the closing rounds, the ECO top,
+the top-level sign-offs, the own checks and the views, then the top's
+two `--release` runs. None of the top's release 1.1 figures exist yet,
+and release 1.1 is not cut.
 
 ## Status
 
@@ -212,9 +219,10 @@ run records in `runs/` say what failed. In short:
   tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
 * `make signoff` from a clean checkout takes over 7 h on this machine
   along its longest chain (run 48, `runs/release.rst`): the bank to its
-  views 1 h 42 min, the top's detailed route alone over 4 h (four passes
-  to 413 violations in 3 h 2 min at 12 threads, then passes on guide
-  tiles that run on one core, over 20 minutes each), then the closing
+  views 1 h 42 min, the top's detailed route alone 4 h 46 min (four
+  passes to 413 violations in 3 h 2 min at 12 threads, then passes on
+  guide tiles that run on one core, over 20 minutes each, and the last 2
+  violations cleared only in the twentieth pass), then the closing
   rounds, the top's sign-off and the own checks. The flow keeps no
   partial detailed route, so a stopped run repeats the route that it
   was in.
@@ -224,7 +232,13 @@ run records in `runs/` say what failed. In short:
   reruns them even when their databases are complete. Run 48's second
   start set that stamp by hand instead (`runs/release.rst`).
 * The top with the scan inputs on the west edge and the bank clock trim
-  (runs 46 and 48) has reached detailed route only. At global route the scan
+  (runs 46 and 48) has been routed (run 48, 0 violations) but not yet
+  closed or signed off. Its route cleared its last 2 violations, at
+  `hclk`'s pin, only in the last pass that the flow allows: that pin sits
+  one M5 track from two other pins, and its net has the clock tree's
+  double spacing rule. A free track on each side of it would take that
+  risk out; it changes the top's placement, and is not made
+  (`runs/release.rst`). At global route the scan
   inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
   +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). Whether every bank's register
   mean comes within 15 ps of the top's at SS and FF, and no register
