@@ -299,7 +299,7 @@ stop fell in ``make eco-views``, which had written the slow late view.
 The graph's ``eco-bank`` step repeats both of the ECO bank's rounds
 whenever it runs, since those rounds are make's phony targets and not
 files (Open, README), and would have taken about 3 h 40 min on 2
-threads beside the top. Its stamp was therefore set by hand at 11:03,
+threads beside the top. Its stamp was therefore set outside the graph at 11:03,
 with the ECO bank's two round databases hashed first
 (``6_final.odb`` of variants ``eco_route`` and ``eco``), and ``make
 eco-views`` ran by itself beside the graph. It ended with exit status 0
@@ -414,3 +414,54 @@ README.
 
 The graph went on to the fill cells and the final stage of the top at
 15:55.
+
+The top's final stage (16:02) reported, on the flow's own timing with
+the bank's late views, setup -9.58 ps and hold -2.22 ps (``6_report``):
+the misses that the two closing rounds are there to repair. The graph's
+flat sessions of the routed top (``build/own_checks/flat_routed``) then
+timed both levels flat. ``scripts/clock_skew.py`` with the own check's
+bounds (window 5% or 30 ps, banks within 15 ps of the top's mean, every
+register 5 ps inside the window) was run outside the graph on the func tables of
+that routed top, before any closing round and its clock trim, and
+passed:
+
+======  ==================  ==========================  ====================================
+Corner  Top register mean   Banks from the top's mean   Farthest register from the mean
+======  ==================  ==========================  ====================================
+SS      466.2 ps            -6.0 to -2.4 ps             +31.7 ps (window 50 ps)
+FF      300.0 ps            +4.3 to +6.6 ps             -26.0 ps (window 50 ps)
+======  ==================  ==========================  ====================================
+
+Release 1.0's top read bank 0 at +18.1 ps at SS behind its own clock
+buffer, and one register 49.9 ps from the mean. These figures are not
+yet the closed top's: the first closing round trims the bank branch and
+the own check runs again on the closed top in the graph.
+
+The first closing round on the routed top started at about 16:20. Its
+clock trim timed the nine flavour pairs of the bank branch's head and
+pair buffers on the flat sessions and kept the starting ones:
+
+=====  =====  ===============  ===============  ===================================
+Head   Pairs  Bank pins at SS  Bank pins at FF  Worst bank from the top's mean
+=====  =====  ===============  ===============  ===================================
+SL     SL     -13.7 ps         -4.4 ps          19.7 ps
+SL     L      -4.9 ps          -1.4 ps          10.8 ps
+SL     R      +11.9 ps         +6.1 ps          12.7 ps
+L      SL     -8.9 ps          -3.0 ps          14.9 ps
+L      L      +0.0 ps          +0.0 ps          6.6 ps (kept)
+L      R      +17.1 ps         +7.6 ps          14.7 ps
+R      SL     -0.6 ps          -0.6 ps          6.6 ps
+R      L      +8.6 ps          +2.4 ps          9.0 ps
+R      R      +26.1 ps         +10.1 ps         23.8 ps
+=====  =====  ===============  ===============  ===================================
+
+(``Bank branch trimmed to head L, pairs L: worst bank 6.6 ps from the
+top's mean (6.6 ps before)``.) The round's repair then ended, on the
+input's extraction and global-route estimates for its new nets, at setup
++23.72 ps and hold +5.30 ps over both corners (``ECO round end all``),
+before its detailed route. The run was stopped at 16:31 during
+that round, to land its records; its route, the second round, the ECO
+top, both top-level sign-offs, the own checks, the scan shifts through
+the top, the top's views and the hashes have not run. The top's routed
+databases up to ``6_final.odb`` stay in the folder, so the graph goes on
+from the flat sessions and the first round.

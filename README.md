@@ -90,7 +90,10 @@ at 15:54, after 4 h 46 min: the last 2, at `hclk`'s pin, cleared only in
 the twentieth pass, the last that the flow allows. That pin sits one M5
 track from each of two AHB pins in the packed south channel, and the
 clock tree gives the port's net a double spacing rule (Open). The graph
-goes on from the top's routed database: the closing rounds, the ECO top,
+goes on from the top's routed database (its first closing round kept
+the bank branch's flavours, worst bank 6.6 ps from the top's mean, and
+ended its repair at setup +23.72 ps and hold +5.30 ps before its route,
+when the run was stopped): the closing rounds, the ECO top,
 the top-level sign-offs, the own checks and the views, then the top's
 two `--release` runs. None of the top's release 1.1 figures exist yet,
 and release 1.1 is not cut.
@@ -196,13 +199,13 @@ gives each run's commit.
 | Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 2.25% | runs 26 and 43 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after each closing round's route (run 33: 822 of the router's own markers) | runs 36 to 43 |
-| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 46: -3.4 ps at the tree on placement estimates; at global route, by the views, -11.8 to -2.7 ps at SS and +3.7 to +12.0 ps at FF; routed figures not yet measured | run 43, flat sessions; run 46 |
+| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 48's routed top before its closing rounds, mode func: banks -6.0 to -2.4 ps (SS), +4.3 to +6.6 ps (FF), farthest register 31.7 ps from the mean; closed top not yet measured | run 43, flat sessions; run 48, flat tables of the routed top |
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 43 (`make channel-width`) |
 | Flat timing and IR sum across the levels | flat timing PASS: setup +9.96 ps at SS, hold +5.05 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.11% | runs 43, 36 |
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 846 s (14 min) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself (1,019 s at fa99c38 beside run 46's detailed route) | CI at dc0b15c |
+| CI under 20 minutes | 826 s (14 min) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside the end of run 48's top route and its final stages (846 s at dc0b15c with the machine to itself) | CI at 70d90bd |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -230,7 +233,7 @@ run records in `runs/` say what failed. In short:
   (about 3 h 40 min on 2 threads) whenever it runs, since the rounds are
   phony targets of make and not files; a graph that goes on after a stop
   reruns them even when their databases are complete. Run 48's second
-  start set that stamp by hand instead (`runs/release.rst`).
+  start set that stamp outside the graph instead (`runs/release.rst`).
 * The top with the scan inputs on the west edge and the bank clock trim
   (runs 46 and 48) has been routed (run 48, 0 violations) but not yet
   closed or signed off. Its route cleared its last 2 violations, at
@@ -240,10 +243,14 @@ run records in `runs/` say what failed. In short:
   risk out; it changes the top's placement, and is not made
   (`runs/release.rst`). At global route the scan
   inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
-  +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). Whether every bank's register
-  mean comes within 15 ps of the top's at SS and FF, and no register
-  within 5 ps of the window's edge, is not yet measured on a closed top;
-  nor are the shift simulation and sign-off's scan checks on it.
+  +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). On run 48's
+  routed top before its closing rounds, the clock arrival check's bounds
+  hold in mode func: banks -6.0 to -2.4 ps from the top's mean at SS and
+  +4.3 to +6.6 ps at FF, the farthest register 31.7 ps from the mean
+  against a window of 50 ps (`scripts/clock_skew.py` run outside the graph on the
+  graph's flat tables; `runs/release.rst`). On the closed top, after the
+  round's clock trim, it is not yet measured, nor are the shift
+  simulation and sign-off's scan checks.
 * The new round has run on the bank only (runs 45 and 47), not on the
   top. Run 47's bank (26 hold buffers in its round, sign-off hold +5.92
   ps) has had only the slack check; the bank of release 1.1 comes from
