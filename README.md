@@ -68,9 +68,11 @@ the release record. That run is run 48 (`runs/release.rst`): started clean
 at 7044d4c, it stopped at two faults of the graph that no run had reached
 (the late views' read-back asked for the early views; the ECO bank's first
 round found nets without global routes), mended in f0a1832, and went on
-from the bank's stamp in the same folder at f0a1832, twice (stopped at
-10:00 UTC in the top's fourth detailed route pass, and again from 11:04).
-What it has given so far:
+from the bank's stamp in the same folder at f0a1832 in two stretches
+(06:17 - 10:00 UTC, stopped in the top's fourth detailed route pass, and
+11:04 - 16:31, stopped in the top's first closing round). What it has
+given so far (the two `--release` runs ran beside the top's route, on
+databases the graph had finished, and run again after the graph ends):
 
 | Configuration | Recorded sign-off in the graph | `--release` in the same folder |
 |---|---|---|
@@ -80,8 +82,8 @@ What it has given so far:
 | `umq_eco` | not yet run | not yet run |
 
 The bank's databases hash equal to run 46's at every stage, and the
-bank's and the ECO bank's early views pass their checks. The top's detailed route is
-deterministic here (its first three passes repeat to the violation in
+bank's and the ECO bank's early views pass their checks. The top's
+detailed route is deterministic here (its first three passes repeat to the violation in
 both starts) but slow: four passes to 413 violations took 3 h 2 min at
 12 threads, and its passes on guide tiles, which run on one core, take
 over 20 minutes each (10 violations after the seventh pass, 2 after
