@@ -290,7 +290,7 @@ Run 48 goes on
 
 The graph went on in the same folder at 11:04 UTC (``make -k signoff``
 at f0a1832, from the stamps), with the machine to itself apart from the
-sign-off runs below.
+sign-off runs below and one CI run (15:47 - 16:01).
 
 The ECO bank's second round had ended before the stop: its route at
 09:55, its report and its GDS at 09:59 (``6_final.gds`` and the merge
@@ -365,11 +365,15 @@ Fourth                       36 min      413
 Fifth                        13 min      17
 Sixth (guide tiles)          23 min      15
 Seventh (guide tiles)        21 min      10
+Eighth (guide tiles)         19 min      10
 ===========================  ==========  ==========
 
-The router writes its markers every fifth pass. After the fifth pass
-(``5_route_drc.rpt-5.rpt``, 14:45) 24 markers stood for its 15
-violations, most of them at nets with a non-default rule of double
+The passes are counted from one; the router's log counts them from zero
+(its "5th guides tiles iteration" is the sixth pass here).
+
+The router writes its markers every fifth pass of its own count. After
+the sixth pass (``5_route_drc.rpt-5.rpt``, 14:45) 24 markers stood for
+its 15 violations, most of them at nets with a non-default rule of double
 spacing:
 
 * ``hclk`` against ``ahb_hready`` and ``ahb_hwdata[2]`` on M5 at the
@@ -391,10 +395,10 @@ spacing:
   signal nets in ``u_alloc`` (M2, M3) and nine re-check markers of one
   net beside x = 82.3 um, none with a rule of its own.
 
-The eighth pass, the first on "stubborn" tiles, ran on all 12 threads
-for 23 min and left 2 violations; the passes after it took seconds to a
-minute each. The router's reports after the tenth and the fifteenth pass
-(``5_route_drc.rpt-10.rpt``, ``-15.rpt``) hold only the two ``hclk``
+The ninth pass, the first on "stubborn" tiles, ran on all 12 threads
+for 24 min and left 2 violations; the passes after it took seconds to a
+minute each. The router's reports after the eleventh and the sixteenth
+pass (``5_route_drc.rpt-10.rpt``, ``-15.rpt``) hold only the two ``hclk``
 markers, on M5 at x = 261.86 and 261.91 um from y = 0: the trunk nets
 beside the straps and the rest were cleared. The twentieth pass, the
 last that the flow allows (``DETAILED_ROUTE_END_ITERATION = 20``), a
@@ -403,8 +407,9 @@ at 15:54 with **0 violations** (``Number of violations = 0``, an empty
 ``5_route_drc.rpt``) and 554,316 um of wire, after 4 h 46 min (4 h 51
 min for the step). Its antenna check found no violation.
 
-So the pins' packing does not stop the route, but it cost eleven passes
-and cleared only in the last allowed one: a pin one track from each
+So the pins' packing does not stop the route, but its two markers stood
+from at least the sixth pass to the nineteenth and cleared only in the
+last allowed one: a pin one track from each
 neighbour, on a net with a double spacing rule, leaves the router
 almost no room. A free M5 track on each side of ``hclk``'s pin would
 take that risk out (``clk``'s net, the project's own trunk, has no rule

@@ -86,8 +86,8 @@ bank's and the ECO bank's early views pass their checks. The top's
 detailed route is deterministic here (its first three passes repeat to the violation in
 both starts) but slow: four passes to 413 violations took 3 h 2 min at
 12 threads, and its passes on guide tiles, which run on one core, take
-over 20 minutes each (10 violations after the seventh pass, 2 after
-the eighth, which ran on 12 threads). The route ended with 0 violations
+over 20 minutes each (10 violations after the seventh and eighth
+passes, 2 after the ninth, which ran on 12 threads). The route ended with 0 violations
 at 15:54, after 4 h 46 min: the last 2, at `hclk`'s pin, cleared only in
 the twentieth pass, the last that the flow allows. That pin sits one M5
 track from each of two AHB pins in the packed south channel, and the
