@@ -176,7 +176,12 @@ foreach slew $slews {
     set_outputs_load $load
     dict for {key flat} [dict filter $delays key [list * * * * $slew $load]] {
       lassign $key pin clock edge rf
-      set ends [find_timing_paths -path_delay min_$rf -to [get_ports $pin] -group_path_count 10]
+      # An output that two clocks launch (the top's ahb_hrdata on clk and
+      # hclk) has one arc from each; without -endpoint_path_count only the
+      # earliest path to the port comes back, and the other clock's arc
+      # reads as missing.
+      set ends [find_timing_paths -path_delay min_$rf -to [get_ports $pin] -group_path_count 10 \
+                  -endpoint_path_count 10]
       set read ""
       foreach end $ends {
         # A clock to output arc starts the path at the block's own pin
