@@ -3,19 +3,19 @@ umq,bench_insert_per_kcycle,1000
 umq,bench_post_per_kcycle,1000
 umq,bench_scan_hold,70
 umq,bench_unflagged_latency,7
-umq,cell_area_um2,5240.5
+umq,cell_area_um2,5221.49
 umq,core_area_um2,131011
 umq,die_area_um2,131850
 umq,excepted_endpoints,178
 umq,exceptions,14
-umq,hold_slack_ns,0.010032
+umq,hold_slack_ns,0.007237
 umq,max_delays_ns,13
 umq,period_ns,1
-umq,power_mw,273.477
-umq,setup_slack_ns,0.006743
+umq,power_mw,273.431
+umq,setup_slack_ns,0.021888
 umq,synth_cells,27774
 umq,timed_endpoints,30394
-umq,wire_length_um,556359
+umq,wire_length_um,554181
 umq_bank,bench_insert_per_kcycle,1000
 umq_bank,bench_post_per_kcycle,1000
 umq_bank,bench_scan_hold,70
@@ -53,16 +53,16 @@ umq_eco,bench_insert_per_kcycle,1000
 umq_eco,bench_post_per_kcycle,1000
 umq_eco,bench_scan_hold,70
 umq_eco,bench_unflagged_latency,7
-umq_eco,cell_area_um2,5240.5
+umq_eco,cell_area_um2,5221.49
 umq_eco,core_area_um2,131011
 umq_eco,die_area_um2,131850
 umq_eco,excepted_endpoints,178
 umq_eco,exceptions,14
-umq_eco,hold_slack_ns,0.010032
+umq_eco,hold_slack_ns,0.007237
 umq_eco,max_delays_ns,13
 umq_eco,period_ns,1
-umq_eco,power_mw,273.66
-umq_eco,setup_slack_ns,0.006743
+umq_eco,power_mw,273.615
+umq_eco,setup_slack_ns,0.006457
 umq_eco,synth_cells,27774
 umq_eco,timed_endpoints,30458
-umq_eco,wire_length_um,556359
+umq_eco,wire_length_um,554181
