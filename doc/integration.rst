@@ -258,15 +258,29 @@ The reset synchronizer's two flops are not on a chain.
 figure and the run that measured it, and the README's status section
 says what is closed. For integration:
 
-* The layout of release 1.0 (run 43) has the scan inputs ``scan_in[0]``
-  to ``scan_in[3]`` at the south edge and bank 0's clock pin driven
-  through one more buffer than the other banks' (``bank_clock_stage_u_bank0``).
-  Flat timing puts bank 0's registers 18.1 ps after the top's mean at SS
-  and the other banks 12.7 to 16.0 ps before it. The present flow places
-  those inputs on the west edge (section 5), gives bank 0 no buffer of its
-  own and trims the whole bank branch. Its layout is not yet closed, so
-  the pin positions of this document and the views of release 1.0
-  differ for those four ports.
+* Release 1.1 (run 48) has the scan inputs ``scan_in[0]`` to
+  ``scan_in[3]`` on the west edge (section 5) and no clock buffer of bank
+  0's own; flat timing of its closed top puts the banks' registers 4.9
+  to 6.1 ps after the top's mean at SS and 8.7 to 9.5 ps after it at FF.
+  Release 1.0 (run 43) has those four inputs at the south edge and bank
+  0's clock pin driven through one more buffer than the other banks'
+  (``bank_clock_stage_u_bank0``), which put bank 0's registers 18.1 ps
+  after the top's mean at SS. The two releases' views differ in those
+  four pins' positions.
+* ``hclk``'s pin on M5 at the south edge stands one track from
+  ``ahb_hready`` and ``ahb_hwdata[2]`` in release 1.1, and the net has the
+  clock tree's double spacing rule. The router of run 48 needed every
+  pass that the flow allows to clear the two markers there; sign-off
+  passes the result. A chip-level route into that pin has little room.
+* Inside the routed top of release 1.1, hold timed with the bank's
+  early and late views reads more optimistic than flat timing of both
+  levels at every bank output (by up to 149 ps at SS and 96 ps at FF)
+  and at some bank inputs, although on the bank alone the same views
+  are never more optimistic than flat. The cause is not traced. The
+  top's sign-off is flat and passes hold; but the top's early views are
+  written by timing that reads the bank's views, so hold at the top's
+  outputs fed from the banks may read optimistic on them as well. Time
+  hold across the top's boundary with margin until this is settled.
 * The scan input paths to bank 0 in release 1.0 run about 330 um, mostly
   on M2 and M3, and meet setup by 26 to 55 ps at SS in mode func. A chip
   that drives ``scan_in`` more slowly than the BUFx2 of the constraints

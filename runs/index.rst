@@ -62,7 +62,7 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 45   bank   38b0992        ECO round     +9.96     0         +0.29       --        0      --        round_parasitics.rst (round timed on routes; slack check only)
 46   both   262b00a        top route     +16.0     0         +5.07       0         --     --        top_scan_clock.rst (west scan inputs; global route figures)
 47   bank   e13d7d3        ECO round     +9.79     0         +5.92       --        0      --        round_parasitics.rst (flow SDC in the round; slack check only)
-48   both   f0a1832        make signoff  --        --        --          --        --     --        release.rst (clean checkout for release 1.1; bank: +9.79, +5.92, PASS)
+48   both   f0a1832        make signoff  +21.89    0         +7.24       0         0      5,221     release.rst (clean checkout; release 1.1 at c91c2c6; all four PASS)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -107,10 +107,11 @@ parasitics (commit e13d7d3 with that change, committed after it), on a
 copy of run 46's routed bank.
 
 Run 48 is ``make signoff`` from a clean checkout for release 1.1: its
-bank comes from 7044d4c's start and the rest from f0a1832 in the same
-folder (release.rst), which went on twice from its stamps (from 06:17
-and from 11:04 UTC). Its row gives the top's sign-off figures once they
-are written; so far the bank's and the ECO bank's recorded sign-offs
-have passed (ECO bank: setup +10.57 ps, hold +6.19 ps), as have the
-bank's and the ECO bank's ``--release`` runs in the same folder, and
-the top's detailed route ended with 0 violations after 4 h 46 min.
+bank comes from 7044d4c's start, the rest from f0a1832 in the same
+folder (release.rst), which went on three times from its stamps (from
+06:17, 11:04 and 16:47 UTC), and its hand-off views from c91c2c6, whose
+early view check reads both clocks' arcs. Its row gives the top's
+sign-off (the ECO top: setup +6.46 ps, hold +7.24 ps); DRC 0 is
+sign-off's deck, while the router's report of the second closing
+round lists 111 markers that sign-off and a fresh check do not find
+(release.rst). Overflow is the top's global route.

@@ -470,3 +470,241 @@ top, both top-level sign-offs, the own checks, the scan shifts through
 the top, the top's views and the hashes have not run. The top's routed
 databases up to ``6_final.odb`` stay in the folder, so the graph goes on
 from the flat sessions and the first round.
+
+Run 48's third stretch
+----------------------
+
+The graph went on in the same folder at 16:47 UTC (``make -k signoff``
+at f0a1832, from the stamps; ``/usr/bin/time`` around it). ORFS kept
+the top's ``6_final``, so it started at the flat sessions of the routed
+top, with the machine to itself apart from the runs named below.
+
+The bank configurations' ``--release`` runs ran again in the same folder
+from 17:56, on 2 threads each, beside the top's first closing round and
+its route: their databases are the graph's, unchanged since their
+stamps (the ECO bank's two round databases hash as before the stop).
+
+=============  =====================  ===========  ==  ========================================
+Configuration  Folder                 Time         -j  Verdict
+=============  =====================  ===========  ==  ========================================
+umq_bank       release_umq_bank       1 h 20 min   2   SIGNOFF PASS umq_bank: 29 passed
+umq_bank_eco   release_umq_bank_eco   1 h 20 min   2   SIGNOFF PASS umq_bank_eco: 30 passed
+=============  =====================  ===========  ==  ========================================
+
+Lock check passing in both, record 18 of 18 and 19 of 19, frozen 7 of 7
+in the ECO bank's; the same verdicts as the first pass.
+
+The first closing round (variant ``eco_round``) kept head L and pairs L
+(above), put 56 delay cells (HB4xp67) ahead of flat hold misses and near
+misses, and ended its repair at setup +23.72 ps (SS) and hold +5.30 ps
+(FF) on the input's extraction with global-route estimates for its 233
+changed nets. It added 94 cells and resized 22. Its route took 56 min
+in seven passes (2,218, 122, 75, 13, 11, 11 and 0 violations).
+
+The second closing round (variant ``eco_close``) read the first's
+extraction and its flat sessions. Its trim changed the head's flavour:
+
+(``Bank branch trimmed to head R, pairs L: worst bank 6.6 ps from the
+top's mean (9.1 ps before)``.) It put 31 delay cells ahead of flat hold
+misses and near misses, added 305 cells in all and resized 2, and ended
+its repair at setup +21.56 ps (SS) and hold +10.00 ps (FF), on the
+first round's extraction with global-route estimates for 614 changed
+nets.
+
+Its route did not end clean. The first attempt (793 and 102 violations
+after its first two passes, 28 min) stopped in its third pass with
+DRT-1231 at ``u_select/key_held[412]$_DFF_P_/SI``; the round destroyed
+the wires of that pin's net (``u_select/_0576_``) and routed again in the
+same session, as it is written to. The second attempt ran 892, 216, 222,
+113 and then 111 violations in every pass up to the last allowed
+(``TOP_ECO_ROUTE_PASSES = 10``); from its fifth pass each pass took no
+time at all (0 s of processor time), so the router no longer worked on
+them. The round ends with no look at the router's count, so it wrote its
+database, fill and GDS with the router's report
+(``6_eco_route_drc.rpt``) listing 111 markers: 70 on M2, 20 on M3 and
+the rest on V2 to V4, 55 of them shorts, spread over the spine between x
+= 78 and 431 um. The route took 71 min in all.
+
+The markers were looked at outside the graph, beside it:
+
+* In the DEF of the written database, the pair of nets named by the
+  first short (``net10383`` and ``net13398``, on M2 at x = 344.84 to
+  344.90 um, y = 122.35 um) has no shapes that touch: ``net10383``'s M2
+  wire runs at y = 122.355 um and ``net13398``'s M2 at y = 122.463 um.
+* The router's checker, run by itself in a fresh session on each
+  round's written database (``drt::check_drc``, 3 threads, 17 min each),
+  lists 722 markers on the first round's database, whose route ended with
+  0 violations, and 721 on the second's. Both sets are of the same five
+  kinds (end-of-line keep-out, spacing, corner spacing, end-of-line
+  spacing, minimum width), with no short; sorted by place they are equal
+  but for two markers that the second round's database lacks and one
+  spacing marker on M1 at x = 183.51 um, y = 111.34 um that it adds. So
+  the checker in a fresh session reads the two databases alike, and none
+  of the 111 markers of the second attempt. Its own 722 markers on a
+  database that its route left at 0 show that it does not judge kept
+  wires the way the route does; sign-off's deck is the judge of the
+  shapes.
+
+So the 111 markers are the router's view in the session that had
+stopped on DRT-1231 once, not shapes that the written database holds;
+the same route code ended with 0 in the first round, and in every round
+of the bank and the ECO bank in this run. That the round ends without
+looking at the router's count is a weakness of the round (README,
+Open): a route that ends with markers should stop the round or route
+again in a session of its own. It is not changed here, since the release
+is cut from the commit that built these databases.
+
+The ECO top (``make eco-top``) was written from that database, and the
+two top-level sign-offs ran in the graph side by side on 6 threads each
+(recorded, about 1 h 46 min each, beside the two checker runs above and
+the top's views):
+
+=============  ====================================================  ==========  ==========
+Configuration  Verdict                                               Setup (SS)  Hold (FF)
+=============  ====================================================  ==========  ==========
+umq            **SIGNOFF PASS umq: 29 passed** (lock passing)        +21.89 ps   +7.24 ps
+umq_eco        **SIGNOFF PASS umq_eco: 30 passed** (lock, frozen)    +6.46 ps    +7.24 ps
+=============  ====================================================  ==========  ==========
+
+Not applicable: frozen (the top's), antenna, rebuilt, faults and record
+(recorded runs). Sign-off's DRC (3 of 3), LVS (7 of 7) and routing (5 of
+5) checks pass on the second round's database in both: sign-off finds
+no short, open or spacing error where the router's report had listed
+111. The top's figures: 5,221.5 um2 of cells, 554,181 um of wire, 273.43
+mW (273.61 mW in the ECO revision), 30,394 timed endpoints.
+
+Item 2 at the top: the second round's own end of repair read setup
++21.56 ps and hold +10.00 ps on the first round's extraction and
+global-route estimates; sign-off reads +21.89 ps and +7.24 ps on the
+routed result, gaps of 0.33 ps and 2.76 ps, both under 3 ps. The first
+round's end (+23.72 ps, +5.30 ps) was judged by the second round's
+flat sessions, not by sign-off.
+
+The own checks on the closed top (``make -k own-checks top-scan-shift
+scan-shift`` in the graph) all passed:
+
+======================  ==================================================================
+Check                   Result on run 48
+======================  ==================================================================
+flat timing             PASS: func setup +9.79 ps (SS), hold +5.03 ps (FF); shift hold +5.03 ps
+clock arrival           PASS: banks +4.9 to +6.1 ps from the top's mean at SS, +8.7 to
+                        +9.5 ps at FF; farthest register +30.7 ps (SS,
+                        ``u_alloc/live_count[24]``), -34.5 ps (FF,
+                        ``u_regs/flagged_snapshot[30]``), window 50 ps; hclk within 9.7 ps
+IR sum                  PASS: VDD 0.420% + 1.686% = 2.106%, VSS 2.021% (at most 3%)
+channels                PASS: 24 bank sides, 4.896 to 5.040 um
+hold buffers            PASS: bank 3.46%, top 1.92% of cell area
+SLVT                    PASS: top 20.53%, bank 20.55%
+top scan shift          SCAN PASS: 5 chains, 39,917 flops, 20,158 cycles
+bank scan shift         SCAN PASS: 4 chains, 4,225 flops, 2,178 cycles
+======================  ==================================================================
+
+Bank 0 has no clock buffer of its own: the closed top's netlist holds
+no ``bank_clock_stage`` cell. So item 1's bounds hold on the closed top:
+every bank within 15 ps of the top's mean at both corners, and the
+farthest register 15.5 ps inside the window.
+
+The hand-off step wrote the top's views (the LEF at 20:04, the slow,
+typical and fast late and early views one after another until 21:45)
+and then failed its first early view check: at SS, 22,302 of 26,334
+clock-to-output points read, and the other 4,032 reported "no early
+arc", the first at ``ahb_hrdata[31]``. Those outputs have an arc from
+``clk`` and one from ``hclk`` in both views; the check asked the timer
+for the paths to each port with ``-group_path_count 10`` but the
+default of one path per endpoint, so only the earlier clock's arc came
+back and the other clock's read as missing. The bank has one clock, so
+its checks never met this. c91c2c6 asks for ten paths per endpoint
+(``-endpoint_path_count 10``); the views were not written again. On the
+views as written, the mended check passes at SS (26,334 of 26,334
+clock-to-output points no later than flat, 5,220 hold points), TT and FF
+(23,870 and 4,678 each), and it fails on the top's late fast view given
+as its early one (1,207 points later than flat, least margin -221.5 ps;
+0 of 4,678 hold points).
+
+The graph ended at 22:22 (5 h 35 min for this stretch) with every step
+at exit status 0 but the hand-off's (2). The ECO top's views were then
+written outside the graph at c91c2c6, its three corners side by side
+(21:54 - 22:29, the same make targets that the hand-off step runs one
+after another), the hand-off stamp was set aside, and ``make -k
+signoff`` ran again at 22:33 in the same folder: only the hand-off step
+and the verdict were left, so it checked the top's and the ECO top's
+views, found every view file up to date, wrote the hashes and gave the
+verdict.
+
+Item 3 inside the top: ``make top-hold-views
+TOP_HOLD_RESULTS=build/flow/umq/results/asap7/umq/eco_close`` ran
+outside the graph at c91c2c6 (22:27 - 22:42), on the closed top with the
+bank's views of ``build/views``, and failed: ``HOLD_VIEWS FAIL 3743 pins
+hold more optimistically on the views than flat``. Its tables of the
+worst twenty pins at each corner are in ``runs/run48_top_hold_views.txt``.
+
+=======  =========================  ==============================  ===============================
+Corner   Bank pins timed            Outputs more optimistic         Inputs more optimistic
+=======  =========================  ==============================  ===============================
+SS       3,872 (80 untimed)         1,168 of 1,168, +23.7 to        498 of 2,784, up to +47.1 ps
+                                    +149.2 ps
+FF       3,872 (80 untimed)         1,168 of 1,168, +20.0 to        909 of 2,784, up to +45.6 ps
+                                    +96.4 ps
+=======  =========================  ==============================  ===============================
+
+On the bank alone the same views passed (run 46, ``make
+bank-hold-views``). ``make top-hold-views-fault`` then ran at FF with the
+bank's late fast view given as the early one, and failed as it must
+(23:03); against it, the early view moves the outputs' hold by -44.2 to
++11.2 ps (16.2 ps earlier on average) and the inputs' by -86.3 to -16.0
+ps, so the session does read the early view, and the outputs' excess
+over flat (for ``u_bank1/report_key[3]``: 141.0 ps on the early view,
+165.1 ps on the late one, 44.7 ps flat) has another cause. It is not
+traced, and is listed under Open in the README. The four
+``scan_in`` pins of bank 0 head both worst-twenty lists with hold
+misses of -386 to -257 ps in that session's flat timing too, while
+sign-off's hold and the own flat timing check pass on the same database;
+so that session constrains those four paths otherwise than they do. This
+is not traced either.
+
+Release 1.1's ``--release`` runs
+--------------------------------
+
+``signoff run --release`` of the two top configurations ran in the same
+folder from 22:04, on 6 threads each, once the graph's top-level
+sign-offs had recorded their figures in the folder's
+``runs/signoff.csv`` (at c91c2c6 from 21:53, the same file as
+committed); they ran beside the graph's own checks and hand-off, the ECO
+top's views and the hold comparisons above. With the bank
+configurations' second pass (above), all four ran on the databases
+whose hashes ``make release-hashes`` wrote:
+
+=============  ======================  ==========  ==  ==========================================
+Configuration  Folder                  Time        -j  Verdict
+=============  ======================  ==========  ==  ==========================================
+umq_bank       release_umq_bank        1 h 20 min  2   SIGNOFF PASS umq_bank: 29 passed
+umq_bank_eco   release_umq_bank_eco    1 h 20 min  2   SIGNOFF PASS umq_bank_eco: 30 passed
+umq            release_umq             1 h 35 min  6   SIGNOFF PASS umq: 30 passed
+umq_eco        release_umq_eco         1 h 34 min  6   SIGNOFF PASS umq_eco: 31 passed
+=============  ======================  ==========  ==  ==========================================
+
+Not applicable in the top's: frozen, antenna, rebuilt and faults; in
+the ECO top's: antenna, rebuilt and faults (its frozen check against
+the closed top passed, 8 of 8). Lock checks passed (2 of 2, 1 of 1), and
+the record checks passed against the graph's figures (19 of 19 in
+each).
+
+================  ================================================================
+Database          sha256 (``build/release/hashes.txt``)
+================  ================================================================
+bank              3f42c438ae2b241f0b0f63473789dfcd6727e12a5fa6cf30861497dd0633a359
+ECO bank          b40f0d5fbe8dbf291da231a9bf5a6d30a08c2ce80fac44f3f0b3db462777396a
+top               337216b8387436feff963ffeec951cc569229ce3205467ebcb2849da017cf544
+ECO top           1e534f31e60e215b76c12dd71a069460eb8a1406b825c8a1d26a910457d63a9f
+================  ================================================================
+
+The bank's and the ECO bank's hashes are those written at the end of
+their rounds before the first stop (the ECO bank's) and equal to run
+46's at every stage (the bank's). Release 1.1 is tagged at c91c2c6.
+
+What the release does not show: the four databases come from one clean
+folder built in stretches at three commits, not from one uninterrupted
+``make signoff`` of c91c2c6, and no second clean run has rebuilt them to
+compare hashes; the router's report of the second closing round lists
+111 markers that sign-off does not find; and the bank's views read hold
+more optimistically than flat inside the top (above).

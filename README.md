@@ -10,7 +10,81 @@ block is built in ASAP7 for 1.0 GHz at the slow corner with
 OpenROAD-flow-scripts and the project's own Tcl hooks: the top `umq` and
 eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
-![Closed top (run 43), clock wires and banks as abstracts](runs/umq_route.png)
+![Closed top of release 1.1 (run 48), clock wires and banks as abstracts](runs/umq_run48_route.png)
+
+## Release 1.1
+
+Release 1.1 is commit c91c2c6 (tag `release-1.1`). Its four databases
+come from run 48 (`runs/release.rst`): `make signoff` in a clean clone
+beside the working checkout, with `build/` linked to an empty folder,
+started at 7044d4c (04:19 UTC) and went on from its stamps in the same
+folder at f0a1832 (the two faults that stopped it mended) from 06:17,
+11:04 and 16:47; its last step, the hand-off views, ran at c91c2c6
+(22:33), whose early view check
+reads both clocks' arcs of an output (`runs/release.rst`, "Run 48's
+third stretch"). From f0a1832 to c91c2c6 only that check, `README.md`,
+`runs/` and `runs/signoff.csv` change. So the databases were built by
+one clean folder, but not by one uninterrupted `make signoff` of
+c91c2c6. `signoff run --release` ran in that folder on exactly those
+databases, after each level's part of the graph had ended:
+
+| Configuration | Recorded sign-off in the graph | `--release` in the same folder |
+|---|---|---|
+| `umq_bank` | **SIGNOFF PASS umq_bank: 28 passed** (setup +9.79 ps, hold +5.92 ps) | **SIGNOFF PASS umq_bank: 29 passed** |
+| `umq_bank_eco` | **SIGNOFF PASS umq_bank_eco: 29 passed** (setup +10.57 ps, hold +6.19 ps, 0.29% of cells changed) | **SIGNOFF PASS umq_bank_eco: 30 passed** |
+| `umq` | **SIGNOFF PASS umq: 29 passed** (setup +21.89 ps, hold +7.24 ps) | **SIGNOFF PASS umq: 30 passed** |
+| `umq_eco` | **SIGNOFF PASS umq_eco: 30 passed** (setup +6.46 ps, hold +7.24 ps) | **SIGNOFF PASS umq_eco: 31 passed** |
+
+The lock check passes in every run, and the record check of each
+`--release` run compares it with the figures that the graph recorded
+(`runs/signoff.csv` at c91c2c6). The databases' hashes (`make
+release-hashes`, `build/release/hashes.txt`):
+
+| Database | sha256 |
+|---|---|
+| bank, `build/flow/umq_bank/results/asap7/umq_bank/eco_round/6_final.odb` | `3f42c438ae2b241f0b0f63473789dfcd6727e12a5fa6cf30861497dd0633a359` |
+| ECO bank, `build/eco/flow/umq_bank/results/asap7/umq_bank/eco/6_final.odb` | `b40f0d5fbe8dbf291da231a9bf5a6d30a08c2ce80fac44f3f0b3db462777396a` |
+| top, `build/flow/umq/results/asap7/umq/eco_close/6_final.odb` | `337216b8387436feff963ffeec951cc569229ce3205467ebcb2849da017cf544` |
+| ECO top, `build/eco/flow/umq/results/asap7/umq/eco/6_final.odb` | `1e534f31e60e215b76c12dd71a069460eb8a1406b825c8a1d26a910457d63a9f` |
+
+The graph's verdict passed (every step at exit status 0) once its
+hand-off step ran at c91c2c6; at f0a1832 that step had failed on the
+early view check's own fault (`runs/release.rst`).
+
+The hand-off views of both levels and both revisions are written from
+those databases (`build/views`, `build/views_top`, `build/eco/views`,
+`build/eco/views_top`), each read back, and each corner's early view
+passes its check against flat timing. The changes since release 1.0:
+
+* Scan inputs: `scan_in[0]` to `scan_in[3]` enter on the west edge
+  beside bank 0 (135.54 um to 139.54 um), where the clk chains begin, and
+  bank 0 has no clock buffer of its own (no `bank_clock_stage` cell in
+  the netlist). The closing rounds trim the whole bank branch by the
+  flavour of its head and pair buffers. On the closed top (`make
+  clock-skew`, run 48) the banks' register means stand +4.9 to +6.1 ps
+  from the top's at SS and +8.7 to +9.5 ps at FF (bound 15 ps); the
+  farthest register is +30.7 ps from the mean at SS and -34.5 ps at FF,
+  15.5 ps inside the 50 ps window (bound 5 ps). The shift simulation
+  through the top with the banks joined passes (`make top-scan-shift`,
+  5 chains, 39,917 flops), as do sign-off's checks.
+* The closing round times its repairs on the routes. On the same
+  database its own end and sign-off differ by 0.33 ps (setup) and 2.76
+  ps (hold) at the top, 0.37 ps and 0.005 ps on the ECO bank, and 0.26
+  ps and 0.23 ps on the bank (run 47, whose sign-off figures the
+  release's bank repeats) (`runs/round_parasitics.rst`).
+* Each level's views have an early view at each corner beside the late
+  one, for hold (`doc/integration.rst` section 5.2): on the bank alone,
+  hold timed on the views is never more optimistic than flat hold at any
+  pin (`make bank-hold-views`). Inside the routed top the same
+  comparison fails (`make top-hold-views`, run 48): every bank output,
+  and some inputs, read hold more optimistically on the bank's views
+  than flat, by up to 149 ps at SS and 96 ps at FF (Open,
+  `runs/run48_top_hold_views.txt`). The top's own early views pass their
+  check against the timing that wrote them, at every corner.
+* Mutant 6 of the top's draw is proved equivalent (`make
+  mutant-proof`); mutant 100 stays an argued survivor (Open).
+* The README's target table gives the partition utilization at the
+  start: 49.3% against 50%.
 
 ## Release 1.0
 
@@ -33,72 +107,7 @@ rebuilt bit for bit from its commit (Open, below). It carries bank 0's
 own clock buffer and the scan inputs at the south edge, its views give
 late arcs only, and its closing rounds timed their new nets with wire
 load models (`runs/top_route.rst`); the flow has since changed on each
-of these (release 1.1, below).
-
-## Release 1.1, not yet cut
-
-Release 1.1 is to be cut from databases that its own commit rebuilds. The
-flow since release 1.0 mends four causes that release 1.0's records left
-open, and the graph can sign off a release by itself:
-
-* The scan inputs of the clk chains (`scan_in[0]` to `scan_in[3]`) enter
-  on the west edge beside bank 0, where the chains begin, in place of the
-  south edge, about 70 um of wire in place of about 330 um. Bank 0 has no
-  clock buffer of its own any more. The closing round trims the bank
-  clock branch as a whole by the flavour of its head and pair buffers, to
-  the top's mean clock arrival (`runs/top_scan_clock.rst`).
-* The closing round times its repairs on the routes: the input's
-  extraction for nets as routed and global-route estimates for new and
-  changed nets, with no wire load models (`runs/round_parasitics.rst`).
-* Each level's views have an early view at each corner beside the late
-  one, for hold (`runs/early_views.rst`, `doc/integration.rst` section
-  5.2).
-* Mutant 6 of the top's draw is proved equivalent (`make mutant-proof`).
-* `make signoff SIGNOFF_FLAG=--release` runs the four sign-off runs with
-  the release bars in place of recording them, writes the views of both
-  levels and revisions, and lists the hashes of the four final databases
-  (`make release-hashes`).
-
-The release is cut from one clean run of its commit: `make signoff` in a
-clean clone beside the working checkout, with `build/` linked to an empty
-folder, writes the figures that `runs/signoff.csv` commits; then `signoff
-run --release` of the four configurations runs in that folder on exactly
-the databases it built, and their hashes (`make release-hashes`) go into
-the release record. That run is run 48 (`runs/release.rst`): started clean
-at 7044d4c, it stopped at two faults of the graph that no run had reached
-(the late views' read-back asked for the early views; the ECO bank's first
-round found nets without global routes), mended in f0a1832, and went on
-from the bank's stamp in the same folder at f0a1832 in two stretches
-(06:17 - 10:00 UTC, stopped in the top's fourth detailed route pass, and
-11:04 - 16:31, stopped in the top's first closing round). What it has
-given so far (the two `--release` runs ran beside the top's route, on
-databases the graph had finished, and run again after the graph ends):
-
-| Configuration | Recorded sign-off in the graph | `--release` in the same folder |
-|---|---|---|
-| `umq_bank` | **SIGNOFF PASS umq_bank: 28 passed** (setup +9.79 ps, hold +5.92 ps) | **SIGNOFF PASS umq_bank: 29 passed** |
-| `umq_bank_eco` | **SIGNOFF PASS umq_bank_eco: 29 passed** (setup +10.57 ps, hold +6.19 ps, 0.29% of cells changed) | **SIGNOFF PASS umq_bank_eco: 30 passed** |
-| `umq` | not yet run | not yet run |
-| `umq_eco` | not yet run | not yet run |
-
-The bank's databases hash equal to run 46's at every stage, and the
-bank's and the ECO bank's early views pass their checks. The top's
-detailed route is deterministic here (its first three passes repeat to the violation in
-both starts) but slow: four passes to 413 violations took 3 h 2 min at
-12 threads, and its passes on guide tiles, which run on one core, take
-over 20 minutes each (10 violations after the seventh and eighth
-passes, 2 after the ninth, which ran on 12 threads). The route ended with 0 violations
-at 15:54, after 4 h 46 min: the last 2, at `hclk`'s pin, cleared only in
-the twentieth pass, the last that the flow allows. That pin sits one M5
-track from each of two AHB pins in the packed south channel, and the
-clock tree gives the port's net a double spacing rule (Open). The graph
-goes on from the top's routed database (its first closing round kept
-the bank branch's flavours, worst bank 6.6 ps from the top's mean, and
-ended its repair at setup +23.72 ps and hold +5.30 ps before its route,
-when the run was stopped): the closing rounds, the ECO top,
-the top-level sign-offs, the own checks and the views, then the top's
-two `--release` runs. None of the top's release 1.1 figures exist yet,
-and release 1.1 is not cut.
+of these (release 1.1, above).
 
 ## Status
 
@@ -109,11 +118,22 @@ The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 specification's outline goals. The figures below are from the runs named
 beside them; the top's closing rounds and their sign-off runs are those of
 commits 778a810 to 1d05308, run 45 is of 38b0992, run 46 of 262b00a,
-and run 48's bank of 7044d4c with the rest of f0a1832
-(`runs/index.rst`).
+and run 48 (release 1.1) of 7044d4c for the bank, f0a1832 for the rest
+and c91c2c6 for its hand-off views (`runs/index.rst`).
 
 Closed:
 
+* Release 1.1 (run 48, above): the bank, the ECO bank, the top and the
+  ECO top built in one clean folder, each ending its recorded sign-off
+  with SIGNOFF PASS, and `signoff run --release` passing on all four in
+  the same folder. Its own checks on the closed
+  top pass: flat timing across the hierarchy (setup +9.79 ps at SS, hold
+  +5.03 ps at FF, both modes), clock arrival (banks +4.9 to +6.1 ps at
+  SS and +8.7 to +9.5 ps at FF from the top's mean, farthest register
+  34.5 ps from the mean), IR sum 2.106% (VDD), channels 4.896 to 5.040
+  um, hold buffers 1.92% of the top's cell area, SLVT 20.53%, and the
+  scan shift through the top with the banks joined (5 chains, 39,917
+  flops) and through the bank (4 chains, 4,225 flops).
 * The bank partition `umq_bank`, built from the committed files (`make
   bank-final`, then `make bank-close`, runs 25 and 26), ends its whole
   `signoff run` with **SIGNOFF PASS umq_bank: 28 passed** (setup +9.96 ps,
@@ -188,91 +208,115 @@ gives each run's commit.
 | 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
 | 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
 | A scan holds its bank at most 70 cycles | 70 | same run |
-| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 98.9% | top: run 31 sign-off |
+| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 99.2% | top: run 48 sign-off |
 | Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95%: survivor 6 proved equivalent (`make mutant-proof`), 100 argued | top: function sign-off at 0ddd2de's RTL and bench, proof at b8d6117 |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
 | Partition utilization 50% at start | 49.3% of the bank's core outside its SRAMs, at its floorplan (`make check-floorplan`, which holds it to 45% to 55%) | run 46 |
-| Setup and hold at SS and FF with parasitics, both modes | bank: setup +9.96 ps, hold +0.29 ps; ECO bank: +5.72 ps, +0.15 ps; top: setup +6.74 ps, hold +10.03 ps (run 42: -8.25 ps; run 31: -61.1 ps, -4.05 ps) | runs 26, 32, 43 (sign-off) |
-| Slew, capacitance, fanout, DRC, LVS, power grid | bank and ECO bank pass; top: electrical passes at every corner (runs 39 to 43), DRC, LVS, routing and grid as below | runs 26, 32, 43 |
-| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.11% (`make ir-sum`) | runs 26, 36 |
-| Power at the workload | bank 32.33 mW; top 273.5 mW, 258.7 mW of it in the banks (SRAMs from their Liberty) | runs 26, 38 |
+| Setup and hold at SS and FF with parasitics, both modes | release 1.1 (run 48): bank setup +9.79 ps, hold +5.92 ps; ECO bank +10.57 ps, +6.19 ps; top +21.89 ps, +7.24 ps; ECO top +6.46 ps, +7.24 ps. Release 1.0: bank +9.96 ps, +0.29 ps; ECO bank +5.72 ps, +0.15 ps; top +6.74 ps, +10.03 ps | run 48; runs 26, 32, 43 (sign-off) |
+| Slew, capacitance, fanout, DRC, LVS, power grid | pass at both levels and in both revisions (electrical at every corner, DRC, LVS, routing, grid) | run 48 (sign-off); runs 26, 32, 43 |
+| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.106% (VDD), 2.021% (VSS) (`make ir-sum`) | run 48 (runs 26, 36 before) |
+| Power at the workload | bank 32.33 mW; top 273.43 mW, 258.67 mW of it in the banks (SRAMs from their Liberty) | run 48 (sign-off) |
 | M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
-| SLVT at most 28% of cells | bank 20.57%; top 20.31% | runs 26 and 43 (`make slvt-share`) |
-| Hold buffers under 8% of cell area | bank 3.41% (1,412 buffers, 144.1 um2); top 2.25% | runs 26 and 43 (`make hold-share`) |
+| SLVT at most 28% of cells | bank 20.55%; top 20.53% | run 48 (`make slvt-share`) |
+| Hold buffers under 8% of cell area | bank 3.46% (1,431 buffers, 146.0 um2); top 1.92% | run 48 (`make hold-share`) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
-| Top detailed route without violation | 0 after each closing round's route (run 33: 822 of the router's own markers) | runs 36 to 43 |
-| Clock arrival: banks' registers against the top's mean (now at most 15 ps, and every register 5 ps inside the window) | release 1.0: bank 0 +18.1 ps (SS), +15.3 ps (FF) after its clock buffer; the others -12.7 to -16.0 ps (SS); register spread within 49.9 ps of the mean, window 50 ps; fails the new bounds. Run 48's routed top before its closing rounds, mode func: banks -6.0 to -2.4 ps (SS), +4.3 to +6.6 ps (FF), farthest register 31.7 ps from the mean; closed top not yet measured | run 43, flat sessions; run 48, flat tables of the routed top |
-| Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 43 (`make channel-width`) |
-| Flat timing and IR sum across the levels | flat timing PASS: setup +9.96 ps at SS, hold +5.05 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.11% | runs 43, 36 |
-| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 26 (`make scan-shift`) |
-| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, SCAN PASS on the routed netlist | run 43 (`make top-scan-shift`) |
+| Top detailed route without violation | 0 after the route and after the first closing round's route; the second round's router ended with 111 markers of its own, where sign-off's DRC, LVS and routing checks pass and a fresh check by the router finds none of them (Open) | run 48 (runs 36 to 44 before: 0) |
+| Clock arrival: banks' registers against the top's mean (at most 15 ps, and every register 5 ps inside the window) | closed top: banks +4.9 to +6.1 ps (SS), +8.7 to +9.5 ps (FF); farthest register +30.7 ps (SS), -34.5 ps (FF) from the mean, window 50 ps: passes. Release 1.0: bank 0 +18.1 ps (SS) after its own clock buffer, the others -12.7 to -16.0 ps, one register 49.9 ps from the mean | run 48 (`make clock-skew`); run 43 |
+| Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 48 (`make channel-width`) |
+| Flat timing and IR sum across the levels | flat timing PASS: setup +9.79 ps at SS, hold +5.03 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.106% | run 48 |
+| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 48 (`make scan-shift`) |
+| Scan chains shift through the top and the banks | 5 chains, 39,917 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 48 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 826 s (14 min) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside the end of run 48's top route and its final stages (846 s at dc0b15c with the machine to itself) | CI at 70d90bd |
+| CI under 20 minutes | 1,169 s (19 min 29 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside release 1.1's two top-level `--release` runs on 12 threads; 826 s beside the end of run 48's top route, 846 s with the machine to itself | CI at c91c2c6 with these records; at 70d90bd; at dc0b15c |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 
 ## Open
 
-Each open item stands in `signoff/pending` with its figure or cause, and the
-run records in `runs/` say what failed. In short:
+`signoff/pending` holds no rows: no sign-off check is open. The items
+below are the project's own, and the run records in `runs/` say what
+failed. In short:
 
-* Release 1.1 is not cut (above). Release 1.0's top (run 43) cannot be
-  rebuilt bit for bit from its commit: it descends from run 31, whose
-  clock tree was built while the trunk's rule was double width and then
-  routed at the default width, and the committed trunk script builds the
-  tree for the default width (taps 306.1 ps in place of 274.6 ps at SS).
-* `make signoff` from a clean checkout takes over 7 h on this machine
-  along its longest chain (run 48, `runs/release.rst`): the bank to its
-  views 1 h 42 min, the top's detailed route alone 4 h 46 min (four
-  passes to 413 violations in 3 h 2 min at 12 threads, then passes on
-  guide tiles that run on one core, over 20 minutes each, and the last 2
-  violations cleared only in the twentieth pass), then the closing
-  rounds, the top's sign-off and the own checks. The flow keeps no
-  partial detailed route, so a stopped run repeats the route that it
-  was in.
+* Release 1.0's top (run 43) cannot be rebuilt bit for bit
+  from its commit: it descends from run 31, whose clock tree was built
+  while the trunk's rule was double width and then routed at the default
+  width, and the committed trunk script builds the tree for the default
+  width (taps 306.1 ps in place of 274.6 ps at SS).
+* Release 1.1's databases were built by one clean folder in three
+  stretches and at three commits (7044d4c for the bank, f0a1832 for the
+  rest, c91c2c6 for the hand-off views), not by one uninterrupted `make
+  signoff` of its commit; the files that build the databases are the
+  same at f0a1832 and c91c2c6 (`runs/release.rst`).
+* `make signoff` from a clean checkout takes over 13 h on this machine
+  along its longest chain, adding up run 48's parts (`runs/release.rst`):
+  the bank to its views 1 h 42 min, the top's detailed route alone 4 h
+  46 min (four passes to 413 violations in 3 h 2 min at 12 threads, then
+  passes on guide tiles that run on one core, over 20 minutes each, and
+  the last 2 violations cleared only in the twentieth pass), the two
+  closing rounds with their flat sessions and routes 1 h 41 min and 1 h
+  35 min, the top's sign-offs 1 h 46 min and the top's views about 1 h
+  40 min, before the top's synthesis, placement and tree. The
+  flow keeps no partial detailed route, so a stopped run repeats the
+  route that it was in.
+* The second closing round's route of run 48 stopped once on DRT-1231
+  (a pin without access, `u_select/key_held[412]`'s scan input), and its
+  second attempt, in the same session, ended every pass from its fifth
+  with 111 markers (55 shorts, the rest end-of-line and spacing, on M2 to
+  V4 across the spine) on which the passes did no work. The round ends
+  without looking at the router's count, so it went on. Sign-off's DRC,
+  LVS and routing checks pass that database, the written shapes of the
+  first short's two nets do not touch, and the router's own checker in
+  a fresh session finds on it the same markers as on the first round's
+  database (whose route ended at 0), none at those places
+  (`runs/release.rst`). The round should stop, or route again in a
+  session of its own, when its router ends with markers; that change
+  waits for a build that is not this release's.
+* The top's `hclk` pin sits one M5 track from two AHB pins in the packed
+  south channel, and its net has the clock tree's double spacing rule;
+  run 48's route cleared its last 2 markers there only in the last pass
+  that the flow allows. A free track on each side of it would take that
+  risk out; it changes the top's placement, and is not made
+  (`runs/release.rst`, `doc/integration.rst` section 9).
 * The graph's `eco-bank` step repeats both of the ECO bank's rounds
   (about 3 h 40 min on 2 threads) whenever it runs, since the rounds are
   phony targets of make and not files; a graph that goes on after a stop
   reruns them even when their databases are complete. Run 48's second
-  start set that stamp outside the graph instead (`runs/release.rst`).
-* The top with the scan inputs on the west edge and the bank clock trim
-  (runs 46 and 48) has been routed (run 48, 0 violations) but not yet
-  closed or signed off. Its route cleared its last 2 violations, at
-  `hclk`'s pin, only in the last pass that the flow allows: that pin sits
-  one M5 track from two other pins, and its net has the clock tree's
-  double spacing rule. A free track on each side of it would take that
-  risk out; it changes the top's placement, and is not made
-  (`runs/release.rst`). At global route the scan
-  inputs meet setup into bank 0 by +164 to +207 ps at SS and hold by
-  +13.9 to +40.5 ps at FF (`runs/top_scan_clock.rst`). On run 48's
-  routed top before its closing rounds, the clock arrival check's bounds
-  hold in mode func: banks -6.0 to -2.4 ps from the top's mean at SS and
-  +4.3 to +6.6 ps at FF, the farthest register 31.7 ps from the mean
-  against a window of 50 ps (`scripts/clock_skew.py` run outside the graph on the
-  graph's flat tables; `runs/release.rst`). On the closed top, after the
-  round's clock trim, it is not yet measured, nor are the shift
-  simulation and sign-off's scan checks.
-* The new round has run on the bank only (runs 45 and 47), not on the
-  top. Run 47's bank (26 hold buffers in its round, sign-off hold +5.92
-  ps) has had only the slack check; the bank of release 1.1 comes from
-  its clean run.
-* The top's early views (`make top-views`) and the comparison across the
-  bank pins at the top (`make top-hold-views TOP_HOLD_RESULTS=DIR`) have
-  not run on a routed top. The top's own flow reads the banks' late views
-  only, so its hold repair still needs the flat-timing delay cells of the
-  closing rounds. The late views' setup constraints leave out the bank's
-  internal derates, which is optimistic for setup; only hold was studied.
+  stretch set that stamp outside the graph instead (`runs/release.rst`).
+  The hand-off step likewise writes each level's three corners one
+  after another (about 1 h 40 min for the top); run 48 wrote the ECO
+  top's corners side by side before the graph's hand-off step read them.
+* Item 3 of the hold-safe views is not met inside the top: `make
+  top-hold-views` on run 48's closed top fails with 3,743 bank pins whose
+  hold reads more optimistic on the bank's late and early views than in
+  flat timing of both levels. All 1,168 bank outputs do so at both
+  corners (by 23.7 to 149.2 ps at SS and 20.0 to 96.4 ps at FF, the
+  largest at `u_bank1/report_key[3]`), and 498 of 2,784 inputs at SS and
+  909 at FF (by up to 47 ps). On the bank alone the same views are never
+  more optimistic than flat at any pin. The cause is not traced. The
+  session does apply the early view: with the late fast view given as
+  the early one (`make top-hold-views-fault`, which fails as it must),
+  the outputs read 16 ps more on average at FF. What the bank's clock
+  pin and output nets see inside the top against the early view's
+  conditions is the next thing to look at. Sign-off and the own flat-timing check time the
+  top flat, so the top's hold at sign-off does not rest on these views;
+  the top's own early views are written by timing that reads the bank's
+  views, so they may carry the same excess at outputs fed from the banks
+  (`runs/run48_top_hold_views.txt`, `runs/release.rst`).
+* The top's own flow reads the banks' late views only, so its hold
+  repair still needs the flat-timing delay cells of the closing rounds.
+  The late views' setup constraints leave out the bank's internal
+  derates, which is optimistic for setup; only hold was studied.
 * The bank's early views take about 40 minutes for three corners on one
   thread each (run 46), against about 3 minutes for the late views; in
   `make signoff` they are written beside the top's layout.
-* The top's views of release 1.0 are written from run 43 (`make top-views`,
-  read back: clk register mean arrival 453.2 ps at SS, 352.1 ps at TT,
-  294.3 ps at FF), and the ECO top's from its revision of run 43 (`make
-  top-eco-views`: 447.3, 347.4 and 290.1 ps).
+* The top's views of release 1.1 note a clk register mean arrival of
+  461.1 ps at SS, 358.8 ps at TT and 300.2 ps at FF (run 48); release
+  1.0's read 453.2, 352.1 and 294.3 ps (run 43), and its ECO top's
+  447.3, 347.4 and 290.1 ps.
 * Release 1.0's bank has its worst hold at sign-off of +0.29 ps at the
-  input port `ins_desc[39]` against its budget; the round on the flow
-  SDC (run 47) brings it to +5.92 ps.
+  input port `ins_desc[39]` against its budget; release 1.1's bank,
+  closed by the round on the flow SDC, reads +5.92 ps.
 * Both levels are larger than the plan's estimates: the bank has 28,695
   synthesized cells against 23,000, and the top about 32,000 placed cells
   against 14,000. FILTER_COUNTERS is at 96, the low end of its range, for
