@@ -222,7 +222,10 @@ foreach slew $slews {
   dict for {key flat} [dict filter $holds key [list * * * * $slew]] {
     lassign $key pin clock edge rf
     set read ""
-    foreach end [find_timing_paths -path_delay min -${rf}_from [get_ports $pin] -group_path_count 10] {
+    # As for the outputs: an input that registers of two clocks capture
+    # has a constraint for each, and one path per endpoint shows only one
+    foreach end [find_timing_paths -path_delay min -${rf}_from [get_ports $pin] -group_path_count 10 \
+                   -endpoint_path_count 10] {
       if {[get_name [get_property $end endpoint_clock]] ne $clock} {
         continue
       }
