@@ -521,9 +521,9 @@ same session, as it is written to. The second attempt ran 892, 216, 222,
 time at all (0 s of processor time), so the router no longer worked on
 them. The round ends with no look at the router's count, so it wrote its
 database, fill and GDS with the router's report
-(``6_eco_route_drc.rpt``) listing 111 markers: 70 on M2, 20 on M3 and
-the rest on V2 to V4, 55 of them shorts, spread over the spine between x
-= 78 and 431 um. The route took 71 min in all.
+(``6_eco_route_drc.rpt``) listing 111 markers: 86 on M2, 20 on M3, 2 on
+M4 and 3 on vias V2 to V4, 55 of them shorts, spread over the spine
+between x = 78 and 442 um. The route took 71 min in all.
 
 The markers were looked at outside the graph, beside it:
 

@@ -234,9 +234,10 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 
 ## Open
 
-`signoff/pending` holds no rows: no sign-off check is open. The items
-below are the project's own, and the run records in `runs/` say what
-failed. In short:
+`signoff/pending` holds one row: the hold comparison across the bank
+pins inside the top (`make top-hold-views`), an own check that fails on
+release 1.1; no check of `signoff` is open. The run records in `runs/`
+say what failed. In short:
 
 * Release 1.0's top (run 43) cannot be rebuilt bit for bit
   from its commit: it descends from run 31, whose clock tree was built
