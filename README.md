@@ -227,7 +227,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 48 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 48 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 1,169 s (19 min 29 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside release 1.1's two top-level `--release` runs on 12 threads; 826 s beside the end of run 48's top route, 846 s with the machine to itself | CI at c91c2c6 with these records; at 70d90bd; at dc0b15c |
+| CI under 20 minutes | 932 s (15 min 32 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself; 1,169 s beside release 1.1's two top-level `--release` runs (c91c2c6 with its records) | CI at 516b8fb |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
