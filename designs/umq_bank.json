@@ -41,7 +41,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_bank0",
     "plusargs": ["+test=workload", "+test=order", "+test=window", "+test=resets", "+test=ahb",
-                 "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases"]
+                 "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases",
+                 "+test=rows"]
   },
   "spec": "doc/specification.rst",
   "model": "model/umq_ref_pkg.sv",

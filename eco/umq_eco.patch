@@ -11,7 +11,7 @@
    logic                 scan_key_clock;
    logic                 removal_valid;
    logic [ENTRY_W-1:0]   removal_entry;
-@@ -177,7 +178,7 @@
+@@ -179,7 +180,7 @@
      removal_cs_index_b  <= remove_cs_index_b;
    end
  
@@ -20,7 +20,7 @@
    assign test_enable = scan_en | test_mode;
  
    umq_clock_gate u_scan_key_gate (
-@@ -188,8 +189,9 @@
+@@ -190,8 +191,9 @@
    );
  
    always_ff @(posedge scan_key_clock) begin
@@ -32,7 +32,7 @@
    end
  
    // Chains are stitched after synthesis
-@@ -305,6 +307,7 @@
+@@ -309,6 +311,7 @@
      .reset               (reset),
      .scan_command        (scan_command),
      .scan_key            (scan_key),
@@ -50,7 +50,7 @@
    input  logic [KEY_W-1:4]            scan_mask,
    input  logic                        scan_ending,
  
-@@ -118,6 +119,8 @@
+@@ -120,6 +121,8 @@
    logic [SLOTS-1:0]     compare_mask;
    logic                 compare_enable;
    logic [SLOTS-1:0][KEY_W-1:4] lane_keys;
@@ -59,7 +59,7 @@
    logic [SLOTS-1:0]     lane_match;
    logic [SLOTS-1:0]     match_pick;
    logic [SLOT_W-1:0]    match_slot;
-@@ -242,10 +245,13 @@
+@@ -245,10 +248,13 @@
    assign stage_load   = fetch_valid;
    assign stage_select = fetch_staging;
  
@@ -92,15 +92,16 @@
    "model": "model/umq_ref_pkg.sv",
 --- a/designs/umq_bank.json
 +++ b/designs/umq_bank.json
-@@ -40,8 +40,9 @@
+@@ -40,9 +40,9 @@
      "seconds": 40,
      "timescale": "1ns/1ps",
      "instance": "dut.u_bank0",
 -    "plusargs": ["+test=workload", "+test=order", "+test=window", "+test=resets", "+test=ahb",
--                 "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases"]
+-                 "+test=backpressure", "+test=capacity", "+test=rebuild", "+test=flagged_burst", "+test=cases",
+-                 "+test=rows"]
 +    "plusargs": ["+test=workload +eco", "+test=order +eco", "+test=window +eco", "+test=resets +eco", "+test=ahb +eco",
 +                 "+test=backpressure +eco", "+test=capacity +eco", "+test=rebuild +eco", "+test=flagged_burst +eco",
-+                 "+test=cases +eco", "+test=class +eco"]
++                 "+test=cases +eco", "+test=rows +eco", "+test=class +eco"]
    },
    "spec": "doc/specification.rst",
    "model": "model/umq_ref_pkg.sv",

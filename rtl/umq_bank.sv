@@ -124,6 +124,8 @@ module umq_bank
   logic                 removal_counted;
   logic                 rebuild_start;
   logic                 rebuild_done;
+  logic                 rebuild_active;
+  logic                 rebuild_due;
   logic [KEY_W-1:4]     rehash_key;
   logic [IW-1:0]        rehash_cst_index_a;
   logic [IW-1:0]        rehash_cst_index_b;
@@ -300,6 +302,8 @@ module umq_bank
   // --------------------------------------------------------------------------
   // Scan and rebuild
   // --------------------------------------------------------------------------
+  assign rebuilding = rebuild_active | rebuild_due;
+
   umq_scan u_scan (
     .clk                 (clk),
     .reset               (reset),
@@ -338,8 +342,10 @@ module umq_bank
     .removal_counted     (removal_counted),
     .insert_valid        (insert_valid),
     .lost                (cst_lost | cs_lost),
+    .test_enable         (test_enable),
     .rebuild_start       (rebuild_start),
-    .rebuilding          (rebuilding),
+    .rebuilding          (rebuild_active),
+    .rebuild_due         (rebuild_due),
     .rebuild_done        (rebuild_done),
     .rehash_key          (rehash_key),
     .rehash_cst_index_a  (rehash_cst_index_a),

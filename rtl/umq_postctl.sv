@@ -149,6 +149,7 @@ module umq_postctl
   logic [1:0]                              result_index;
   logic [1:0]                              flag_index;
   logic                                    result_fits;
+  logic                                    answer_waiting;
   logic                                    flag_fits;
 
   // Window guard
@@ -445,7 +446,8 @@ module umq_postctl
   // up ahead of later misses. A miss then reached the port as late as ten
   // cycles after its post while res_ready stayed high, and with the limit
   // it takes at most seven.
-  assign answer_write = (phase == PHASE_SELECT) & (result_count <= RESULT_COUNT_W'(ANSWER_QUEUE_LIMIT));
+  assign answer_write   = (phase == PHASE_SELECT) & (result_count <= RESULT_COUNT_W'(ANSWER_QUEUE_LIMIT));
+  assign answer_waiting = (phase == PHASE_SELECT) & ~answer_write;
 
   // Room for the next post
   // Each comparison is prepared from registers for every shift of the
@@ -474,7 +476,9 @@ module umq_postctl
     end
   end
 
-  assign post_room = result_fits & flag_fits;
+  // A waiting answer stops admission, since posts taken at the rate that the
+  // port drains would otherwise keep the queue above the answer's limit.
+  assign post_room = result_fits & flag_fits & ~answer_waiting;
 
   // ==========================================================================
   // Sequence window guard

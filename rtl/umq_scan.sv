@@ -56,8 +56,10 @@ module umq_scan
   // Rebuild
   input  logic                        insert_valid,
   input  logic                        lost,
+  input  logic                        test_enable,
   output logic                        rebuild_start,
   output logic                        rebuilding,
+  output logic                        rebuild_due,
   output logic                        rebuild_done,
   output logic [KEY_W-1:4]            rehash_key,
   input  logic [IW-1:0]               rehash_cst_index_a,
@@ -141,6 +143,7 @@ module umq_scan
   logic                 lost_pulse;
   logic [LOST_W-1:0]    lost_count;
   logic                 marked;
+  logic                 test_marked;
   logic [ROW_W-1:0]     removal_row;
   logic [SLOT_W-1:0]    removal_slot;
 
@@ -271,7 +274,7 @@ module umq_scan
   // Lost decrements and rebuild mark
   // --------------------------------------------------------------------------
   assign marked        = lost_count == LOST_W'(REBUILD_LOSSES);
-  assign rebuild_start = marked & ~rebuilding & ~pause & ~write_waiting;
+  assign rebuild_start = (marked | test_marked) & ~test_enable & ~rebuilding & ~pause & ~write_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -286,6 +289,21 @@ module umq_scan
       end
     end
   end
+
+  // Test mode overwrites the staged keys but not the counts of the keys that
+  // were inserted, so the filters are rebuilt on the keys as they read after
+  // it. Until the rebuild starts the bank flags every post.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      test_marked <= 1'b0;
+    end else if (rebuild_start || !live_any) begin
+      test_marked <= 1'b0;
+    end else if (test_enable) begin
+      test_marked <= 1'b1;
+    end
+  end
+
+  assign rebuild_due = test_marked & ~test_enable;
 
   // --------------------------------------------------------------------------
   // Rebuild walk: head to rebuild tail, one live slot a cycle

@@ -242,6 +242,16 @@ module umq_tb;
   // Posts taken in test mode are misses that remove nothing
   bit               capture_posts       = 0;
 
+  // One post followed from acceptance to answer, by key
+  logic [KEY_W-1:0] watch_key           = '0;
+  bit               watch_armed         = 0;
+  int               watch_tag           = -1;
+  longint           watch_accepted      = -1;
+  longint           watch_answered      = -1;
+
+  // res_ready high in even cycles only
+  bit               res_alternate       = 0;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -354,6 +364,11 @@ module umq_tb;
       probe_accepted = cycle;
       probe_valid    = -1;
     end
+    if (watch_armed && post_key == watch_key && post_mask == MASK_EXACT) begin
+      watch_armed    = 0;
+      watch_tag      = tag;
+      watch_accepted = cycle;
+    end
   endfunction
 
   function automatic void take_answer();
@@ -409,6 +424,10 @@ module umq_tb;
     end
     if (res_hit && !wrong) begin
       count_hit++;
+    end
+    if (tag == watch_tag) begin
+      watch_tag      = -1;
+      watch_answered = cycle;
     end
     model.answered(tag, cycle);
     pending[tag].busy = 0;
@@ -604,6 +623,8 @@ module umq_tb;
     if (res_stall > 0) begin
       res_stall--;
       ready = 0;
+    end else if (res_alternate) begin
+      ready = cycle[0] == 1'b0;
     end else begin
       ready = res_percent >= 100 ? 1'b1 : rng.chance(res_percent);
     end
@@ -1745,6 +1766,87 @@ module umq_tb;
     push_post(any_key, MASK_ALL);
     drain("test mode entries in mode func");
     check_statistics("test mode");
+    test_mode_staged_key();
+  endtask
+
+  // Test mode overwrites a staged key with ins_key. Removing that entry must
+  // leave every entry of a written row findable through the filters, here V,
+  // whose only count on one cs counter the overwritten key shares.
+  task automatic test_mode_staged_key();
+    logic [KEY_W-1:0] keys[$];
+    logic [KEY_W-1:0] staged_key;
+    logic [KEY_W-1:0] written_key;
+    logic [KEY_W-1:0] test_key;
+    indices_t         index;
+    int               cs_count[FILTER_COUNTERS];
+    int               chosen;
+
+    // row 0 written in every bank, then two removals and an insert in bank 0
+    restart_core();
+    res_percent = 100;
+    for (int i = 0; i < NUM_BANKS * SLOTS; i++) begin
+      keys.push_back(wide_key());
+      push_insert(keys[i]);
+    end
+    drain("staged key preload");
+    push_post(keys[0], MASK_EXACT);
+    push_post(keys[NUM_BANKS], MASK_EXACT);
+    drain("staged key removals");
+    staged_key = wide_key();
+    push_insert(staged_key);
+    drain("staged key insert");
+
+    // an entry of bank 0's written row alone on one of its cs counters
+    foreach (cs_count[i]) begin
+      cs_count[i] = 0;
+    end
+    for (int i = 2 * NUM_BANKS; i < NUM_BANKS * SLOTS; i += NUM_BANKS) begin
+      index = indices_of(keys[i]);
+      cs_count[index.cs_a]++;
+      if (index.cs_b != index.cs_a) begin
+        cs_count[index.cs_b]++;
+      end
+    end
+    index = indices_of(staged_key);
+    cs_count[index.cs_a]++;
+    if (index.cs_b != index.cs_a) begin
+      cs_count[index.cs_b]++;
+    end
+    chosen = -1;
+    for (int i = 2 * NUM_BANKS; i < NUM_BANKS * SLOTS && chosen < 0; i += NUM_BANKS) begin
+      index = indices_of(keys[i]);
+      if (cs_count[index.cs_a] == 1 || cs_count[index.cs_b] == 1) begin
+        chosen = i;
+      end
+    end
+    if (chosen < 0) begin
+      fail("staged key: no entry of bank 0 alone on a cs counter");
+      return;
+    end
+    written_key = keys[chosen];
+    test_key    = {written_key[63:28], written_key[27:4] ^ 24'h5A5A5A, written_key[3:0]};
+
+    // test mode with ins_key held at the written entry's context and source
+    @(negedge clk);
+    ins_key   = test_key;
+    test_mode = 1'b1;
+    wait_cycles(150);
+    @(negedge clk);
+    test_mode = 1'b0;
+    foreach (model.live[i]) begin
+      if (model.live[i].key == staged_key) begin
+        model.live[i].key = test_key;
+      end
+    end
+    model.count_key(staged_key, -1);
+    model.count_key(test_key, 1);
+    wait_cycles(20);
+
+    // the staged entry now reads as the test key; the written entry stays findable
+    push_post(test_key, 64'hFFFF_0000_0000_0000);
+    drain("staged key, post of the test key");
+    push_post(written_key, MASK_TAG);
+    drain("staged key, post of the written entry through the cs filter");
   endtask
 
   task automatic run_resets();
@@ -2056,6 +2158,53 @@ module umq_tb;
     end
     watch_post_rate = 0;
     drain("post rate");
+    flagged_behind_misses();
+  endtask
+
+  // A hit posted into a stream of misses while res_ready is high every other
+  // cycle: the answer leaves once the queue drains to its limit
+  task automatic flagged_behind_misses();
+    logic [KEY_W-1:0] keys[$];
+    longint           count_then;
+    int               waited;
+
+    restart_core();
+    for (int n = 0; n < NUM_BANKS; n++) begin
+      keys.push_back(make_key(16'h2000, 20'h40000 + 20'(7 * n), 24'h600000 + 24'(13 * n), 4'h0));
+      push_insert(keys[n]);
+    end
+    drain("one entry in each bank");
+    wait_cycles(20);
+
+    res_alternate  = 1;
+    watch_answered = -1;
+    count_then     = count_post;
+    for (int step = 0; step < 3300; step++) begin
+      @(negedge clk);
+      if (step == 300) begin
+        watch_key   = keys[3];
+        watch_armed = 1;
+        push_post(keys[3], MASK_EXACT);
+      end else if (post_queue.size() < 2) begin
+        push_post(unflagged_key(), MASK_EXACT);
+      end
+    end
+    if (watch_accepted < 0 || watch_armed) begin
+      fail("flagged post behind misses: never accepted");
+    end else if (watch_answered < 0) begin
+      fail($sformatf("flagged post behind misses, accepted in cycle %0d: unanswered after %0d cycles, %0d later posts taken",
+                     watch_accepted, cycle - watch_accepted, count_post - count_then));
+    end else if (watch_answered - watch_accepted > longint'(FLAGGED_WAIT_LIMIT)) begin
+      fail($sformatf("flagged post behind misses answered after %0d cycles, limit %0d",
+                     watch_answered - watch_accepted, FLAGGED_WAIT_LIMIT));
+    end else begin
+      note($sformatf("flagged post behind misses answered after %0d cycles", watch_answered - watch_accepted));
+    end
+    if (count_post - count_then < 1400) begin
+      fail($sformatf("%0d posts taken in 3,300 cycles at half the answer rate", count_post - count_then));
+    end
+    res_alternate = 0;
+    drain("flagged post behind misses");
   endtask
 
   // Bursts of flagged posts at one per cycle

@@ -31,6 +31,10 @@ package umq_tb_pkg;
   localparam int STATUS_SNAP_BUSY    = 5;
   localparam int STATUS_INSERT_STALL = 6;
 
+  // Flagged post to answer behind misses at half the answer rate: a one-row
+  // scan, then eight answers taken at the port before its place
+  localparam int FLAGGED_WAIT_LIMIT = 40;
+
   localparam logic [31:0] ID_VALUE   = 32'h554D_5100;
   localparam logic [31:0] CTRL_RESET = 32'h0000_0003;
 
