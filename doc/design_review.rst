@@ -102,8 +102,8 @@ D1    high      Only one bank held two credits; ins_ready, a flop, stayed   ins_
 D2    medium    The rebuild stopped flagging posts one cycle before its     The rebuild ends in the cycle after its last increment is       rebuild; cases
                 last increment was written, and a post missed that entry.   written (specification 4.4).
 D3    medium    With one write port and misses first, a stream of misses    Two write ports, misses ahead; a flagged answer is written       backpressure; flagged_burst; cases
-                starved a flagged answer; with two ports and no limit,      only while the queue has room for every post in flight
-                the queue overflowed.                                       (specification 6.2).
+                starved a flagged answer; with two ports and no limit,      only while the queue holds at most one answer, and
+                the queue overflowed.                                       post_ready is low while it waits (specification 6.2).
 D4    medium    A busy source kept its cs counters at 7 while its entries   A held bit per counter: a counter that a rebuild left at 7       rebuild
                 were replaced; every eight removals marked a rebuild.       no longer counts lost decrements (specification 4.4).
 D5    medium    Entries leaving out of order left one live entry in every   No compaction: the minimum capacity, 504 entries, is stated,     capacity; rows
@@ -112,7 +112,8 @@ D5    medium    Entries leaving out of order left one live entry in every   No c
 D6    medium    After CTRL = 0 and a core reset, the core ran with the      The core's copy of CTRL resets to 0 and the streams wait for    resets
                 default controls until the handshake delivered CTRL.        the register's value (specification 2.2).
 D7    low       A core reset cleared the snapshot registers while an AHB    Snapshot registers are not reset by the core; the hclk side     resets
-                read of them was in its data phase.                         reads 0 until the next snapshot (specification 6.3).
+                read of them was in its data phase.                         reads 0 until a snapshot started after the reset
+                                                                            completes (specification 6.3).
 D8    low       After a fabric reset a fixed three-cycle wait had no        A handshake starts only once the core's acknowledge is seen      ahb
                 margin against a late acknowledge.                          low (interface section 4).
 D9    low       The bank's port rules read as forbidding inserts during a   Reworded: only scan and removal commands wait for the report    RTL assertions in umq_postctl

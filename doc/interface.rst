@@ -32,12 +32,12 @@ post_tag                in     8      returned on res_tag
 res_valid               out    1      answer offered
 res_ready               in     1      answer taken when both are high at a clk edge
 res_hit                 out    1      1: the fields below are the removed entry's
-res_tag                 out    8      the post's post_tag
+res_tag                 out    8      the post's post_tag, arbitrary for a flagged post in test mode (section 5.2)
 res_key                 out    64     entry key on a hit, 0 on a miss
 res_desc                out    48     entry descriptor on a hit, 0 on a miss
 res_seq                 out    16     entry sequence on a hit, 0 on a miss
 ahb_hsel                in     1      AHB-Lite select
-ahb_haddr               in     12     byte address
+ahb_haddr               in     12     byte address; bits 1:0 are ignored on reads and writes (0x005 addresses CTRL)
 ahb_htrans              in     2      transfer type; NONSEQ and SEQ start a transfer
 ahb_hwrite              in     1      1 for a write
 ahb_hsize               in     3      ignored; every access is a word access
@@ -84,15 +84,18 @@ Otherwise the block takes one insert per cycle.
 ---------------------
 
 Every accepted post gets exactly one answer. ``post_ready`` is low while the
-core is in reset or ``CTRL.POST_EN`` is 0, or while the flagged-post queue
-or the result queue could not take every post already accepted. The result
+core is in reset or ``CTRL.POST_EN`` is 0, while the flagged-post queue or
+the result queue could not take every post already accepted, or while a
+flagged answer waits for the result queue to hold at most one answer, and
+high otherwise. The result
 queue holds nine answers. ``post_ready`` takes account of ``res_ready`` one
 cycle late, so a place that an answer frees at a clk edge can raise
 ``post_ready`` at the following edge at the earliest (specification,
 section 6.2). A post that
 no bank flags is answered as a miss with ``res_valid`` high in the sixth
 cycle after its acceptance when no earlier answer waits, and within eight
-cycles while ``res_ready`` is high. Flagged posts
+cycles when ``res_ready`` has been high in every cycle from eight cycles
+before its acceptance. Flagged posts
 are answered in acceptance order among themselves, and may be overtaken by
 later unflagged posts.
 
@@ -139,7 +142,7 @@ snapshot.
 Offset   Name           Access  Reset        Fields
 =======  =============  ======  ===========  =========================================================
 0x000    ID             RO      0x554D5100   block identifier
-0x004    CTRL           RW      0x00000003   [0] INSERT_EN, [1] POST_EN, [2] FILTER_BYPASS
+0x004    CTRL           RW      0x00000003   [0] INSERT_EN, [1] POST_EN, [2] FILTER_BYPASS, [31:3] read 0
 0x008    STATUS         RO      --           [0] CORE_RESET, [1] WINDOW_STALL, [2] SEQ_ERROR, [3] REBUILDING, [4] CTRL_BUSY, [5] SNAP_BUSY, [6] INSERT_STALL
 0x00C    SNAPSHOT       WO      --           a write of any value takes a snapshot of the statistics
 0x010    INSERT_COUNT   RO      0 (snap)     inserts accepted since the core reset, modulo 2^32
@@ -158,22 +161,29 @@ CORE_RESET     the core is in reset; statistics read 0
 WINDOW_STALL   the sequence window guard holds ``ins_ready`` low
 SEQ_ERROR      an accepted insert broke the sequence rule; cleared by a core reset
 REBUILDING     some bank is rebuilding its filters
-CTRL_BUSY      a CTRL value is on its way to the core
+CTRL_BUSY      a CTRL value is on its way to the core, also from a core reset until CTRL has reached the core again
 SNAP_BUSY      a snapshot is being taken; the statistics registers may change
 INSERT_STALL   no bank can take an insert; drain with a post whose mask is all ones (class zero in the ECO revision)
 =============  ===========================================================================
 
-CTRL reaches the core through a handshake, within 12 hclk cycles when clk
-runs. The core's copy of CTRL resets to zero with the core, so after a core
-reset both ready outputs stay low until the register's value arrives again,
-within about 10 hclk cycles of the reset's end. A fabric reset, like a core
-reset, makes the statistics read 0 until the next snapshot completes. A snapshot completes within 6 hclk cycles from an idle handshake and
-within 15 when an earlier snapshot is still in flight. Software writes
-SNAPSHOT, waits for ``SNAP_BUSY`` to clear, then reads the statistics, which
-read 0 while ``SNAP_BUSY`` is set, and from a core reset until the next
-snapshot completes. After a fabric reset no handshake starts until the
-core's acknowledge of any earlier request has been seen low, which needs
-clk running, and ``SNAP_BUSY`` stays set meanwhile.
+A value written to CTRL reaches the core through a handshake while clk
+runs, within 12 hclk cycles of the write's data phase, also when the
+handshake of an earlier CTRL write is still in flight. The core's copy of
+CTRL resets to zero with the core, so after a core reset both ready outputs
+stay low until the register's value arrives again, within about 10 hclk
+cycles of the reset's end.
+
+A snapshot completes within 6 hclk cycles from an idle handshake and within
+15 when an earlier snapshot is still in flight. Software writes SNAPSHOT,
+waits for ``SNAP_BUSY`` to clear, then reads the statistics. They read 0
+while ``SNAP_BUSY`` is set, and after a core or fabric reset until a
+snapshot started after the reset completes. Each count moves within two clk
+cycles of its event. An insert or post counts at its acceptance, a flagged
+post in its cycle 5 and a hit when its answer is taken at the result port.
+A live entry counts from its insert's acceptance until its removal command
+leaves the top. After a fabric reset no handshake starts until the core's
+acknowledge of any earlier request has been seen low, which needs clk
+running, and ``SNAP_BUSY`` stays set meanwhile.
 
 5 Test ports
 ============
@@ -197,20 +207,28 @@ register behind a gate loads at each clk edge and keeps no value from one
 cycle to the next. In each bank these are the staging row, the data
 registers of the key and descriptor SRAMs and the scan key. At the top
 they are the flagged-post queue, the scan port register and the result
-buffer. The block does not match in this mode. Keys in the staging rows
-are lost, and entries in rows already written to the key SRAMs are kept.
+buffer. The block does not match in this mode.
 
-Test mode is entered with the block idle and all answers taken. Posts in
-test mode are accepted at least 80 cycles apart, and the block returns to
-mode func no sooner than 80 cycles after the last of them. With
-``res_ready`` high each such post is answered as the following table
-gives, and it removes no entry.
+Test mode is entered only with the block idle, that is with no insert or
+post in flight, every answer taken and ``STATUS.REBUILDING`` clear. No
+insert is offered in test mode. Posts in test mode are accepted at least 80
+cycles apart, and the block returns to mode func no sooner than 80 cycles
+after the last of them. With ``res_ready`` high each such post is answered
+as the following table gives, and it removes no entry.
 
 ==================  =================================================================
 Post                Answer
 ==================  =================================================================
 no bank flags it    a miss, ``res_valid`` high in the sixth cycle after its
                     acceptance, as in mode func
-some bank flags it  a miss, ``res_valid`` high in the tenth cycle after its
-                    acceptance, whatever the banks' scans find
+some bank flags it  a miss with an arbitrary ``res_tag``, ``res_valid`` high in the
+                    tenth cycle after its acceptance, whatever the banks' scans find
 ==================  =================================================================
+
+After test mode, entries in rows already written to the key SRAMs are kept.
+Keys in the staging rows are lost, and an entry whose staged key was lost is
+read, matched and removed as whatever key its slot then holds. Each bank
+that holds a live entry rebuilds its filters on the keys as they then read
+(specification, section 4.4). ``STATUS.REBUILDING`` is set from the end of
+test mode until those rebuilds end, and meanwhile every bank that holds a
+live entry flags every post.

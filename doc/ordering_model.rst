@@ -285,13 +285,10 @@ Step   Event
 
 At full size the same happens with ``res_ready`` low once nine misses are
 queued or in flight and a flagged answer arrives. The model keeps a place
-for every post in flight and passes. The following text is proposed for
-section 6.2, after step 4:
-
-    A flagged post's answer, and its removal command, wait while the result
-    queue has no free place beyond one for every post between acceptance
-    and its cycle 5. The result queue takes a miss and a flagged answer in
-    the same cycle, so a stream of misses never holds a flagged answer back.
+for every post in flight and passes. The RTL writes a flagged answer only
+while the result queue holds at most one answer, and holds ``post_ready``
+low while such an answer waits (specification, section 6.2). The models do
+not include that admission rule.
 
 5.3 Rules confirmed by removing them
 ------------------------------------

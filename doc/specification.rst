@@ -73,8 +73,9 @@ such an error the answer order is undefined.
 
 A post that no bank flags (section 4.3) is a certain miss. It is answered
 in the sixth cycle after the cycle in which it was accepted when no earlier
-answer waits in the result queue, and within eight cycles while
-``res_ready`` is high, ahead of any post still being scanned. Flagged posts are
+answer waits in the result queue, and within eight cycles when
+``res_ready`` has been high in every cycle from eight cycles before its
+acceptance, ahead of any post still being scanned. Flagged posts are
 answered in acceptance order among themselves. The NIC restores post order
 from ``res_tag``, which returns the post's ``post_tag``. Answering an
 unflagged post early is safe, because a removal can never create a match.
@@ -253,10 +254,10 @@ Each counter is 3 bits wide. An insert adds one at each of its two indices
 in both filters, and a removal subtracts one. When both indices of a hash
 pair are equal the counter moves by one. A counter that reaches 7 is
 saturated and is held at 7, since its true count is then unknown. A
-decrement that meets a saturated counter is lost, and the bank counts it
-(section 4.4). A decrement never takes a counter below 0. When a bank
-holds no live entry, its counters, their held bits and its lost count are
-cleared; an insert landing in that cycle still counts.
+decrement that meets a saturated counter is lost, and the bank counts the
+removal (section 4.4). A decrement never takes a counter below 0. When a
+bank holds no live entry, its counters, their held bits and its lost count
+are cleared; an insert landing in that cycle still counts.
 
 4.3 Filter choice and flags
 ---------------------------
@@ -284,27 +285,34 @@ A saturated counter can only fall again when the bank empties or its
 filters are rebuilt. Each counter has a held bit, set when a rebuild ends
 with the counter at 7 and cleared with the counter. A lost decrement counts
 towards a rebuild only when it meets a saturated counter whose held bit is
-clear. A bank marks its filters for a rebuild when its lost count reaches 8
-such removals, in either filter. Saturation alone does not mark a rebuild,
-and a counter that the last rebuild left at 7 can no longer mark one, so a
-bank whose live entries keep a counter at 7, even while they are replaced,
-does not rebuild over and over. Such a counter stays at 7 until the bank
-empties, which can only flag falsely.
+clear. The lost count rises by one for each removal that loses such a
+decrement in either filter, however many it loses. A bank marks its filters
+for a rebuild when its lost count reaches 8. Saturation alone does not mark
+a rebuild, and a counter that the last rebuild left at 7 can no longer mark
+one, so a bank whose live entries keep a counter at 7, even while they are
+replaced, does not rebuild over and over. Such a counter stays at 7 until
+the bank empties, which can only flag falsely.
 
-A marked bank starts the rebuild between scans, once no row write waits.
-In the first cycle it clears both filters and the lost count (an insert
-landing in that cycle still counts), records the rebuild tail (the fill
-row and its slot count) and marks every row in the list as not yet
-counted. It then walks the list from the head to the rebuild tail, reads
-each row, and for each live slot, one per cycle, hashes the key in its own
-hash unit (``u_rehash``) and adds one at each index of both filters. In
-the rebuild tail row only the slots filled before the rebuild started are
-counted, because later inserts count for themselves. A scan command stops
-the walk, and the walk resumes at the same slot when the scan ends. The
-rebuild ends in the cycle in which the increment of the last key counted by
-the walk is applied to the counters. Until then, also after the walk has
-passed the rebuild tail, the bank flags every post, and rows are not
-returned to the pool.
+A bank that holds a live entry also marks its filters for a rebuild while
+test mode is on (Gilding-UMQ Interface, section 5.2). A mark is dropped
+when the bank holds no live entry. A bank marked in test mode flags every
+post and holds ``rebuilding`` high from the end of test mode until its
+rebuild ends.
+
+A marked bank starts the rebuild between scans, once test mode has ended
+and no row write waits. In the first cycle it clears both filters and the
+lost count (an insert landing in that cycle still counts), records the
+rebuild tail (the fill row and its slot count) and marks every row in the
+list as not yet counted. It then walks the list from the head to the
+rebuild tail, reads each row, and for each live slot, one per cycle, hashes
+the key in its own hash unit (``u_rehash``) and adds one at each index of
+both filters. In the rebuild tail row only the slots filled before the
+rebuild started are counted, because later inserts count for themselves. A
+scan command stops the walk, and the walk resumes at the same slot when the
+scan ends. The rebuild ends in the cycle in which the increment of the last
+key counted by the walk is applied to the counters. Until then, also after
+the walk has passed the rebuild tail, the bank flags every post, and rows
+are not returned to the pool.
 
 A removal during a rebuild subtracts one only if its entry was already
 counted: its row is marked counted, or it is the row being walked and its
@@ -503,11 +511,10 @@ queue is served as follows.
 1. A scan command goes to every bank that flagged it.
 2. The top waits for a report from each of those banks.
 3. The selector picks the oldest hit by sequence, over two cycles.
-4. The answer is written to the result queue. A flagged answer waits while
-   the result queue has no free place beyond one for every post between
-   acceptance and its cycle 5. The result queue takes a miss and a flagged
-   answer in the same cycle, so a stream of misses never holds a flagged
-   answer back for long.
+4. The answer is written to the result queue once the queue holds at most
+   one answer at the start of a cycle. While the answer waits,
+   ``post_ready`` is low, so the queue drains to that limit after at most
+   eight answers have been taken at the result port.
 5. For a hit, the entry's key, entry number and bank are registered in the
    removal stage, and in the next cycle a removal command with the hashes
    of that key goes to the bank that holds it.
@@ -545,7 +552,10 @@ is written ahead of a flagged answer of the same cycle, so a miss is always
 on the result port in cycle 6 when the queue was empty. A flagged answer is
 written only while the queue holds at most one answer at the start of the
 cycle, so every post between acceptance and its cycle 5 still finds a
-place.
+place. From the cycle after a flagged answer starts to wait for that limit
+through the cycle in which it is written, ``post_ready`` is low, because
+posts taken as fast as the result port drains would keep the queue above
+it.
 
 ``post_ready`` is a registered output, set for the next cycle from
 registered state and from this cycle's post acceptance only. The result
@@ -553,9 +563,10 @@ unit at the east edge takes ``res_ready`` into its occupancy register, so
 no path from the result port's input budget crosses the die to
 ``post_ready``, and an answer taken at the result port in cycle ``t``
 leaves the count in cycle ``t + 1``. ``post_ready`` is high in the next
-cycle only while the following terms add up to at most nine, and the
-flagged-post queue likewise has room for every post in flight and the next
-one.
+cycle exactly while the core is out of reset, ``CTRL.POST_EN`` is 1, no
+flagged answer waits for its place, the following terms add up to at most
+nine, and the flagged-post queue likewise has room for every post in flight
+and the next one.
 
 ================================================================  =======
 Term                                                              Range
@@ -570,8 +581,7 @@ post that may be accepted in the next cycle                       1
 The ninth place holds the answer that the occupancy register still counts
 in the cycle after it was taken. With ``res_ready`` high the rule admits the
 same posts as eight places counted without that delay, so the block accepts
-one post per cycle with at most four flagged posts waiting, and a flagged
-answer waits at most until the stream of misses leaves a place.
+one post per cycle with at most four flagged posts waiting.
 
 6.3 Register unit
 -----------------
@@ -584,9 +594,9 @@ snapshot request arrives by the same kind of handshake, and the hclk side
 reads them only while no request is up. A core reset clears the counters
 but not the snapshot registers, because those are read on hclk at any time.
 The hclk side returns zero for the statistics from the cycle it sees the
-core reset until the next snapshot completes. Status bits from the clk domain
-pass through two-flop synchronizers. The register map is in the interface
-document (Gilding-UMQ Interface, section 4).
+core reset until a snapshot started after the reset completes. Status bits
+from the clk domain pass through two-flop synchronizers. The register map
+is in the interface document (Gilding-UMQ Interface, section 4).
 
 7 Memories
 ==========

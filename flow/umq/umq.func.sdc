@@ -100,7 +100,7 @@ set_output_delay {*}$clk_arrival -min 0 $clk_scan_outputs
 # ----------------------------------------------------------------------------
 # rst_n is asynchronous and reaches only the first stage of its two-flop
 # synchronizer, so it has no input delay and no hold check.  The bound of one
-# clk period lets the two stages still catch an assertion within the three
+# clk period lets the two stages still catch an assertion within the four
 # cycles that rst_n must stay low.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n] -to [get_pins u_rst_sync/meta*/D]
 set_false_path -hold -from [get_ports rst_n]
