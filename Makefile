@@ -220,7 +220,7 @@ signoff-function-top:
 	signoff run signoff/umq.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
 
 signoff-function-bank:
-	signoff run signoff/umq_bank.toml -j 1 --only lock,design,bench --out $(BUILD)/signoff/ci_umq_bank
+	signoff run signoff/umq_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq_bank
 
 # The early run takes the bank at global placement, where the scan chains
 # are stitched, while the flow goes on to the placed database. The own
@@ -246,12 +246,14 @@ signoff-early-top:
 	signoff run signoff/umq.toml -j 1 --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
 
 # Lanes of CI, between bars, run side by side. The stages of a lane run in
-# order, and the steps of a stage joined by + run side by side. At most 14
-# threads are pinned at once: 4 for the top's mutants, 8 for the bank flow,
-# one for the bank's early run and one for the lane between.
+# order, and the steps of a stage joined by + run side by side. At most 18
+# threads are pinned at once on the 15 cores: 4 for each level's mutants, 8
+# for the bank flow, one for the bank's early run and one for the third
+# lane. Each level's function step has a lane of its own, since its mutants
+# take most of CI's time.
 CI_STEPS := signoff-function-top \
-          | top-synth-blackbox signoff-early-top signoff-function-bank xcheck xcheck-fault \
-            mutant-proof mutant-proof-fault \
+          | signoff-function-bank \
+          | top-synth-blackbox signoff-early-top xcheck xcheck-fault mutant-proof mutant-proof-fault \
           | bank-global-place signoff-early-bank+bank-place check-floorplan+check-floorplan-fault
 
 ci:
