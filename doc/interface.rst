@@ -230,5 +230,5 @@ Keys in the staging rows are lost, and an entry whose staged key was lost is
 read, matched and removed as whatever key its slot then holds. Each bank
 that holds a live entry rebuilds its filters on the keys as they then read
 (specification, section 4.4). ``STATUS.REBUILDING`` is set from the end of
-test mode until those rebuilds end, and meanwhile every bank that holds a
-live entry flags every post.
+test mode until those rebuilds end, and from the cycle after test mode ends
+every bank that holds a live entry flags every post until its rebuild ends.

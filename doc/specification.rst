@@ -295,9 +295,9 @@ the bank empties, which can only flag falsely.
 
 A bank that holds a live entry also marks its filters for a rebuild while
 test mode is on (Gilding-UMQ Interface, section 5.2). A mark is dropped
-when the bank holds no live entry. A bank marked in test mode flags every
-post and holds ``rebuilding`` high from the end of test mode until its
-rebuild ends.
+when the bank holds no live entry. A bank marked in test mode holds
+``rebuilding`` high, and flags every post, from the cycle after test mode
+ends until its rebuild ends.
 
 A marked bank starts the rebuild between scans, once test mode has ended
 and no row write waits. In the first cycle it clears both filters and the

@@ -11,7 +11,7 @@
    logic                 scan_key_clock;
    logic                 removal_valid;
    logic [ENTRY_W-1:0]   removal_entry;
-@@ -179,7 +180,7 @@
+@@ -178,7 +179,7 @@
      removal_cs_index_b  <= remove_cs_index_b;
    end
  
@@ -20,7 +20,7 @@
    assign test_enable = scan_en | test_mode;
  
    umq_clock_gate u_scan_key_gate (
-@@ -190,8 +191,9 @@
+@@ -189,8 +190,9 @@
    );
  
    always_ff @(posedge scan_key_clock) begin
@@ -32,7 +32,7 @@
    end
  
    // Chains are stitched after synthesis
-@@ -309,6 +311,7 @@
+@@ -306,6 +308,7 @@
      .reset               (reset),
      .scan_command        (scan_command),
      .scan_key            (scan_key),

@@ -125,7 +125,6 @@ module umq_bank
   logic                 rebuild_start;
   logic                 rebuild_done;
   logic                 rebuild_active;
-  logic                 rebuild_due;
   logic [KEY_W-1:4]     rehash_key;
   logic [IW-1:0]        rehash_cst_index_a;
   logic [IW-1:0]        rehash_cst_index_b;
@@ -302,8 +301,6 @@ module umq_bank
   // --------------------------------------------------------------------------
   // Scan and rebuild
   // --------------------------------------------------------------------------
-  assign rebuilding = rebuild_active | rebuild_due;
-
   umq_scan u_scan (
     .clk                 (clk),
     .reset               (reset),
@@ -345,7 +342,7 @@ module umq_bank
     .test_enable         (test_enable),
     .rebuild_start       (rebuild_start),
     .rebuilding          (rebuild_active),
-    .rebuild_due         (rebuild_due),
+    .rebuild_busy        (rebuilding),
     .rebuild_done        (rebuild_done),
     .rehash_key          (rehash_key),
     .rehash_cst_index_a  (rehash_cst_index_a),

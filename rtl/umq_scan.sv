@@ -59,7 +59,7 @@ module umq_scan
   input  logic                        test_enable,
   output logic                        rebuild_start,
   output logic                        rebuilding,
-  output logic                        rebuild_due,
+  output logic                        rebuild_busy,
   output logic                        rebuild_done,
   output logic [KEY_W-1:4]            rehash_key,
   input  logic [IW-1:0]               rehash_cst_index_a,
@@ -292,7 +292,8 @@ module umq_scan
 
   // Test mode overwrites the staged keys but not the counts of the keys that
   // were inserted, so the filters are rebuilt on the keys as they read after
-  // it. Until the rebuild starts the bank flags every post.
+  // it. From the cycle after test mode until the rebuild starts the bank
+  // flags every post.
   always_ff @(posedge clk) begin
     if (reset) begin
       test_marked <= 1'b0;
@@ -303,7 +304,14 @@ module umq_scan
     end
   end
 
-  assign rebuild_due = test_marked & ~test_enable;
+  // A rebuild running or due, from a flop of its own for the bank's output
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rebuild_busy <= 1'b0;
+    end else begin
+      rebuild_busy <= rebuild_start | (rebuilding & ~rebuild_finish) | (test_marked & live_any & ~test_enable);
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Rebuild walk: head to rebuild tail, one live slot a cycle
