@@ -1849,6 +1849,70 @@ module umq_tb;
     drain("staged key, post of the written entry through the cs filter");
   endtask
 
+  // STATUS is read in every hclk cycle across a core reset of an idle block.
+  // No bank holds an entry after the reset, so REBUILDING must stay clear
+  // once CORE_RESET has cleared.
+  task automatic status_after_core_reset();
+    ahb_beat_t   beats[$];
+    logic [31:0] reads[$];
+    longint      read_cycles[$];
+    int          last_in_reset;
+    int          in_reset;
+
+    drain("status after a core reset");
+    for (int i = 0; i < 40; i++) begin
+      beats.push_back(beat(0, REG_STATUS));
+    end
+
+    // reads, reset and the cycle of each read
+    fork
+      ahb_run(beats, reads);
+      begin
+        @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b0;
+        repeat (6) @(posedge clk);
+        #(0.6 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        wait (ahb_busy);
+        while (ahb_busy) begin
+          @(negedge hclk);
+          while (read_cycles.size() < ahb_reads.size()) begin
+            read_cycles.push_back(cycle);
+          end
+        end
+      end
+    join
+    wait (core_phase == CORE_RUNNING);
+    wait_cycles(1);
+
+    // reads from the end of the reset
+    last_in_reset = -1;
+    in_reset      = 0;
+    foreach (reads[i]) begin
+      if (reads[i][STATUS_CORE_RESET]) begin
+        last_in_reset = i;
+        in_reset++;
+      end
+    end
+    if (last_in_reset < 0 || reads.size() - last_in_reset <= 16 || read_cycles.size() != reads.size()) begin
+      fail($sformatf("status after a core reset: %0d reads, the last with CORE_RESET set is read %0d",
+                     reads.size(), last_in_reset));
+      return;
+    end
+    for (int i = last_in_reset + 1; i < reads.size(); i++) begin
+      if (reads[i][STATUS_REBUILDING]) begin
+        fail($sformatf("status after a core reset: STATUS.REBUILDING set in cycle %0d, %0d reads after CORE_RESET cleared, with no entry in any bank",
+                       read_cycles[i], i - last_in_reset));
+        break;
+      end
+    end
+    note($sformatf("status after a core reset: %0d reads with CORE_RESET set, then %0d with it clear from cycle %0d",
+                   in_reset, reads.size() - last_in_reset - 1, read_cycles[last_in_reset + 1]));
+  endtask
+
   task automatic run_resets();
     ahb_beat_t   beats[$];
     logic [31:0] reads[$];
@@ -1942,6 +2006,7 @@ module umq_tb;
     traffic_on = 0;
     check_statistics("resets, after");
 
+    status_after_core_reset();
     test_mode_posts();
   endtask
 
