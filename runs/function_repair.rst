@@ -63,3 +63,38 @@ other runs                 ECO: the other 10 pass; base: not run                
 
 The bench's figures are unchanged after the repair: 1,000 posts and 1,000
 inserts a kilocycle, unflagged latency 7 cycles, scan hold 70 cycles.
+
+The bank's mutants
+==================
+
+CI's bank step now runs coverage and mutants (``make
+signoff-function-bank``). At 86c203b with the testbench of 7ebe2ea, on 4
+threads beside the layout of run 50:
+
+=====================  ============================  ==========================
+Item                   Figure                        Bar
+=====================  ============================  ==========================
+lines                  100% (437 of 437)             90%
+branches               99.4% (177 of 178)            90%
+mutants, all           30 of 30 caught               85%
+mutants, control       19 of 20 caught               70%
+=====================  ============================  ==========================
+
+Mutant 99 (``test_marked`` resetting to 1) survived the testbench of
+86c203b. Every bank then starts a rebuild of its empty filters in its
+first cycle after a reset, and ``STATUS.REBUILDING`` reads 1 for two or
+three hclk cycles. The ``resets`` run now reads STATUS in every hclk cycle
+across a core reset and fails on it.
+
+Mutant 104 (``rtl/umq_rows.sv``, record slot 1's count not set to 8 when
+its row is freed and the record moves to the predecessor row) survives,
+and is argued equivalent, not proved. A record pushed with a count below 8
+names the fill row. That row can be freed only after all its slots have
+filled and one of the entries inserted after the push has been removed. A
+removal names an entry from a scan report, records are popped in push
+order, and every scan before this record's pop reads an earlier record
+whose range holds only entries inserted before this push. So the row is
+never freed while the record waits, and a popped record is never read
+again. A probe on the branch in all 11 runs saw it fire 16 times on a
+waiting record, each time with the count already 8. The tool checks the
+bank alone, where a removal may name any entry, so it cannot see this.
