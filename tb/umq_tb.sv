@@ -2672,7 +2672,7 @@ module umq_tb;
     drain("keys counted by a rebuild with inserts");
   endtask
 
-  // Scenario files written by the project, each from an empty block
+  // Scenario files written by the project, then a held descriptor write, each from an empty block
   task automatic run_cases();
     string        files[9];
     string        complaint;
@@ -2701,6 +2701,51 @@ module umq_tb;
       drain(files[i], 20000);
       note($sformatf("%s: %0d operations", files[i], ops.size()));
     end
+    held_descriptor_write();
+  endtask
+
+  // A descriptor write held in the write buffer, read back from the SRAM. Insert 16 of an
+  // empty block lands in bank 0, slot 2, beside slot 0 in descriptor SRAM 0. Accepted seven
+  // cycles after a post of slot 0's key, it reaches the bank in the cycle of that post's
+  // candidate read, so its write waits a cycle in the buffer.
+  task automatic held_descriptor_write();
+    logic [KEY_W-1:0] keys[$];
+    longint           start;
+
+    restart_core();
+    for (int i = 0; i <= 2 * NUM_BANKS; i++) begin
+      keys.push_back(make_key(16'hB0F0, 20'hB0F00 + 20'(i), 24'hB0F0B0, 4'h0));
+    end
+
+    // slots 0 and 1 of every bank
+    for (int i = 0; i < 2 * NUM_BANKS; i++) begin
+      push_insert(keys[i]);
+    end
+    drain("slots 0 and 1 of every bank");
+    wait_cycles(8);
+
+    // flagged post of slot 0, then the insert of slot 2
+    log_posts = 1;
+    post_log.delete();
+    start = cycle + 2;
+    push_post(keys[0], MASK_EXACT, start);
+    push_insert(keys[2 * NUM_BANKS], start + 7);
+    drain("held descriptor write");
+    log_posts = 0;
+
+    // The held write itself is not seen at the ports, so the acceptance cycles that lead to it are checked.
+    if (post_log.size() != 1 || post_log[0] != start || last_insert_cycle != start + 7) begin
+      fail($sformatf("held descriptor write: post taken in cycle %0d and insert in cycle %0d, planned %0d and %0d",
+                     post_log.size() > 0 ? post_log[0] : -1, last_insert_cycle, start, start + 7));
+    end
+
+    // buffer refilled, then slot 2 read
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      push_insert(wide_key());
+    end
+    drain("inserts behind the held write");
+    push_post(keys[2 * NUM_BANKS], MASK_EXACT);
+    drain("read of the held write");
   endtask
 
   // A nonzero class other than the given one
