@@ -2701,50 +2701,56 @@ module umq_tb;
       drain(files[i], 20000);
       note($sformatf("%s: %0d operations", files[i], ops.size()));
     end
-    held_descriptor_write();
+    held_descriptor_write(0);
+    held_descriptor_write(1);
   endtask
 
-  // A descriptor write held in the write buffer, read back from the SRAM. Insert 16 of an
-  // empty block lands in bank 0, slot 2, beside slot 0 in descriptor SRAM 0. Accepted seven
-  // cycles after a post of slot 0's key, it reaches the bank in the cycle of that post's
-  // candidate read, so its write waits a cycle in the buffer.
-  task automatic held_descriptor_write();
+  // A descriptor write held in the write buffer, read back from the SRAM, once for each of
+  // bank 0's two descriptor SRAMs (an entry's bit 0 picks the SRAM). Filled evenly from
+  // empty, the block puts insert 8n of bank 0 in slot n. With slots 0 to sram + 1 of
+  // every bank filled, the next insert lands in bank 0, slot sram + 2, beside slot sram in
+  // the same descriptor SRAM. Accepted seven cycles after a post of slot sram's key, it
+  // reaches the bank in the cycle of that post's candidate read, so its write waits a cycle
+  // in the buffer.
+  task automatic held_descriptor_write(int sram);
     logic [KEY_W-1:0] keys[$];
     longint           start;
+    int               filled;
 
     restart_core();
-    for (int i = 0; i <= 2 * NUM_BANKS; i++) begin
-      keys.push_back(make_key(16'hB0F0, 20'hB0F00 + 20'(i), 24'hB0F0B0, 4'h0));
+    filled = (sram + 2) * NUM_BANKS;
+    for (int i = 0; i <= filled; i++) begin
+      keys.push_back(make_key(16'hB0F0, 20'hB0F00 + 20'(i), 24'hB0F0B0 + 24'(sram), 4'h0));
     end
 
-    // slots 0 and 1 of every bank
-    for (int i = 0; i < 2 * NUM_BANKS; i++) begin
+    // slots 0 to sram + 1 of every bank
+    for (int i = 0; i < filled; i++) begin
       push_insert(keys[i]);
     end
-    drain("slots 0 and 1 of every bank");
+    drain($sformatf("slots 0 to %0d of every bank", sram + 1));
     wait_cycles(8);
 
-    // flagged post of slot 0, then the insert of slot 2
+    // flagged post of slot sram, then the insert of slot sram + 2
     log_posts = 1;
     post_log.delete();
     start = cycle + 2;
-    push_post(keys[0], MASK_EXACT, start);
-    push_insert(keys[2 * NUM_BANKS], start + 7);
+    push_post(keys[sram * NUM_BANKS], MASK_EXACT, start);
+    push_insert(keys[filled], start + 7);
     drain("held descriptor write");
     log_posts = 0;
 
     // The held write itself is not seen at the ports, so the acceptance cycles that lead to it are checked.
     if (post_log.size() != 1 || post_log[0] != start || last_insert_cycle != start + 7) begin
-      fail($sformatf("held descriptor write: post taken in cycle %0d and insert in cycle %0d, planned %0d and %0d",
-                     post_log.size() > 0 ? post_log[0] : -1, last_insert_cycle, start, start + 7));
+      fail($sformatf("held descriptor write, SRAM %0d: post taken in cycle %0d and insert in cycle %0d, planned %0d and %0d",
+                     sram, post_log.size() > 0 ? post_log[0] : -1, last_insert_cycle, start, start + 7));
     end
 
-    // buffer refilled, then slot 2 read
+    // buffer refilled, then slot sram + 2 read
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       push_insert(wide_key());
     end
     drain("inserts behind the held write");
-    push_post(keys[2 * NUM_BANKS], MASK_EXACT);
+    push_post(keys[filled], MASK_EXACT);
     drain("read of the held write");
   endtask
 
