@@ -217,10 +217,10 @@ model:
 signoff-function: signoff-function-top signoff-function-bank
 
 signoff-function-top:
-	signoff run signoff/umq.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
+	signoff run signoff/umq.toml -j $(CI_TOP_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq
 
 signoff-function-bank:
-	signoff run signoff/umq_bank.toml -j 4 --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq_bank
+	signoff run signoff/umq_bank.toml -j $(CI_BANK_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_umq_bank
 
 # The early run takes the bank at global placement, where the scan chains
 # are stitched, while the flow goes on to the placed database. The own
@@ -246,18 +246,22 @@ signoff-early-top:
 	signoff run signoff/umq.toml -j 1 --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff/early_umq
 
 # Lanes of CI, between bars, run side by side. The stages of a lane run in
-# order, and the steps of a stage joined by + run side by side. At most 18
-# threads are pinned at once on the 15 cores: 4 for each level's mutants, 8
-# for the bank flow, one for the bank's early run and one for the third
-# lane. Each level's function step has a lane of its own, since its mutants
-# take most of CI's time.
+# order, and the steps of a stage joined by + run side by side. The top's
+# mutants take most of CI's time, so its function step has a lane and 6
+# threads of its own; the bank's function step takes 3, the bank flow 4,
+# its early run and the third lane one each: at most 15 threads pinned at
+# once on the 15 cores, and 9 once the bank flow's lane has ended.
+CI_TOP_JOBS     ?= 6
+CI_BANK_JOBS    ?= 3
+CI_BANK_THREADS ?= 4
+
 CI_STEPS := signoff-function-top \
           | signoff-function-bank \
           | top-synth-blackbox signoff-early-top xcheck xcheck-fault mutant-proof mutant-proof-fault \
           | bank-global-place signoff-early-bank+bank-place check-floorplan+check-floorplan-fault
 
 ci:
-	bash scripts/ci_lanes.sh
+	BANK_THREADS=$(CI_BANK_THREADS) bash scripts/ci_lanes.sh
 
 print-ci-steps:
 	@echo "$(CI_STEPS)" | tr '|' '\n'
