@@ -98,3 +98,46 @@ never freed while the record waits, and a popped record is never read
 again. A probe on the branch in all 11 runs saw it fire 16 times on a
 waiting record, each time with the count already 8. The tool checks the
 bank alone, where a removal may name any entry, so it cannot see this.
+
+Mutant 110 of the traffic-class bank (``rtl/umq_descstore.sv`` line 54,
+``buffer_valid`` stuck at 0 in ``buffer_bank``) survived the draw at
+c42f8d7 with 18 of 20 control mutants caught. In sign-off's netlist the
+mutant sits in one lane of the generate loop, that of descriptor SRAM 1,
+so a descriptor write held in the write buffer for that SRAM is never
+written. The ``cases`` run now ends with such a held write in each of bank
+0's two descriptor SRAMs, read back after later inserts
+(``held_descriptor_write``, 00ab03d for SRAM 0 and 14ed8f6 for both). With
+``buffer_bank`` held at 0 in both lanes, and then in the SRAM 1 lane only,
+a Verilator build of the ``cases`` run failed in the base and the
+traffic-class revision (slot 2's and then slot 3's key read a wrong
+descriptor), and passed in both on the RTL as it stands.
+
+Function sign-off at 14ed8f6
+============================
+
+``signoff run --only lock,design,bench,coverage,mutants`` on each
+configuration, each run passing every group that it ran (SIGNOFF PARTIAL,
+the layout groups not run). The base bank and the top ran as CI's steps
+in a clean clone of dc6b6b2, whose RTL and testbench are those of
+14ed8f6; the two traffic-class configurations ran on 3 threads each from
+``make eco-tree`` at 14ed8f6. All four ran beside the layout of run 51.
+
+==============  =================  =================  ============  ===================  ============================
+Configuration   Lines              Branches           Mutants       Control mutants      Survivors
+==============  =================  =================  ============  ===================  ============================
+umq_bank        100% (437/437)     99.4% (177/178)    30 of 30      19 of 20             104 (argued above)
+umq_bank_eco    100% (438/438)     99.4% (177/178)    30 of 30      19 of 20             104
+umq             99.6% (936/940)    99.2% (362/365)    29 of 30      19 of 20             6 (proved by ``make mutant-proof``), 100 (argued)
+umq_eco         99.6% (937/941)    99.2% (362/365)    29 of 30      19 of 20             6 and 100, as in umq
+==============  =================  =================  ============  ===================  ============================
+
+In each bank draw the tool proved control mutant 94 equivalent and drew
+another. The proof of mutant 6 (``make mutant-proof``) runs on the base
+RTL only. It first proves on the top that a bank's scan never ends two
+candidates in consecutive cycles, and the traffic-class patch edits
+``umq_scan``; the proof has not been run on the patched RTL, so in
+``umq_eco`` mutant 6 is a survivor that is not proved. The bank's only
+branch not taken is the ``else`` of ``fetch_valid && fetch_rebuild`` in
+``rtl/umq_scan.sv``. Every run printed the same bench figures in all four:
+1,000 inserts and 1,000 posts a kilocycle, unflagged latency 7 cycles,
+scan hold 70 cycles.
