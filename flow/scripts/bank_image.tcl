@@ -1,5 +1,5 @@
 # ============================================================================
-# bank_image.tcl : layout picture of a placed bank database
+# bank_image.tcl : layout picture of a placed or routed bank database
 # ============================================================================
 
 # Run as openroad -no_settings -exit bank_image.tcl with LAYOUT_DB and

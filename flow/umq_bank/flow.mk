@@ -19,7 +19,7 @@ BANK_ORFS = $(MAKE) -j 1 -C $(FLOW_HOME) \
               NUM_CORES=$(BANK_THREADS) \
               DONT_USE_CELLS='$(BANK_DONT_USE)'
 
-.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-views-place bank-final-only bank-place-image
+.PHONY: bank-synth bank-floorplan bank-place bank-place-report bank-cts bank-route bank-final bank-views-place bank-final-only bank-place-image bank-route-image
 
 bank-synth:
 	$(BANK_ORFS) synth
@@ -40,6 +40,12 @@ bank-place-report:
 # Layout picture of the placed bank
 bank-place-image:
 	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_PNG=runs/umq_bank_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
+
+# Layout picture of the closed bank (the closing round's result)
+BANK_ROUTE_PNG ?= runs/umq_bank_route.png
+bank-route-image:
+	LAYOUT_DB=$(BANK_CLOSED)/6_final.odb LAYOUT_PNG=$(BANK_ROUTE_PNG) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
 
 bank-cts:
