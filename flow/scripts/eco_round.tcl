@@ -104,14 +104,20 @@ foreach net [$block getNets] {
 # ----------------------------------------------------------------------------
 # Legalisation and parasitics from global routes
 # ----------------------------------------------------------------------------
-# Cells that were not placed as routed, or whose master has changed, are
-# legalised around the others, which are locked for the step.
+# New cells, and cells whose width has changed, are legalised around the
+# others, which are locked for the step. A cell resized to a master of its
+# own width (a flavour swap, or a hold buffer made a buffer) keeps its
+# place, as the traffic-class ECO's frozen placement allows no base cell to
+# move.
 proc legalise_new_cells {} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $::cells_routed $name]
-        && [lindex [dict get $::cells_routed $name] 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $::cells_routed $name]} {
+      continue
+    }
+    set routed_master [[ord::get_db] findMaster [lindex [dict get $::cells_routed $name] 0]]
+    if {$routed_master ne "NULL" && [$routed_master getWidth] == [[$inst getMaster] getWidth]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
