@@ -63,6 +63,9 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 46   both   262b00a        top route     +16.0     0         +5.07       0         --     --        top_scan_clock.rst (west scan inputs; global route figures)
 47   bank   e13d7d3        ECO round     +9.79     0         +5.92       --        0      --        round_parasitics.rst (flow SDC in the round; slack check only)
 48   both   f0a1832        make signoff  +21.89    0         +7.24       0         0      5,221     release.rst (clean checkout; release 1.1 at c91c2c6; all four PASS)
+49   bank   dff84c3        clock tree    -88.2     --        --          --        --     --        repaired_layout.rst (stopped at global route; rebuilding output)
+50   bank   86c203b        route         --        --        --          --        1      --        repaired_layout.rst (stopped in detailed route with the machine)
+51   both   00ab03d        make signoff  +8.28     0         +6.28       0         0      4,294     repaired_layout.rst (clean checkout; bank and ECO bank SIGNOFF PASS; top routed, stopped before its rounds)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -115,3 +118,10 @@ sign-off (the ECO top: setup +6.46 ps, hold +7.24 ps); DRC 0 is
 sign-off's deck, while the router's report of the second closing
 round lists 111 markers that sign-off and a fresh check do not find
 (release.rst). Overflow is the top's global route.
+
+Runs 49 to 51 lay out the repaired RTL (``function_repair.rst``). Run 49's
+WNS is the clock tree stage's on the bank's ``rebuilding`` output; run
+50's DRC is the router's marker count in the pass that it was in when the
+machine stopped. Run 51's row gives the bank's sign-off (cell area from
+it), its overflow the bank's global route; the top's figures are in its
+record.

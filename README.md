@@ -12,6 +12,44 @@ eight copies of the hardened partition `umq_bank`, 32 SRAM macros in all.
 
 ![Closed top of release 1.1 (run 48), clock wires and banks as abstracts](runs/umq_run48_route.png)
 
+## Repaired RTL
+
+Commit dff84c3, with the bank's output mended at 86c203b, repairs two
+faults that releases 1.0 and 1.1 carry in both revisions
+(`runs/function_repair.rst`):
+
+* A stream of misses could hold a flagged answer back for as long as it
+  lasted, while `res_ready` ran below one answer per cycle and a post was
+  offered every cycle. `post_ready` is now low while a flagged answer
+  waits for its place (specification 6.2, interface 2.3).
+* After test mode, removing an entry whose staged key had been
+  overwritten subtracted from filter counters that the key never counted,
+  and a kept entry could then be missed. Each bank that holds a live entry
+  now rebuilds its filters after test mode (specification 4.4, interface
+  5.2).
+
+Each repair has a case in the testbench that fails on the earlier RTL in
+both revisions and passes on the repaired one, where every run of both
+revisions passes. The function sign-off (bench, coverage, mutants) passes
+on all four configurations at 14ed8f6 (`runs/function_repair.rst`).
+
+The repaired RTL is signed off at the bank level only. Run 51, `make
+signoff` from a clean checkout of 00ab03d (RTL of 86c203b), built the
+bank and its closing round, and its recorded sign-off ended **SIGNOFF
+PASS umq_bank: 27 passed** (setup +8.28 ps at SS, hold +6.28 ps at FF;
+lock, frozen, antenna, rebuilt, levels, faults and record not
+applicable in the clean folder). The traffic-class ECO on that bank ends
+**SIGNOFF PASS umq_bank_eco: 28 passed** (setup +10.93 ps, hold +6.07
+ps, 0.32% of the cells changed, no base cell moved), after cf32cda made
+the ECO rounds keep a cell resized to its own width in place. The top
+routed without a violation, but run 51 was stopped before its closing
+rounds: the top, the ECO top, their sign-off runs, the own checks across
+the levels and the hand-off views of the repaired RTL are open, and every
+top-level figure below is of the RTL before the repair
+(`runs/repaired_layout.rst`).
+
+![Closed bank of the repaired RTL (run 51), M1 and M2 left out](runs/umq_bank_run51_route.png)
+
 ## Release 1.1
 
 Release 1.1 is commit c91c2c6 (tag `release-1.1`). Its four databases
@@ -111,8 +149,11 @@ of these (release 1.1, above).
 
 ## Status
 
-The RTL is frozen at commit 01a2e23 (the bank's last change is 11fc40e).
-Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was last changed at dff84c3 and 86c203b, for the two faults
+above; before them it had been frozen at 01a2e23. Later RTL changes need
+a reason from a report, a review or a failing test. Releases 1.0 and 1.1,
+and every layout figure below that does not name run 51, are of the RTL
+before the repair.
 The die outlines are 125.874 um by 104.94 um for the bank (13,209 um2) and
 528.498 um by 249.48 um for the top (131,850 um2), within the
 specification's outline goals. The figures below are from the runs named
@@ -123,6 +164,13 @@ and c91c2c6 for its hand-off views (`runs/index.rst`).
 
 Closed:
 
+* The repaired RTL's bank (run 51, above): its recorded sign-off ends
+  **SIGNOFF PASS umq_bank: 27 passed**, and the project's check scripts
+  pass on the closed bank (hold buffers 3.40%, SLVT 20.09%, scan shift
+  through 4 chains of 4,227 flops). The ECO bank on it ends **SIGNOFF
+  PASS umq_bank_eco: 28 passed** (0.32% of cells changed).
+* The function sign-off of the repaired RTL at 14ed8f6, all four
+  configurations (`runs/function_repair.rst`).
 * Release 1.1 (run 48, above): the bank, the ECO bank, the top and the
   ECO top built in one clean folder, each ending its recorded sign-off
   with SIGNOFF PASS, and `signoff run --release` passing on all four in
@@ -204,30 +252,30 @@ gives each run's commit.
 
 | Target (specification's) | Measured | Run |
 |---|---|---|
-| Unflagged post answered within 8 cycles | 7 cycles | bank sign-off, run 26 (bench `workload`) |
-| 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same run |
-| 1,000 unflagged posts in 1,000 cycles | 1,000 | same run |
-| A scan holds its bank at most 70 cycles | 70 | same run |
-| Coverage of lines and branches at least 90% | bank passes (run 26); top 99.6% and 99.2% | top: run 48 sign-off |
-| Mutants caught: 85% of 30, 70% of 20 in control | bank passes (run 26); top 96.7% and 95%: survivor 6 proved equivalent (`make mutant-proof`), 100 argued | top: function sign-off at 0ddd2de's RTL and bench, proof at b8d6117 |
+| Unflagged post answered within 8 cycles | 7 cycles | function sign-off of all four configurations at 14ed8f6 (bench `workload`); run 26 before the repair |
+| 1,000 inserts in 1,000 cycles while all banks scan | 1,000 | same runs |
+| 1,000 unflagged posts in 1,000 cycles | 1,000 | same runs |
+| A scan holds its bank at most 70 cycles | 70 | same runs |
+| Coverage of lines and branches at least 90% | bank 100% and 99.4% (437 of 437, 177 of 178); ECO bank 100% and 99.4%; top 99.6% and 99.2% (936 of 940, 362 of 365); ECO top 99.6% and 99.2% | function sign-off at 14ed8f6 (`runs/function_repair.rst`) |
+| Mutants caught: 85% of 30, 70% of 20 in control | bank and ECO bank 30 of 30 and 19 of 20 (survivor 104 argued, Open); top and ECO top 29 of 30 and 19 of 20 (survivor 6 proved equivalent on the base RTL by `make mutant-proof`, 100 argued) | function sign-off at 14ed8f6 (`runs/function_repair.rst`) |
 | Outline goals: bank 13,210 um2, top 132,200 um2 | 13,209 um2; 131,850 um2 | run 26; run 30 |
 | Partition utilization 50% at start | 49.3% of the bank's core outside its SRAMs, at its floorplan (`make check-floorplan`, which holds it to 45% to 55%) | run 46 |
-| Setup and hold at SS and FF with parasitics, both modes | release 1.1 (run 48): bank setup +9.79 ps, hold +5.92 ps; ECO bank +10.57 ps, +6.19 ps; top +21.89 ps, +7.24 ps; ECO top +6.46 ps, +7.24 ps. Release 1.0: bank +9.96 ps, +0.29 ps; ECO bank +5.72 ps, +0.15 ps; top +6.74 ps, +10.03 ps | run 48; runs 26, 32, 43 (sign-off) |
-| Slew, capacitance, fanout, DRC, LVS, power grid | pass at both levels and in both revisions (electrical at every corner, DRC, LVS, routing, grid) | run 48 (sign-off); runs 26, 32, 43 |
-| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42%; top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.106% (VDD), 2.021% (VSS) (`make ir-sum`) | run 48 (runs 26, 36 before) |
-| Power at the workload | bank 32.33 mW; top 273.43 mW, 258.67 mW of it in the banks (SRAMs from their Liberty) | run 48 (sign-off) |
+| Setup and hold at SS and FF with parasitics, both modes | repaired RTL (run 51): bank setup +8.28 ps, hold +6.28 ps; ECO bank +10.93 ps, +6.07 ps. Release 1.1 (run 48): bank setup +9.79 ps, hold +5.92 ps; ECO bank +10.57 ps, +6.19 ps; top +21.89 ps, +7.24 ps; ECO top +6.46 ps, +7.24 ps. Release 1.0: bank +9.96 ps, +0.29 ps; ECO bank +5.72 ps, +0.15 ps; top +6.74 ps, +10.03 ps | run 51; run 48; runs 26, 32, 43 (sign-off) |
+| Slew, capacitance, fanout, DRC, LVS, power grid | pass at both levels and in both revisions (electrical at every corner, DRC, LVS, routing, grid); repaired RTL: pass on the bank and the ECO bank | run 48 (sign-off); runs 26, 32, 43; run 51 |
+| Static IR drop: bank 1.0%, top 2.0%, 3% together | bank 0.42% (run 51: 0.42%); top 1.69% (VDD), 1.60% (VSS), bumps at 50 um a rail; together 2.106% (VDD), 2.021% (VSS) (`make ir-sum`) | run 48 (runs 26, 36 before) |
+| Power at the workload | bank 32.33 mW (run 51: 32.35 mW); top 273.43 mW, 258.67 mW of it in the banks (SRAMs from their Liberty) | run 48 (sign-off) |
 | M6 band: a third of the bank's M6 tracks free | 568 of 1,640 (34.6%) | run 26 (`make bank-views`, LEF check) |
-| SLVT at most 28% of cells | bank 20.55%; top 20.53% | run 48 (`make slvt-share`) |
-| Hold buffers under 8% of cell area | bank 3.46% (1,431 buffers, 146.0 um2); top 1.92% | run 48 (`make hold-share`) |
+| SLVT at most 28% of cells | bank 20.55%; top 20.53%; repaired bank 20.09% | run 48 (`make slvt-share`); run 51 (its check script on the closed bank) |
+| Hold buffers under 8% of cell area | bank 3.46% (1,431 buffers, 146.0 um2); top 1.92%; repaired bank 3.40% (1,429 buffers, 145.8 um2) | run 48 (`make hold-share`); run 51 (its check script on the closed bank) |
 | Top global route without overflow | 0 (run 18: 50,060) | run 30 |
 | Top detailed route without violation | 0 after the route and after the first closing round's route; the second round's router ended with 111 markers of its own, where sign-off's DRC, LVS and routing checks pass and a fresh check by the router finds none of them (Open) | run 48 (runs 36 to 44 before: 0) |
 | Clock arrival: banks' registers against the top's mean (at most 15 ps, and every register 5 ps inside the window) | closed top: banks +4.9 to +6.1 ps (SS), +8.7 to +9.5 ps (FF); farthest register +30.7 ps (SS), -34.5 ps (FF) from the mean, window 50 ps: passes. Release 1.0: bank 0 +18.1 ps (SS) after its own clock buffer, the others -12.7 to -16.0 ps, one register 49.9 ps from the mean | run 48 (`make clock-skew`); run 43 |
 | Top channels at most 10 um | 4.896 to 5.040 um, 24 bank sides | run 48 (`make channel-width`) |
 | Flat timing and IR sum across the levels | flat timing PASS: setup +9.79 ps at SS, hold +5.03 ps at FF, both modes (run 31: 88 hold misses at -22.84 ps); IR sum 2.106% | run 48 |
-| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS | run 48 (`make scan-shift`) |
+| Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS; repaired bank 4 chains, 4,227 flops, SCAN PASS | run 48 (`make scan-shift`); run 51 (`scripts/scan_shift.sh` on the closed bank) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 48 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 932 s (15 min 32 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself; 1,169 s beside release 1.1's two top-level `--release` runs (c91c2c6 with its records) | CI at 516b8fb |
+| CI under 20 minutes | 1,039 s (17 min 19 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, the top's function step the longest; run beside run 51 (the top's detailed route on 12 threads and two bank-level steps on 2 threads each), not with the machine to itself. With the bank's coverage and mutants added and the earlier thread split (4 jobs for each level's function step), 1,031 s and 1,200 s beside run 51's bank | CI at dc6b6b2; at 55b2b1c and 14ed8f6 before |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
@@ -239,6 +287,30 @@ pins inside the top (`make top-hold-views`), an own check that fails on
 release 1.1; no check of `signoff` is open. The run records in `runs/`
 say what failed. In short:
 
+* The repaired RTL (86c203b) is signed off at the bank level only, in
+  both revisions (run 51, `runs/repaired_layout.rst`). The top and the
+  ECO top of the repaired RTL, their sign-off runs, the own checks across
+  the levels (flat timing, clock arrival, IR sum, channels, the top's
+  scan shift, `make top-hold-views`) and the hand-off views have not run.
+  Run 51's top routed without a violation, and flat timing of the routed
+  top read hold misses of -9.28 ps (func, FF) and -18.45 ps (shift, SS)
+  that its closing rounds, not run, are there to repair. A run ends with
+  the working session that started it, and `make signoff` takes longer
+  than one (below). Releases 1.0 and 1.1 and every top-level figure here
+  are of RTL that has the two faults of `runs/function_repair.rst`.
+* Run 51's ECO bank sign-off read the testbench of 00ab03d (the ECO tree
+  is made once, from the checkout at the start of the graph, and `make`
+  does not make it again when only the testbench changes), so its draw
+  caught 18 of 20 control mutants; mutant 110 is caught by 14ed8f6's
+  testbench in the function sign-off.
+* In the ECO top's draw, mutant 6 (bank 5's descriptor read select)
+  survives unproved: `make mutant-proof` runs on the base RTL only, and
+  the traffic-class patch edits `umq_scan`, on whose behaviour the proof
+  rests (`runs/function_repair.rst`).
+* The bank's mutant 104 (`rtl/umq_rows.sv`, a relinked record's count
+  not set to 8) survives the bank's draw and is argued equivalent, not
+  proved: the argument rests on the top's protocol, which the bank's own
+  draw does not model (`runs/function_repair.rst`).
 * Release 1.0's top (run 43) cannot be rebuilt bit for bit
   from its commit: it descends from run 31, whose clock tree was built
   while the trunk's rule was double width and then routed at the default
@@ -370,7 +442,7 @@ Icarus Verilog, OpenROAD and KLayout, and the Debian package `rumur` for
 | `make eco-cones-check` | the edited bank against the ECO netlist at every register input and port, by simulation and proof |
 | `make eco-count`, `make eco-views`, `make eco-top`, `make top-eco-views` | the ECO's cell count, its bank views, the top's ECO revision and its views |
 | `make signoff-function` | `signoff run` on function at both levels |
-| `make ci` | what CI runs (`.ci/run`), three lanes side by side |
+| `make ci` | what CI runs (`.ci/run`), four lanes side by side |
 
 ## Layout of the repository
 
