@@ -275,7 +275,7 @@ gives each run's commit.
 | Scan chains shift through the bank | 4 chains, 4,225 flops, SCAN PASS; repaired bank 4 chains, 4,227 flops, SCAN PASS | run 48 (`make scan-shift`); run 51 (`scripts/scan_shift.sh` on the closed bank) |
 | Scan chains shift through the top and the banks | 5 chains, 39,917 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 48 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` |
-| CI under 20 minutes | 1,039 s (17 min 19 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, the top's function step the longest; run beside run 51 (the top's detailed route on 12 threads and two bank-level steps on 2 threads each), not with the machine to itself. With the bank's coverage and mutants added and the earlier thread split (4 jobs for each level's function step), 1,031 s and 1,200 s beside run 51's bank | CI at dc6b6b2; at 55b2b1c and 14ed8f6 before |
+| CI under 20 minutes | 887 s (14 min 47 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself; the top's function step is the longest lane (887 s), the bank's 647 s. 1,039 s at dc6b6b2 beside run 51's top route | CI at ac81315; at dc6b6b2 |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
