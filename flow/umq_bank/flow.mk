@@ -37,16 +37,17 @@ bank-place-report:
 	$(BANK_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/bank_report.tcl) \
 	  CORNERS=fast RUN_LOG_NAME_STEM=3_place_report_fast
 
-# Layout picture of the placed bank
-bank-place-image:
-	LAYOUT_DB=$(BANK_RESULTS)/3_place.odb LAYOUT_PNG=runs/umq_bank_place.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
-
-# Layout picture of the closed bank (the closing round's result)
+# Layout pictures of the placed bank and of the closed bank (the closing
+# round's result); $(1) is the database, $(2) the picture
+BANK_IMAGE = LAYOUT_DB=$(1) LAYOUT_PNG=$(2) \
+               QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
 BANK_ROUTE_PNG ?= runs/umq_bank_route.png
+
+bank-place-image:
+	$(call BANK_IMAGE,$(BANK_RESULTS)/3_place.odb,runs/umq_bank_place.png)
+
 bank-route-image:
-	LAYOUT_DB=$(BANK_CLOSED)/6_final.odb LAYOUT_PNG=$(BANK_ROUTE_PNG) \
-	  QT_QPA_PLATFORM=offscreen openroad -no_settings -no_splash -exit flow/scripts/bank_image.tcl
+	$(call BANK_IMAGE,$(BANK_CLOSED)/6_final.odb,$(BANK_ROUTE_PNG))
 
 bank-cts:
 	$(BANK_ORFS) cts
