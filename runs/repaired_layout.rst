@@ -172,6 +172,10 @@ shift   FF      +1,699 ps   -9.28 ps (2)
 These hold misses are what the top's two closing rounds repair (as in run
 48); they were not run.
 
+The routed top, before any round, with its clock wires and the banks as
+abstracts, is ``runs/umq_run51_top_route.png`` (``make top-picture
+TOP_CLOSED=`` the top's ``base`` results, the picture then renamed).
+
 Not run in run 51: the top's sign-off and the ECO top with its sign-off,
 the own checks across the levels (flat timing, clock arrival, IR sum,
 channels, both scan shifts through the top), ``make top-hold-views``, the
