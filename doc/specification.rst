@@ -581,7 +581,9 @@ post that may be accepted in the next cycle                       1
 The ninth place holds the answer that the occupancy register still counts
 in the cycle after it was taken. With ``res_ready`` high the rule admits the
 same posts as eight places counted without that delay, so the block accepts
-one post per cycle with at most four flagged posts waiting.
+one post per cycle with at most four flagged posts waiting, except from the
+cycle after a flagged answer starts to wait for its place through the cycle
+in which it is written (step 4).
 
 6.3 Register unit
 -----------------
