@@ -39,7 +39,7 @@ SHARE_TOP_ODB    ?= $(OWN_TOP)/6_final.odb
 HOLD_LIMIT_PCT   ?= 8.0
 SLVT_LIMIT_PCT   ?= 28.0
 
-.PHONY: own-checks flat-timing flat-timing-fault flat-timing-clock-fault flat-sessions ir-sum ir-sum-fault clock-skew clock-skew-fault \
+.PHONY: own-checks flat-timing flat-timing-fault flat-timing-clock-fault flat-timing-join-fault flat-sessions ir-sum ir-sum-fault clock-skew clock-skew-fault \
         channel-width channel-width-fault hold-share hold-share-fault slvt-share slvt-share-fault
 
 own-checks: flat-timing clock-skew ir-sum channel-width hold-share slvt-share
@@ -78,10 +78,11 @@ flat-timing: flat-sessions
 flat-timing-fault:
 	rm -rf $(OWN_OUT)/fault_flat
 	mkdir -p $(OWN_OUT)/fault_flat
-	python3 tests/faults/delay_bank_pin.py $(FLAT_TOP_NETLIST) $(OWN_OUT)/fault_flat/umq.v u_bank3 ins_valid 60
+	python3 tests/faults/delay_bank_pin.py $(FLAT_TOP_NETLIST) $(OWN_OUT)/fault_flat/umq.v u_bank3 ins_valid 60 \
+	  $(FLAT_TOP_SPEF_SLOW) $(OWN_OUT)/fault_flat/umq.spef
 	UMQ_MODE=func UMQ_CORNER=slow UMQ_SDC=$(FLAT_SDC_FUNC) \
 	  UMQ_TOP_NETLIST=$(OWN_OUT)/fault_flat/umq.v UMQ_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
-	  UMQ_TOP_SPEF=$(FLAT_TOP_SPEF_SLOW) UMQ_BANK_SPEF=$(FLAT_BANK_SPEF_SLOW) \
+	  UMQ_TOP_SPEF=$(OWN_OUT)/fault_flat/umq.spef UMQ_BANK_SPEF=$(FLAT_BANK_SPEF_SLOW) \
 	  UMQ_LIB_DIR=$(OWN_LIB_DIR) UMQ_OUT=$(OWN_OUT)/fault_flat \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(OWN_OUT)/fault_flat/session.log 2>&1
 	! python3 scripts/flat_timing.py --out $(OWN_OUT)/fault_flat $(OWN_OUT)/fault_flat/flat_func_slow.tsv \
@@ -102,6 +103,24 @@ flat-timing-clock-fault:
 	tail -n 1 $(OWN_OUT)/fault_unclocked/verdict.log | grep -q "no clock reaches shift slow 1 registers, first "
 	echo "flat timing failed on the register without a clock, as it must"
 
+# Both checks must fail on a session whose nets across bank pins were not
+# joined, where those nets keep only the top's piece of their parasitics
+flat-timing-join-fault:
+	rm -rf $(OWN_OUT)/fault_join
+	mkdir -p $(OWN_OUT)/fault_join
+	UMQ_MODE=func UMQ_CORNER=slow UMQ_SDC=$(FLAT_SDC_FUNC) UMQ_JOIN_BANK_NETS=0 \
+	  UMQ_TOP_NETLIST=$(FLAT_TOP_NETLIST) UMQ_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
+	  UMQ_TOP_SPEF=$(FLAT_TOP_SPEF_SLOW) UMQ_BANK_SPEF=$(FLAT_BANK_SPEF_SLOW) \
+	  UMQ_LIB_DIR=$(OWN_LIB_DIR) UMQ_OUT=$(OWN_OUT)/fault_join \
+	  sta -no_splash -exit scripts/flat_timing.tcl > $(OWN_OUT)/fault_join/session.log 2>&1
+	! python3 scripts/flat_timing.py --out $(OWN_OUT)/fault_join $(OWN_OUT)/fault_join/flat_func_slow.tsv \
+	  > $(OWN_OUT)/fault_join/verdict.log
+	tail -n 1 $(OWN_OUT)/fault_join/verdict.log | grep -q "^FLAT_TIMING FAIL .*drivers whose net is partly without parasitics"
+	! python3 scripts/clock_skew.py --out $(OWN_OUT)/fault_join $(OWN_OUT)/fault_join/flat_func_slow.tsv \
+	  > $(OWN_OUT)/fault_join/skew.log
+	tail -n 1 $(OWN_OUT)/fault_join/skew.log | grep -q "^CLOCK_SKEW FAIL .* drivers have parasitics on only part of their net"
+	echo "flat timing and clock skew failed on the unjoined nets across bank pins, as they must"
+
 # ----------------------------------------------------------------------------
 # Clock skew and insertion delay across both levels
 # ----------------------------------------------------------------------------
@@ -114,10 +133,11 @@ clock-skew: flat-sessions
 clock-skew-fault:
 	rm -rf $(OWN_OUT)/fault_clock
 	mkdir -p $(OWN_OUT)/fault_clock
-	python3 tests/faults/delay_bank_pin.py $(FLAT_TOP_NETLIST) $(OWN_OUT)/fault_clock/umq.v u_bank3 clk 4
+	python3 tests/faults/delay_bank_pin.py $(FLAT_TOP_NETLIST) $(OWN_OUT)/fault_clock/umq.v u_bank3 clk 4 \
+	  $(FLAT_TOP_SPEF_SLOW) $(OWN_OUT)/fault_clock/umq.spef
 	UMQ_MODE=func UMQ_CORNER=slow UMQ_SDC=$(FLAT_SDC_FUNC) \
 	  UMQ_TOP_NETLIST=$(OWN_OUT)/fault_clock/umq.v UMQ_BANK_NETLIST=$(FLAT_BANK_NETLIST) \
-	  UMQ_TOP_SPEF=$(FLAT_TOP_SPEF_SLOW) UMQ_BANK_SPEF=$(FLAT_BANK_SPEF_SLOW) \
+	  UMQ_TOP_SPEF=$(OWN_OUT)/fault_clock/umq.spef UMQ_BANK_SPEF=$(FLAT_BANK_SPEF_SLOW) \
 	  UMQ_LIB_DIR=$(OWN_LIB_DIR) UMQ_OUT=$(OWN_OUT)/fault_clock \
 	  sta -no_splash -exit scripts/flat_timing.tcl > $(OWN_OUT)/fault_clock/session.log 2>&1
 	! python3 scripts/clock_skew.py --window-pct $(CLOCK_WINDOW_PCT) --window-ps $(CLOCK_WINDOW_PS) \

@@ -41,12 +41,20 @@ def read_session(path):
             elif fields[0] == "sink":
                 clock, pin, early, late, cell = fields[1:6]
                 session["sinks"].setdefault(clock, []).append((pin, float(early), float(late), cell))
+            elif fields[0] == "annotation" and fields[1] == "partial_drivers":
+                session["partial"] = int(fields[2])
             elif fields[0] == "end":
                 session["complete"] = fields[1] == "complete"
         except (IndexError, ValueError):
             raise Unreadable(f"{path} line {number} does not parse: {line.strip()}")
     if not session["complete"]:
         raise Unreadable(f"{path} has no end line, so its session did not finish")
+    # A bank's clock pin net is one of the nets across a bank pin, so a
+    # session that lost their wires times the bank's clock early
+    if "partial" not in session:
+        raise Unreadable(f"{path} gives no count of partially annotated drivers")
+    if session["partial"]:
+        raise Unreadable(f"{path}: {session['partial']} drivers have parasitics on only part of their net")
     if len(session["banks"]) != 8:
         raise Unreadable(f"{path} names {len(session['banks'])} banks, not 8")
     if not session["sinks"]:

@@ -6,8 +6,10 @@
 
 Each session file comes from scripts/flat_timing.tcl. Any negative setup or
 hold slack in any session fails, as does a register that no clock reaches
-(its paths go untimed), a session that did not finish, a line that does not
-parse, or a top timed without its SPEF.
+(its paths go untimed), a driver whose net has parasitics on only part of
+it (a net across a bank pin whose two pieces were not joined), a session
+that did not finish, a line that does not parse, or a top timed without its
+SPEF.
 """
 
 import argparse
@@ -54,6 +56,8 @@ def read_session(path):
                 raise ValueError(kind)
         except (IndexError, ValueError, KeyError):
             raise Unreadable(f"{path} line {number} does not parse: {line.strip()}")
+    if "partial_drivers" not in session:
+        raise Unreadable(f"{path} gives no count of partially annotated drivers")
     if not session["complete"]:
         raise Unreadable(f"{path} has no end line, so its session did not finish")
     for check in ("setup", "hold"):
@@ -96,6 +100,7 @@ def main():
     figures = []
     without_spef = []
     unclocked = []
+    partial = []
     for session in sessions:
         mode = session["input"].get("mode", "?")
         corner = session["input"].get("corner", "?")
@@ -109,6 +114,8 @@ def main():
         for check, figure in (("setup", setup), ("hold", hold)):
             if figure[0] < 0:
                 failures.append(f"{check} {mode} {corner} {figure[0]:.2f} ps")
+        if session["partial_drivers"]:
+            partial.append(f"{mode} {corner} {session['partial_drivers']}")
         if session["unclocked"]:
             unclocked.append(f"{mode} {corner} {len(session['unclocked'])} registers, "
                              f"first {session['unclocked'][0]}")
@@ -132,6 +139,9 @@ def main():
         reasons.append("negative slack: " + ", ".join(failures))
     if unclocked:
         reasons.append("no clock reaches " + ", ".join(unclocked))
+    if partial:
+        reasons.append("drivers whose net is partly without parasitics (a piece across a bank pin lost): "
+                       + ", ".join(partial))
     if without_spef:
         reasons.append("top timed without parasitics in " + ", ".join(without_spef))
     if reasons:

@@ -11,6 +11,7 @@
 #   env UMQ_BANK_SPEF     the bank's SPEF, read under every bank instance
 #   env UMQ_LIB_DIR       the platform's NLDM Liberty folder
 #   env UMQ_OUT           folder for flat_MODE_CORNER.rpt and .tsv
+#   env UMQ_JOIN_BANK_NETS 0 leaves the nets across bank pins unjoined (for the fault)
 
 set mode     $::env(UMQ_MODE)
 set corner   $::env(UMQ_CORNER)
@@ -183,6 +184,22 @@ if {$top_spef ne ""} {
     fail "the top SPEF does not read: $message"
   }
   note "Top nets: parasitics from $top_spef"
+
+  # A net across a bank pin has a piece in each SPEF, and OpenSTA keeps
+  # only the last piece read, which leaves the net without its wire. The
+  # joined networks, read last, replace both pieces.
+  set joined $stem.joined.spef
+  if {[info exists ::env(UMQ_JOIN_BANK_NETS)] && $::env(UMQ_JOIN_BANK_NETS) eq "0"} {
+    note "Nets across bank pins: NOT JOINED (UMQ_JOIN_BANK_NETS is 0)"
+  } elseif {[catch {exec python3 [file join [file dirname [info script]] spef_join.py] \
+                --top $top_spef --bank [dict get $inputs UMQ_BANK_SPEF] --out $joined} message]} {
+    fail "the nets across bank pins do not join: $message"
+  } elseif {[catch {read_spef $joined} problem]} {
+    fail "the joined SPEF does not read: $problem"
+  } else {
+    emit input joined_spef $joined
+    note "Nets across bank pins: $message"
+  }
 } else {
   note "Top nets: NO PARASITICS (no top SPEF given), so the top's wires are timed as ideal"
 }
@@ -193,8 +210,9 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   fail "report_parasitic_annotation gave no count"
 }
-set partial 0
-regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no count of partially annotated drivers"
+}
 emit annotation unannotated_drivers $unannotated
 emit annotation partial_drivers $partial
 

@@ -144,6 +144,27 @@ if {$level eq "top"} {
   read_spef $top_spef
 }
 
+# A net across a bank pin has a piece in each SPEF, and OpenSTA keeps only
+# the last piece read, which leaves the net without its wire. The joined
+# networks, read last, replace both pieces (scripts/spef_join.py).
+if {$source eq "flat" && $level eq "top"} {
+  if {[catch {exec python3 [file join [file dirname [info script]] spef_join.py] \
+                --top $top_spef --bank $bank_spef --out $stem.joined.spef} message]} {
+    fail "the nets across bank pins do not join: $message"
+  }
+  progress $message
+  read_spef $stem.joined.spef
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  fail "report_parasitic_annotation gave no count of partially annotated drivers"
+}
+if {$partial > 0} {
+  fail "$partial drivers have parasitics on only part of their net"
+}
+
 # ----------------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------------
