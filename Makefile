@@ -164,7 +164,8 @@ top-eco-round:
 	  ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	  DETAILED_ROUTE_END_ITERATION=$(TOP_ECO_ROUTE_PASSES) \
 	  ECO_CLEAR_NDR=$(TOP_ECO_CLEAR_NDR) \
-	  ECO_MODE_SDC=$(if $(TOP_ECO_MODE_SDC),$(abspath $(TOP_ECO_MODE_SDC)))
+	  ECO_MODE_SDC=$(if $(TOP_ECO_MODE_SDC),$(abspath $(TOP_ECO_MODE_SDC))) \
+	  ECO_FRESH_GLOBAL_ROUTE=$(TOP_ECO_FRESH_GLOBAL_ROUTE)
 	cp $(TOP_ECO_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_final.sdc
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-6_report
 	$(TOP_ORFS) FLOW_VARIANT=$(TOP_ECO_VARIANT) do-gds
@@ -182,6 +183,11 @@ TOP_CLOSE_SPEF        ?= slow $(abspath $(TOP_ROUND_RESULTS))/6_final.spef \
                          fast $(abspath $(TOP_ROUND_RESULTS))/6_final.spef
 TOP_CLOSE_HOLD_MARGIN ?= 10
 
+# The second round routes the whole top globally before its edits, since
+# the first round's guides stopped its repair_design (RSZ-0074, run 51;
+# flow/scripts/eco_round.tcl)
+TOP_ECO_FRESH_GLOBAL_ROUTE ?= 0
+
 .PHONY: top-close-flat-hold-tables top-eco-close
 
 top-close-flat-hold-tables:
@@ -190,7 +196,7 @@ top-close-flat-hold-tables:
 top-eco-close:
 	$(MAKE) top-eco-round TOP_ECO_VARIANT=eco_close TOP_ECO_INPUT=$(TOP_ROUND_RESULTS) \
 	  TOP_ECO_SPEF='$(TOP_CLOSE_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_CLOSE_FLAT_OUT) \
-	  TOP_ECO_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN)
+	  TOP_ECO_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN) TOP_ECO_FRESH_GLOBAL_ROUTE=1
 
 # ----------------------------------------------------------------------------
 # RTL and bench

@@ -294,7 +294,14 @@ proc route_parasitics {} {
 # is then routed globally under the platform's layers, which gives every
 # net its guides and leaves the detailed wires as they are: the router later
 # routes again only the nets whose wires the round removes.
-if {![grt::have_routes]} {
+#
+# ECO_FRESH_GLOBAL_ROUTE = 1 routes the whole database globally although
+# its guides are complete: run 51's second top round, on the first round's
+# result, stopped in repair_design with RSZ-0074 on net10661 (route to 2
+# pins of 3), a net to which the first round had added a repeater, whose
+# guides reach all four of its pins.
+set fresh [expr {[env_var_exists_and_non_empty ECO_FRESH_GLOBAL_ROUTE] && $::env(ECO_FRESH_GLOBAL_ROUTE)}]
+if {![grt::have_routes] || $fresh} {
   set unguided 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getGuides]] == 0
@@ -302,10 +309,11 @@ if {![grt::have_routes]} {
       incr unguided
     }
   }
-  if {$unguided == 0} {
+  if {$unguided == 0 && !$fresh} {
     utl::error FLW 925 "the input database holds no global route guides"
   }
-  puts "ECO input: $unguided nets without global route guides; global route of the whole database"
+  puts "ECO input: $unguided nets without global route guides, ECO_FRESH_GLOBAL_ROUTE [expr {$fresh}];\
+        global route of the whole database"
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
   } else {
