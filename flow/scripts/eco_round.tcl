@@ -294,14 +294,7 @@ proc route_parasitics {} {
 # is then routed globally under the platform's layers, which gives every
 # net its guides and leaves the detailed wires as they are: the router later
 # routes again only the nets whose wires the round removes.
-#
-# ECO_FRESH_GLOBAL_ROUTE = 1 routes the whole database globally although
-# its guides are complete: run 51's second top round, on the first round's
-# result, stopped in repair_design with RSZ-0074 on net10661 (route to 2
-# pins of 3), a net to which the first round had added a repeater, whose
-# guides reach all four of its pins.
-set fresh [expr {[env_var_exists_and_non_empty ECO_FRESH_GLOBAL_ROUTE] && $::env(ECO_FRESH_GLOBAL_ROUTE)}]
-if {![grt::have_routes] || $fresh} {
+if {![grt::have_routes]} {
   set unguided 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [llength [$net getGuides]] == 0
@@ -309,11 +302,10 @@ if {![grt::have_routes] || $fresh} {
       incr unguided
     }
   }
-  if {$unguided == 0 && !$fresh} {
+  if {$unguided == 0} {
     utl::error FLW 925 "the input database holds no global route guides"
   }
-  puts "ECO input: $unguided nets without global route guides, ECO_FRESH_GLOBAL_ROUTE [expr {$fresh}];\
-        global route of the whole database"
+  puts "ECO input: $unguided nets without global route guides; global route of the whole database"
   if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
     source $::env(FASTROUTE_TCL)
   } else {
@@ -346,6 +338,22 @@ if {[env_var_exists_and_non_empty ECO_EDIT_TCL]} {
 legalise_new_cells
 log_cmd global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/6_eco_edit_congestion.rpt
+
+# ECO_FRESH_GLOBAL_ROUTE = 1 routes the whole database globally after the
+# edits, before the repairs build their trees from the routes: run 51's
+# second top round, on the first round's result, stopped in repair_design
+# with RSZ-0074 on net10661 (route to 2 pins of 3), a net to which the
+# first round had added a repeater and whose guides reach all four of its
+# pins. Routed before the edits instead, the bank clock trim's trial swaps
+# no longer timed back to their start (FLW-0978). The detailed wires stay.
+if {[env_var_exists_and_non_empty ECO_FRESH_GLOBAL_ROUTE] && $::env(ECO_FRESH_GLOBAL_ROUTE)} {
+  if {[env_var_exists_and_non_empty FASTROUTE_TCL]} {
+    source $::env(FASTROUTE_TCL)
+  } else {
+    source $::env(PLATFORM_DIR)/fastroute.tcl
+  }
+  log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/6_eco_fresh_congestion.rpt
+}
 route_parasitics
 report_round "After the edits"
 
