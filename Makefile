@@ -370,9 +370,11 @@ $(STAMPS)/views-min: $(STAMPS)/views
 	$(MAKE) bank-views; echo $$? > $@
 
 # Hand-off views of both levels and revisions, and the hashes of the
-# databases that sign-off and the views read
+# databases that sign-off and the views read. The three corners of a level
+# are written side by side (one after another, the top's took about 1 h
+# 40 min in run 48).
 $(STAMPS)/hand-off: $(STAMPS)/top $(STAMPS)/eco-top $(STAMPS)/views-min
-	{ $(MAKE) top-views && $(MAKE) top-eco-views && $(MAKE) release-hashes; }; echo $$? > $@
+	{ $(MAKE) -j 3 top-views && $(MAKE) -j 3 top-eco-views && $(MAKE) release-hashes; }; echo $$? > $@
 
 $(STAMPS)/verdict: $(STAMPS)/signoff-bank $(STAMPS)/signoff-top $(STAMPS)/signoff-bank-eco \
                    $(STAMPS)/signoff-top-eco $(STAMPS)/own-checks $(STAMPS)/views-min $(STAMPS)/hand-off
