@@ -35,10 +35,11 @@ read_db $::env(VIEWS_ODB)
 # estimates in place of extracted parasitics
 if {$::env(VIEWS_SPEF) eq "placement"} {
   source $::env(PLATFORM_DIR)/setRC.tcl
-  estimate_parasitics -placement
+  set ::views_parasitics {estimate_parasitics -placement}
 } else {
-  read_spef $::env(VIEWS_SPEF)
+  set ::views_parasitics [list read_spef $::env(VIEWS_SPEF)]
 }
+uplevel #0 $::views_parasitics
 
 # ----------------------------------------------------------------------------
 # Constraints

@@ -95,11 +95,25 @@ set ::early_clock_drivers {
 # view does not tabulate, so it is the largest over these drivers
 set ::early_data_drivers {{BUFx24_ASAP7_75t_R 0} {BUFx2_ASAP7_75t_R 10}}
 
+# A load set after the parasitics are read is not timed until they are
+# read again: on run 51's bank, set_load 1.09 on scan_out[2] after its SPEF
+# kept the SDC's 10 fF at the port buffer (10.35 fF, arrival 344.82 ps at
+# SS) until the SPEF was read again (1.44 fF, 322.59 ps). So every change
+# of load below reads the parasitics again, by the command that the
+# session gave in ::views_parasitics.
+proc reload_parasitics {} {
+  if {![info exists ::views_parasitics]} {
+    utl::error FLW 979 "the session gave no command for its parasitics (::views_parasitics)"
+  }
+  uplevel #0 $::views_parasitics
+}
+
 # Puts one step of a ladder at the given ports
 proc drive_ports {ports driver} {
   lassign $driver cell load
   set_driving_cell -lib_cell $cell -pin Y $ports
   set_load $load $ports
+  reload_parasitics
 }
 
 # Timing groups of a late view: {pin related type tables}, where tables is
@@ -160,6 +174,7 @@ proc set_table_load {load pins capacitances} {
   foreach pin $pins {
     set_load [expr {max(0.0, $load - [dict get $capacitances $pin])}] [get_ports $pin]
   }
+  reload_parasitics
 }
 
 # Arrival of a clock edge at the pins that a clock port drives, in ps from
@@ -529,6 +544,7 @@ proc write_early_view {late early library sdc figures_file} {
   # the block's constraints. Its Elmore delay is no less than the wire's
   # share behind a driver, so the hold constraints count it inside the block.
   read_sdc $sdc
+  reload_parasitics
   set_propagated_clock [all_clocks]
   set_clock_uncertainty -hold 0 [all_clocks]
   set wires {}
