@@ -96,10 +96,11 @@ TOP_ECO_CLEAR_NDR    ?= 1
 TOP_ECO_MODE_SDC     ?= flow/umq/umq.flow.sdc
 TOP_ECO_RESULTS       = $(TOP_WORK)/results/asap7/umq/$(TOP_ECO_VARIANT)
 
-# The closed top, the second round's result (below), which sign-off, the
+# The closed top, the third round's result (below), which sign-off, the
 # own checks, the views and the ECO revision read
 TOP_ROUND_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_round
-TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_close
+TOP_CLOSE_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_close
+TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_final
 
 # The round's first edit trims the banks' clock branch (the flavour of its
 # head and pair buffers) to the top's mean clock arrival, from the flat
@@ -183,9 +184,9 @@ TOP_CLOSE_SPEF        ?= slow $(abspath $(TOP_ROUND_RESULTS))/6_final.spef \
                          fast $(abspath $(TOP_ROUND_RESULTS))/6_final.spef
 TOP_CLOSE_HOLD_MARGIN ?= 10
 
-# The second round routes the whole top globally before its edits, since
-# the first round's guides stopped its repair_design (RSZ-0074, run 51;
-# flow/scripts/eco_round.tcl)
+# The second and third rounds route the whole top globally after their
+# edits, since the first round's guides stopped the second's repair_design
+# (RSZ-0074, run 51; flow/scripts/eco_round.tcl)
 TOP_ECO_FRESH_GLOBAL_ROUTE ?= 0
 
 .PHONY: top-close-flat-hold-tables top-eco-close
@@ -197,6 +198,26 @@ top-eco-close:
 	$(MAKE) top-eco-round TOP_ECO_VARIANT=eco_close TOP_ECO_INPUT=$(TOP_ROUND_RESULTS) \
 	  TOP_ECO_SPEF='$(TOP_CLOSE_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_CLOSE_FLAT_OUT) \
 	  TOP_ECO_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN) TOP_ECO_FRESH_GLOBAL_ROUTE=1
+
+# The third round (variant eco_final) only puts a delay cell ahead of each
+# hold miss and near miss that flat sessions of the second round's result
+# list, with no trim and no repair: the second round's trim moves the
+# banks' clock after its tables were taken, and on run 51 it left
+# scan_out[2] at -1.21 ps (FF, both modes) in flat timing, where the
+# second round's tables had read over 10 ps.
+TOP_FINAL_FLAT_OUT    ?= $(BUILD)/own_checks/flat_close
+TOP_FINAL_SPEF        ?= slow $(abspath $(TOP_CLOSE_RESULTS))/6_final.spef \
+                         fast $(abspath $(TOP_CLOSE_RESULTS))/6_final.spef
+
+.PHONY: top-final-flat-hold-tables top-eco-final
+
+top-final-flat-hold-tables:
+	$(MAKE) top-flat-hold-tables TOP_ECO_INPUT=$(TOP_CLOSE_RESULTS) TOP_FLAT_HOLD_OUT=$(TOP_FINAL_FLAT_OUT)
+
+top-eco-final:
+	$(MAKE) top-eco-round TOP_ECO_VARIANT=eco_final TOP_ECO_INPUT=$(TOP_CLOSE_RESULTS) \
+	  TOP_ECO_SPEF='$(TOP_FINAL_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_FINAL_FLAT_OUT) \
+	  TOP_ECO_EDIT=flow/scripts/top_flat_hold.tcl TOP_ECO_REPAIR= TOP_ECO_FRESH_GLOBAL_ROUTE=1
 
 # ----------------------------------------------------------------------------
 # RTL and bench
@@ -337,6 +358,8 @@ $(STAMPS)/top: $(STAMPS)/views
 	$(MAKE) top-eco-round BANK_THREADS=$(SIGNOFF_TOP_THREADS)
 	$(MAKE) top-close-flat-hold-tables
 	$(MAKE) top-eco-close BANK_THREADS=$(SIGNOFF_TOP_THREADS)
+	$(MAKE) top-final-flat-hold-tables
+	$(MAKE) top-eco-final BANK_THREADS=$(SIGNOFF_TOP_THREADS)
 	touch $@
 
 $(STAMPS)/eco-bank: $(STAMPS)/bank

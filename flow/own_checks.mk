@@ -6,7 +6,7 @@
 # Inputs
 # ----------------------------------------------------------------------------
 OWN_BANK      ?= $(BUILD)/flow/umq_bank/results/asap7/umq_bank/eco_round
-OWN_TOP       ?= $(BUILD)/flow/umq/results/asap7/umq/eco_close
+OWN_TOP       ?= $(BUILD)/flow/umq/results/asap7/umq/eco_final
 OWN_BANK_RUN  ?= $(BUILD)/signoff/umq_bank
 OWN_TOP_RUN   ?= $(BUILD)/signoff/umq
 OWN_OUT       ?= $(BUILD)/own_checks

@@ -10,8 +10,8 @@ bank_views = "build/views"
 
 [files]
 synth = "build/flow/umq/results/asap7/umq/base/1_2_yosys.v"
-odb   = "build/flow/umq/results/asap7/umq/eco_close/6_final.odb"
-gds   = "build/flow/umq/results/asap7/umq/eco_close/6_final.gds"
+odb   = "build/flow/umq/results/asap7/umq/eco_final/6_final.odb"
+gds   = "build/flow/umq/results/asap7/umq/eco_final/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

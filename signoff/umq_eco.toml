@@ -19,7 +19,7 @@ gds   = "build/eco/flow/umq/results/asap7/umq/eco/6_final.gds"
 # The ECO changes only the inside of the banks, whose pins and outline stay,
 # so the top's own layout is the closed base top's.
 [frozen]
-start  = "build/flow/umq/results/asap7/umq/eco_close/6_final.odb"
+start  = "build/flow/umq/results/asap7/umq/eco_final/6_final.odb"
 keep   = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 reason = "the traffic-class ECO lies inside the bank partitions, so the top's cells, wires and clock tree stay as in the base"
 

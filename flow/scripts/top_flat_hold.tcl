@@ -52,16 +52,25 @@ foreach pin [lsort [dict keys $worst]] {
   if {$slack < -$cover} {
     utl::error FLW 951 "flat hold miss of $slack ps at $pin is beyond one $cell ($cover ps)"
   }
+  # An endpoint is a cell's pin or an output port, whose cell goes where
+  # the port stands (run 51's closed top: scan_out[2], -1.21 ps at FF)
   set load_pin [get_pins -quiet $pin]
-  if {[llength $load_pin] != 1} {
-    utl::error FLW 952 "no single pin $pin in the top"
+  set port     [get_ports -quiet $pin]
+  if {[llength $load_pin] == 1} {
+    set load [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
+    lassign [$load getLocation] x y
+  } elseif {[llength $port] == 1 && [get_property $port direction] eq "output"} {
+    set load_pin [sta::get_port_pin_error port $port]
+    set box [[$block findBTerm $pin] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  } else {
+    utl::error FLW 952 "no single pin or output port $pin in the top"
   }
   if {$slack >= 0 && [get_property $load_pin slack_max] < $room} {
     lappend tight $pin
     continue
   }
-  set load [sta::sta_to_db_inst [get_cells -of_objects $load_pin]]
-  lassign [$load getLocation] x y
   incr inserted
   insert_buffer -buffer_cell $cell -load_pins $load_pin \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \

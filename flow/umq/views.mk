@@ -8,7 +8,7 @@ ifeq ($(TOP_WORK),)
 $(error TOP_WORK is not set: include flow/umq/views.mk after the top's flow settings)
 endif
 
-TOP_VIEWS_SOURCE  ?= $(TOP_WORK)/results/asap7/umq/eco_close
+TOP_VIEWS_SOURCE  ?= $(TOP_WORK)/results/asap7/umq/eco_final
 TOP_VIEWS_SPEF    ?= $(TOP_VIEWS_SOURCE)/6_final.spef
 TOP_VIEWS_BANK    ?= $(VIEWS_DIR)
 TOP_VIEWS_DIR     ?= $(BUILD)/views_top
