@@ -301,8 +301,35 @@ proc liberty_list {values} {
   return [join [lmap value $values {format %.5f $value}] ", "]
 }
 
+# A reader loads an output with at least its pin's own capacitance, so
+# table points below it are never read, and their figures were timed with
+# no load outside (set_table_load). Interpolation between the last of them
+# and the first point above the pin's capacitance would then read a delay
+# later than that figure at the pin's own capacitance (by up to 1.92 ps on
+# run 51's bank), so the points below are set where the line to the next
+# point passes through that figure there.
+proc reachable_delays {row loads own} {
+  set k 0
+  while {$k < [llength $loads] && [lindex $loads $k] < $own} {
+    incr k
+  }
+  if {$k == 0 || $k == [llength $loads]} {
+    return $row
+  }
+  set below [lindex $loads [expr {$k - 1}]]
+  set above [lindex $loads $k]
+  set share [expr {($own - $below) / ($above - $below)}]
+  if {$share >= 1.0} {
+    return $row
+  }
+  set at_own [lindex $row [expr {$k - 1}]]
+  set value  [expr {($at_own - $share * [lindex $row $k]) / (1.0 - $share)}]
+  return [concat [lrepeat $k $value] [lrange $row $k end]]
+}
+
 # Rewrites the late view as the early one from the measured figures
 proc early_liberty_text {text library figures clock_slews input_capacitances} {
+  set capacitances [liberty_pin_capacitances $text]
   set slews [lindex [dict values $clock_slews] 0]
   if {![regsub {^library \((\w+)\) \{\n} $text "library ($library) \{\n" text]} {
     utl::error FLW 981 "no library group in the late view"
@@ -394,6 +421,9 @@ proc early_liberty_text {text library figures clock_slews input_capacitances} {
                 utl::error FLW 984 "no early figure for $table of $pin from $related at $slew ps and $load fF"
               }
               lappend row [lindex [dict get $figures $key] $column]
+            }
+            if {$column == 0} {
+              set row [reachable_delays $row [dict get $loads $table] [dict get $capacitances $pin]]
             }
             lappend rows "\"[liberty_list $row]\""
           }
