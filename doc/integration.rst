@@ -200,14 +200,15 @@ The top's clock tree allows for the bank's insertion delay from clk to its
 registers. The lead of the bank clock branch is sized from the mean
 register arrival, which each timing view notes in a comment, and not from
 the middle of the view's clock tree paths, whose minimum is an SRAM clock
-pin. The views of the closed bank give the following figures, in ps.
+pin. The views of the closed bank of run 51 give the following figures,
+in ps (rising edge).
 
 =========  ================  ================  ======================
 Corner     Min tree path     Max tree path     Register mean arrival
 =========  ================  ================  ======================
-SS         163.0             253.9             225.3
-TT         130.4             202.4             175.1
-FF         112.2             172.9             146.9
+SS         153.4             259.4             224.1
+TT         120.6             207.3             174.2
+FF         102.4             178.4             146.3
 =========  ================  ================  ======================
 
 7 Revisions
@@ -237,7 +238,7 @@ existing scan chain and clock leaf, and the class term enters each compare
 lane as one gate at the lane's match net. Two ECO rounds repair timing and
 route the changed nets, the second on the first's extraction. The cells it
 adds or changes are counted against 2% of the bank's cells by
-``make eco-count`` (0.27% in run 32). The ECO bank keeps the base's
+``make eco-count`` (0.32% in run 51). The ECO bank keeps the base's
 outline, pins and clock insertion (its register mean arrival is within
 0.1 ps of the base's at every corner). Its abstract differs only at
 ``post_key[3:0]``, which the base leaves unread and the ECO wires to the
@@ -258,30 +259,21 @@ The reset synchronizer's two flops are not on a chain.
 figure and the run that measured it, and the README's status section
 says what is closed. For integration:
 
-* Release 1.1 (run 48) has the scan inputs ``scan_in[0]`` to
-  ``scan_in[3]`` on the west edge (section 5) and no clock buffer of bank
-  0's own; flat timing of its closed top puts the banks' registers 4.9
-  to 6.1 ps after the top's mean at SS and 8.7 to 9.5 ps after it at FF.
-  Release 1.0 (run 43) has those four inputs at the south edge and bank
-  0's clock pin driven through one more buffer than the other banks'
-  (``bank_clock_stage_u_bank0``), which put bank 0's registers 18.1 ps
-  after the top's mean at SS. The two releases' views differ in those
-  four pins' positions.
+* The scan inputs ``scan_in[0]`` to ``scan_in[3]`` stand on the west
+  edge (section 5), and bank 0 has no clock buffer of its own.
 * ``hclk``'s pin on M5 at the south edge stands one track from
-  ``ahb_hready`` and ``ahb_hwdata[2]`` in release 1.1, and the net has the
-  clock tree's double spacing rule. The router of run 48 needed every
-  pass that the flow allows to clear the two markers there; sign-off
-  passes the result. A chip-level route into that pin has little room.
-* Inside the routed top of release 1.1, hold timed with the bank's
-  early and late views reads more optimistic than flat timing of both
-  levels at every bank output (by up to 149 ps at SS and 96 ps at FF)
-  and at some bank inputs, although on the bank alone the same views
-  are never more optimistic than flat. The cause is not traced. The
-  top's sign-off is flat and passes hold; but the top's early views are
-  written by timing that reads the bank's views, so hold at the top's
-  outputs fed from the banks may read optimistic on them as well. Time
-  hold across the top's boundary with margin until this is settled.
-* The scan input paths to bank 0 in release 1.0 run about 330 um, mostly
-  on M2 and M3, and meet setup by 26 to 55 ps at SS in mode func. A chip
-  that drives ``scan_in`` more slowly than the BUFx2 of the constraints
-  eats into that.
+  ``ahb_hready`` and ``ahb_hwdata[2]``, and the net has the clock tree's
+  double spacing rule. The router of run 48 needed every pass that the
+  flow allows to clear the two markers there; sign-off passes the
+  result. A chip-level route into that pin has little room.
+* The top's sign-off times the banks by their late views, and only the
+  project's flat timing times both levels' netlists together. Before
+  2db3027 that flat timing lost the wires of every net across a bank pin
+  (releases 1.0 and 1.1 among the runs it served), and before c7fb3d6 the
+  early views' clock-to-output figures were timed at the SDC's 10 fF at
+  small loads, which made hold on the bank's early views read up to 37.5
+  ps optimistic at its outputs inside run 51's top. With both mended,
+  ``make top-hold-views`` on run 51's closed top finds one bank pin,
+  ``u_bank1/rebuilding``, 0.32 ps more optimistic on the views than flat
+  at SS, and none at FF (``signoff/pending``). Time hold across the
+  block's boundary on the early views with that margin or more.

@@ -432,11 +432,12 @@ Icarus Verilog, OpenROAD and KLayout, and the Debian package `rumur` for
 | `make top-spine-cut` | east-west nets against free tracks across the spine |
 | `make scan-shift`, `make top-scan-shift` | scan shift simulation through the bank's chains, and through the top's with the banks joined |
 | `make top-eco-round` | the top's first closing round on its routed database: the bank clock branch trimmed by flavour, delay cells where flat timing fails or nearly fails hold (`make top-flat-hold-tables` first), buffers at far input ports, repeaters on wires whose extracted slew is over 290 ps, then repair and an incremental route |
-| `make top-eco-close` | the second closing round on the first's extraction (`make top-close-flat-hold-tables` first); its result is the closed top |
+| `make top-eco-close` | the second closing round on the first's extraction (`make top-close-flat-hold-tables` first), with the whole top routed globally again after its edits |
+| `make top-eco-final` | the third closing round, delay cells alone at the flat hold misses and near misses of the second's result (`make top-final-flat-hold-tables` first); its result is the closed top |
 | `make views`, `make top-views` | hand-off views of both levels (top in `build/views_top`), each read back |
 | `make signoff` | both levels and both revisions to GDS, their views, all four sign-off runs recorded, the own checks and the databases' hashes, as a graph run side by side; with `SIGNOFF_FLAG=--release` the runs apply the release bars in place of recording |
 | `make mutant-proof` | the proof that the top's mutant 6 changes no output |
-| `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`) |
+| `make own-checks` | the project's own checks beside the sign-off (see `flow/own_checks.mk`); flat timing joins each net across a bank pin from the top's and the bank's SPEF (`scripts/spef_join.py`) |
 | `make eco-tree`, `make eco-sim` | the traffic-class ECO's tree and bench |
 | `make eco-synth`, `make eco-cones`, `make eco-bank` | the ECO's synthesis, its cones copied into the routed bank and proven, and its two ECO rounds |
 | `make eco-cones-check` | the edited bank against the ECO netlist at every register input and port, by simulation and proof |
