@@ -169,14 +169,171 @@ shift   SS      +1,554 ps   -18.45 ps (1)
 shift   FF      +1,699 ps   -9.28 ps (2)
 ======  ======  ==========  ======================================
 
-These hold misses are what the top's two closing rounds repair (as in run
-48); they were not run.
+These tables, and every flat figure of the project before 2db3027, lack
+the wires of the nets that cross a bank pin (below).
 
 The routed top, before any round, with its clock wires and the banks as
 abstracts, is ``runs/umq_run51_top_route.png`` (``make top-picture
 TOP_CLOSED=`` the top's ``base`` results, the picture then renamed).
 
-Not run in run 51: the top's sign-off and the ECO top with its sign-off,
-the own checks across the levels (flat timing, clock arrival, IR sum,
-channels, both scan shifts through the top), ``make top-hold-views``, the
-top's hand-off views and the databases' hashes.
+Run 51 continued
+================
+
+The build folder outlasted the working session, and the graph went on in
+the same clone and folder from 19:15 UTC. The clone was brought to later
+commits on the way; none of them changes the RTL, the bank's flow or the
+top's flow before its closing rounds. The first round ran at 3dddaa9,
+the second at efc508e (the two commits below), and the rest of the graph
+at ccd6cfb.
+
+First closing round
+-------------------
+
+``make top-eco-round`` (19:15 - 19:42 with its report and GDS, 12 threads) on the
+flat tables above: the bank clock branch trimmed to head SL and pairs L
+(worst bank 11.8 ps from the top's mean by those tables, 12.8 ps
+before), 4 delay cells ahead of flat hold misses, no port buffer, and 7
+repeaters on nets whose slew on the views exceeded 290 ps, among them
+``net10704`` (482 ps at two bank pins). Its own end read setup +19.61 ps
+and hold +5.07 ps; the flow's report on its routed result read setup
+-51.30 ps (``u_bank7/ins_desc[47]``, behind ``net12885``, which the
+first round's repair had made). Router markers by pass: 1,697, 90, 66, 4,
+3, 1, 1 and 0.
+
+Nets across bank pins
+---------------------
+
+The second round's flat tables were being written when a probe of the
+hold comparison (``make top-hold-views``, item 3 of the hold-safe views)
+traced its misses of release 1.1 to flat timing rather than to the
+views. OpenSTA keeps one parasitic network for each flat net, the last
+one read. The flat sessions read each bank's SPEF under its instance
+path and then the top's, so each of the 2,621 nets across a bank pin kept
+only the top's piece, whose driver or loads lie inside the bank, and was
+timed with its pin capacitances alone (``report_parasitic_annotation``:
+2,621 partially unannotated drivers, in run 48's sessions as in these).
+On the base top of run 51, ``u_bank1/report_key[3]`` to
+``u_select/key_held[67]`` read 0.46 fF at its driver and no wire; read
+top first, the bank's piece won instead (1.37 fF); neither is the net.
+
+2db3027 adds ``scripts/spef_join.py``, which writes one network for each
+of the 2,654 top nets with a bank pin on it, the top's piece and each
+bank's piece (3,896 of them; 64 bank pins have no net inside the bank)
+joined at the pin, read after the other SPEF files. The flat-timing and
+clock-skew verdicts and the hold comparison now refuse any session with
+a partially annotated driver (``make flat-timing-join-fault``, a session
+without the join, fails both verdicts, as it must; the two delay-cell
+faults pass as before with their SPEF rewritten alongside the netlist).
+The same routed top, func SS, by the old and the joined sessions:
+
+==========================  ================  =================
+Figure (base top, func SS)  Pieces not joined  Pieces joined
+==========================  ================  =================
+Setup WNS                   +8.28 ps          -60.39 ps (19)
+Hold WNS                    +4.48 ps          +16.66 ps
+Banks' clock from the top   -7.0 to +4.5 ps   +9.9 to +21.7 ps
+==========================  ================  =================
+
+The setup miss lies behind ``net10704`` (57 fF, 491 ps of slew at
+``u_bank3/hold6423/A``), which the first round had already split. On the
+first round's result the joined sessions read setup -66.93 ps at SS
+(func; 13 endpoints, the insert registers of banks 3 and 7 behind
+``net12885``), hold +5.02 ps at FF, and the banks' clock -2.8 to +9.2 ps
+from the top's mean at SS and +7.6 to +18.2 ps at FF. Those tables,
+written by 2db3027's sessions on that result, are the second round's.
+
+Second closing round
+--------------------
+
+``make top-eco-close`` stopped twice before its route. On the first
+round's guides its ``repair_design`` stopped with RSZ-0074 on
+``net10661`` (route to 2 pins of 3), a net to which the first round had
+added a repeater and whose saved guides reach all four of its pins.
+Routed globally afresh before the edits, the bank clock trim's trial
+swaps no longer timed back to their start (FLW-0978, 184.2 ps against
+210.5 ps). efc508e routes the whole top globally after the edits and
+before the repairs (``ECO_FRESH_GLOBAL_ROUTE``, set for the second round
+only), with the detailed wires kept. The third attempt (20:05 - 20:35 with
+its report and GDS) trimmed the branch to head SL and pairs SL (worst bank
+15.1 ps from the top's mean, 18.2 ps before), found no flat hold miss
+to mend, split ``net12885`` (303.3 ps), and repaired 8 slew misses, 7
+setup endpoints and 241 hold endpoints (16 hold buffers) at a hold margin
+of 10 ps: ``ECO cells: 238 added, 0 removed, 6 resized, 1 moved``. Its
+own end read setup +22.43 ps and hold +9.23 ps; the flow's report on the
+routed result reads setup +17.81 ps, no hold miss, and 4 pins over the
+flow SDC's 280 ps slew limit (``res_tag[3]`` 295.15 ps, the library's
+limit being 320 ps). Router markers by pass: 955, 132, 110, 2, 1, 1
+and 0.
+
+The graph then went on at ccd6cfb (``make eco-tree`` first, so that the
+ECO tree holds the current testbench): the ECO top was written around the
+ECO bank's abstract in about a minute, and the ECO bank's sign-off ran
+again with the graph's recipe on 6 threads (20:35 - 21:08), ending
+**SIGNOFF PASS umq_bank_eco: 28 passed** with 19 of 20 control mutants
+caught (mutant 110 now among them), setup +10.93 ps and hold +6.07 ps as
+before. The top's sign-off of the second round's result ended **SIGNOFF
+PASS umq: 28 passed** (setup +17.81 ps at SS, hold +8.69 ps at FF, IR
+drop 1.69%, power 273.54 mW). The own checks that followed timed it
+flat with the pieces joined: setup +4.51 ps at SS (func;
+``u_bank7/insert_desc[47]``), hold -1.21 ps at FF in both modes at the
+output port ``scan_out[2]``, whose slack the first round's tables had put
+above 10 ps; the second round's trim had moved the banks' clock after
+its tables were taken. The graph's ECO top sign-off and own checks were
+stopped there, and the views written by its hand-off step (from 20:36,
+each level's three corners side by side as ccd6cfb has them, the top's
+in about 20 minutes) were written again later (below).
+
+Third closing round
+-------------------
+
+c0af8bc adds a third round (``make top-eco-final``, variant
+``eco_final``, after ``make top-final-flat-hold-tables`` on the second
+round's result), which runs only the flat hold edit, now able to drive an
+output port: ``Delay cells ahead of flat hold misses and near misses
+(under 5 ps): 2``, at ``scan_out[2]`` and ``scan_out[0]`` (4.72 ps). Its
+result is the closed top. The tables (the graph's three sessions on the
+second round's result, and its shift session at FF again) and the round
+took 21:55 - 22:27: ``ECO cells: 2 added, 0 removed, 0 resized, 0
+moved``, its router's one pass ending at 0 markers, and the flow's report on the
+result setup +18.03 ps, no hold miss, and the same 4 pins over the flow
+SDC's 280 ps slew limit as the second round's.
+
+Early views
+-----------
+
+The hold comparison on the second round's result, with flat timing now
+joined, still failed at 1,713 pins, every one a bank output: the views
+read hold up to 37.53 ps (SS, ``u_bank7/scan_out[2]``) and 15.39 ps (FF,
+``u_bank5/credit_grant``) more optimistically than flat; every input was
+hold-safe. The bank's early view gave ``scan_out[2]`` 324.31 ps from its
+clock pin, where flat timing inside the top read 310.6 ps. A load set
+after the SPEF is read is not timed until the SPEF is read again: the
+early view's session set each table point's load after reading the
+parasitics, so its clock-to-output figures were timed at the SDC's 10 fF
+at the small load points (``scan_out[2]`` at 1.09 fF outside: 344.82 ps
+with its port buffer at 10.35 fF; with the SPEF read again, 322.59 ps at
+1.44 fF). The early view check could not see it, since it compares the
+view with the figures of the session that wrote it.
+
+c7fb3d6 reads the session's parasitics again after every change of load.
+The bank's early views written so (three corners side by side, one
+thread each, 43 minutes) then failed their own check at 900 of 18,396
+points, by up to 1.92 ps (``credit_grant``, whose pin is 6.01 fF): a
+reader never loads an output below its pin's capacitance, and the table
+points below it, timed with no load outside, made interpolation read
+later than the figure there. 3495d7a sets those points on the line
+through that figure. The bank's and the ECO bank's early views were then
+written again in place (run 51's folder, 22:08 - 22:41, six sessions side
+by side on one thread each), and every corner of both passed its check
+(18,396 clock-to-output points and 6,084 hold points for the bank, 6,156
+for the ECO bank, least margin 0.000 ps).
+
+``make top-hold-views`` on the closed top with these bank views (22:49 -
+23:03) fails at 1 of 3,872 bank pins: ``u_bank1/rebuilding`` reads hold
+0.32 ps more optimistically on the views than flat at SS (230.62 ps
+against 230.29 ps); at FF every pin is hold-safe, the closest by 2.77 ps.
+On the second round's result with the earlier views it had failed at
+1,713 pins by up to 37.53 ps, and on release 1.1's top (run 48) at 3,743
+pins by up to 149.2 ps. The last 0.32 ps is not traced.
+
+RESULTS_PLACEHOLDER

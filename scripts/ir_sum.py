@@ -35,6 +35,13 @@ def number(pattern, text, what, path):
         raise Missing(f"{path}: {what} '{found[0]}' is no number")
 
 
+def resolution(figure):
+    """The step of a printed number's last digit: 1e-04 for 1.19e-02."""
+    mantissa, _, exponent = figure.lower().partition("e")
+    places = len(mantissa.partition(".")[2])
+    return 10.0 ** (int(exponent or 0) - places)
+
+
 def read_level(run, level):
     """Worst drop per rail in volts, and the supply of the level's power rail."""
     drops = {}
@@ -52,15 +59,17 @@ def read_level(run, level):
         volts = number(SUPPLY, text, "Supply voltage", path)
         if rail == "VDD":
             supply = volts
-        drops[rail] = (drop, shown, path)
+        drops[rail] = (drop, shown, path, resolution(WORST.findall(text)[0]))
     if not supply or supply <= 0:
         raise Missing(f"{level} run gives no positive supply on VDD")
 
-    # The tool prints the share to two places; a larger gap means a misread
-    for rail, (drop, shown, path) in drops.items():
-        if abs(100.0 * drop / supply - shown) > 0.006:
+    # The tool prints the share to two places and the drop to three figures
+    # (1.19e-02 V beside 1.69 % on run 51's top, whose drop was 11.86 mV),
+    # so they may differ by both roundings; a larger gap means a misread
+    for rail, (drop, shown, path, step) in drops.items():
+        if abs(100.0 * drop / supply - shown) > 0.005 + 100.0 * step / 2 / supply + 1e-9:
             raise Missing(f"{path}: {drop} V of {supply} V is not the {shown}% it prints")
-    return {rail: drop for rail, (drop, shown, path) in drops.items()}, supply
+    return {rail: drop for rail, (drop, shown, path, step) in drops.items()}, supply
 
 
 def main():
