@@ -65,7 +65,7 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 48   both   f0a1832        make signoff  +21.89    0         +7.24       0         0      5,221     release.rst (clean checkout; release 1.1 at c91c2c6; all four PASS)
 49   bank   dff84c3        clock tree    -88.2     --        --          --        --     --        repaired_layout.rst (stopped at global route; rebuilding output)
 50   bank   86c203b        route         --        --        --          --        1      --        repaired_layout.rst (stopped in detailed route with the machine)
-51   both   00ab03d        make signoff  +8.28     0         +6.28       0         0      4,294     repaired_layout.rst (clean checkout; bank and ECO bank SIGNOFF PASS; top routed, stopped before its rounds)
+51   both   00ab03d        make signoff  +18.03    0         +8.69       0         0      4,294     repaired_layout.rst (clean checkout, went on in a second session to 3495d7a; SIGNOFF PASS on all four; clock arrival and top hold views own checks fail)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -122,6 +122,6 @@ round lists 111 markers that sign-off and a fresh check do not find
 Runs 49 to 51 lay out the repaired RTL (``function_repair.rst``). Run 49's
 WNS is the clock tree stage's on the bank's ``rebuilding`` output; run
 50's DRC is the router's marker count in the pass that it was in when the
-machine stopped. Run 51's row gives the bank's sign-off (cell area from
-it), its overflow the bank's global route; the top's figures are in its
-record.
+machine stopped. Run 51's row gives the top's sign-off (WNS, hold) with the
+bank's cell area, and the top's global route; the other levels' figures
+are in its record.

@@ -336,4 +336,66 @@ On the second round's result with the earlier views it had failed at
 1,713 pins by up to 37.53 ps, and on release 1.1's top (run 48) at 3,743
 pins by up to 149.2 ps. The last 0.32 ps is not traced.
 
-RESULTS_PLACEHOLDER
+Sign-off and own checks of the closed top
+-----------------------------------------
+
+After the third round (from 22:28, 3495d7a; the steps by the graph's own
+recipes and stamps, run from a script while the early views were
+written): the ECO top was written again around the ECO bank's abstract,
+and both top-level sign-offs ran side by side on 7 jobs each (22:28 -
+23:23):
+
+==============  ==============================================================
+Configuration   Recorded sign-off
+==============  ==============================================================
+``umq``         **SIGNOFF PASS umq: 28 passed** (lock, frozen, antenna, rebuilt,
+                faults and record not applicable): setup +18.03 ps at SS, hold
+                +8.69 ps at FF, DRC and router markers 0, static drop 1.69%,
+                power 273.54 mW, lines 99.6%, branches 99.2%, mutants 29 of
+                30 and 19 of 20 (6 and 100 survive)
+``umq_eco``     **SIGNOFF PASS umq_eco: 29 passed** (lock, antenna, rebuilt,
+                faults and record not applicable): setup +17.48 ps, hold
+                +8.69 ps, frozen against the closed top 8 of 8, the same
+                coverage and mutants
+==============  ==============================================================
+
+The own checks (``make -k own-checks top-scan-shift scan-shift``, the
+graph's step, from 23:23):
+
+=====================  ==========================================================
+Check                  Result
+=====================  ==========================================================
+Flat timing            PASS: setup +4.73 ps at SS (func), +121.52 ps at FF; hold
+                       +16.68 ps at SS, +4.95 ps at FF; both modes alike
+Clock arrival          FAIL: banks +5.0 to +26.4 ps from the top's mean at SS and
+                       +18.3 to +38.8 ps at FF (``u_bank4``), at most 15 ps;
+                       ``u_regs/hit_snapshot[20]`` -57.4 ps from the mean at FF
+IR sum                 FAIL at 3495d7a on its own read of the top's log (1.19e-02
+                       V beside 1.69 %); at 196b2a7, which allows both roundings,
+                       PASS: VDD 0.420% + 1.700% = 2.120%, VSS 2.021%
+Channels               PASS: 24 bank sides, 4.896 to 5.040 um
+Hold buffers           PASS: bank 3.40%, top 1.51%
+SLVT                   PASS: top 20.54%, bank 20.09%
+Scan shift             PASS: bank 4 chains, 4,227 flops, 2,178 cycles; top with
+                       the banks joined 5 chains, 39,933 flops, 20,158 cycles
+=====================  ==========================================================
+
+Against the first round's result (joined tables), the second round's
+result put the banks' registers 11 to 32 ps later (SS: banks 2 and 6
++10.9 ps, banks 3 and 7 +31.7 ps, the rest about +20.5 ps) and the top's
+register mean 3.3 ps (SS) and 2.4 ps (FF) later, although its trim
+(head SL, pairs SL in place of head SL, pairs L) was chosen to bring the
+worst bank to 15.1 ps. Why the trim's prediction and the result differ
+is not traced; the third round, which changes only two delay cells at
+output ports, left the banks' means within 0.3 ps.
+
+The hand-off views of both tops were written again with the new bank
+views (``make -j 3 top-views`` from 22:41, 76 minutes with the sign-offs
+beside it; the ECO top's after it), each read back and each corner's
+early view passing its check (the top's; the ECO top's were being written
+when this record was committed). The top's views note a clk register mean
+of 464.2 ps at SS, 362.4 ps at TT and 304.1 ps at FF.
+
+The closed top's picture is ``runs/umq_run51_route.png`` (``make
+top-picture``), clock wires only, banks as abstracts.
+
