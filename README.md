@@ -88,6 +88,13 @@ records, so their databases and views are superseded by run 51's. Their
 own flat checks across the levels were timed before 2db3027, without the
 wires of the nets that cross a bank pin (Open).
 
+Two edit scripts of earlier layouts stay in the tree outside the build
+and CI, since run 51's layout does not need them: `scripts/top_trunk_rule.tcl`
+(the clock trunk's rule at default width on a globally routed top; it
+runs at 33762cf, on run 30's database for run 31) and
+`scripts/top_stage_names.tcl` (clock stage instances renamed apart from
+their nets; it runs at 50b824f, on run 31's final database).
+
 ## Status
 
 The RTL was last changed at dff84c3 and 86c203b; later RTL changes need a
@@ -119,9 +126,9 @@ Closed:
 * The hand-off views of the bank, the ECO bank and the top (above), and
   the banks' early views checked at every table point against the timing
   that wrote them (`make bank-views-min-check`, run 51).
-* CI (`.ci/run`, 13 of 13 steps): 887 s at ac81315 in a clean clone with
-  an empty HOME and the machine to itself; the flow and check changes
-  since then touch none of its steps' files but the Makefile.
+* CI (`.ci/run`, 13 of 13 steps): 805 s at 0257ae7 in a clean clone with
+  an empty HOME and only PATH in its environment, beside the ECO top's
+  view sessions (6 threads); 887 s at ac81315 with the machine to itself.
 
 `signoff/pending` lists every open sign-off item with its figure.
 
@@ -150,7 +157,7 @@ Closed:
 | Scan chains shift through the bank | 4 chains, 4,227 flops, 2,178 cycles, SCAN PASS | run 51 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,933 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 51 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` at 196b2a7 |
-| CI under 20 minutes | 887 s (14 min 47 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself | CI at ac81315 |
+| CI under 20 minutes | 805 s (13 min 25 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside other runs; 887 s with the machine to itself | CI at 0257ae7; at ac81315 |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
