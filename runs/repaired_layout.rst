@@ -226,13 +226,13 @@ without the join, fails both verdicts, as it must; the two delay-cell
 faults pass as before with their SPEF rewritten alongside the netlist).
 The same routed top, func SS, by the old and the joined sessions:
 
-==========================  ================  =================
+==========================  =================  =================
 Figure (base top, func SS)  Pieces not joined  Pieces joined
-==========================  ================  =================
-Setup WNS                   +8.28 ps          -60.39 ps (19)
-Hold WNS                    +4.48 ps          +16.66 ps
-Banks' clock from the top   -7.0 to +4.5 ps   +9.9 to +21.7 ps
-==========================  ================  =================
+==========================  =================  =================
+Setup WNS                   +8.28 ps           -60.39 ps (19)
+Hold WNS                    +4.48 ps           +16.66 ps
+Banks' clock from the top   -7.0 to +4.5 ps    +9.9 to +21.7 ps
+==========================  =================  =================
 
 The setup miss lies behind ``net10704`` (57 fF, 491 ps of slew at
 ``u_bank3/hold6423/A``), which the first round had already split. On the
