@@ -392,9 +392,12 @@ output ports, left the banks' means within 0.3 ps.
 The hand-off views of both tops were written again with the new bank
 views (``make -j 3 top-views`` from 22:41, 76 minutes with the sign-offs
 beside it; the ECO top's after it), each read back and each corner's
-early view passing its check (the top's; the ECO top's were being written
-when this record was committed). The top's views note a clk register mean
-of 464.2 ps at SS, 362.4 ps at TT and 304.1 ps at FF.
+early view passing its check; the ECO top's followed (to 00:30), then the
+databases' hashes, and the hand-off step ended with exit status 0. The
+top's views note a clk register mean of 464.2 ps at SS, 362.4 ps at TT
+and 304.1 ps at FF, the ECO top's 458.3, 357.7 and 299.9 ps. The graph's
+verdict (``make signoff``, 00:30) lists every step at exit status 0 but
+the own checks (2), and so fails.
 
 The closed top's picture is ``runs/umq_run51_route.png`` (``make
 top-picture``), clock wires only, banks as abstracts.

@@ -21,7 +21,9 @@ arrival (the banks' registers up to 26.4 ps after the top's mean at SS
 and 38.8 ps at FF, against 15 ps, and one top register 57.4 ps before
 the mean at FF, outside the 50 ps window), and the hold comparison of
 the bank's views inside the top (one bank pin, 0.32 ps). `signoff/pending`
-lists both with their figures; their causes are not traced.
+lists both with their figures; their causes are not traced. The graph's
+verdict step therefore fails: every step ended with exit status 0 but the
+own checks (2).
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
 signoff` in a clean clone of 00ab03d, whose RTL is that of 86c203b, with
@@ -61,15 +63,14 @@ closed banks (run 51):
 | Hold across the bank pins on the bank's late and early views against flat timing (`make top-hold-views`) | **FAIL**: 1 of 3,872 pins, `u_bank1/rebuilding` 0.32 ps more optimistic on the views at SS; every pin hold-safe at FF |
 | No control output unknown after reset, four-state (`make xcheck`) | PASS (466 clk edges) |
 
-The hand-off views of the bank, the ECO bank and the top are written from
-those databases (`build/views`, `build/eco/views`, `build/views_top`:
-LEF, late and early Liberty at SS, TT and FF, SDC of both modes, GDS,
-netlist, SPEF), each read back, and each corner's early view passes its
-check against the timing that wrote it; the ECO top's
-(`build/eco/views_top`) were still being written at this commit. The
-databases' hashes (`sha256sum`, as `make release-hashes` writes them to
-`build/release/hashes.txt`; the GDS files carry their time of writing,
-so only the databases are hashed):
+The hand-off views of both levels and both revisions are written from
+those databases (`build/views`, `build/views_top`, `build/eco/views`,
+`build/eco/views_top`: LEF, late and early Liberty at SS, TT and FF, SDC
+of both modes, GDS, netlist, SPEF), each read back, and each corner's
+early view passes its check against the timing that wrote it (the graph's
+hand-off step, ended 00:30 UTC with exit status 0). The databases' hashes
+(`make release-hashes`, `build/release/hashes.txt`; the GDS files carry
+their time of writing, so only the databases are hashed):
 
 | Database | sha256 |
 |---|---|
@@ -123,8 +124,8 @@ Closed:
   across both levels, the static drop of both levels together, the
   channels, the hold-buffer and SLVT shares and the four-state run
   (above).
-* The hand-off views of the bank, the ECO bank and the top (above), and
-  the banks' early views checked at every table point against the timing
+* The hand-off views of both levels and both revisions (above), and the
+  banks' early views checked at every table point against the timing
   that wrote them (`make bank-views-min-check`, run 51).
 * CI (`.ci/run`, 13 of 13 steps): 805 s at 0257ae7 in a clean clone with
   an empty HOME and only PATH in its environment, beside the ECO top's
