@@ -84,8 +84,9 @@ top-spine-cut:
 # clock arrival of this layout (both in flow/scripts/eco_round.tcl).
 TOP_ECO_VARIANT      ?= eco_round
 TOP_ECO_INPUT        ?= $(TOP_RESULTS)
-TOP_ECO_SPEF         ?= slow $(abspath $(TOP_ECO_INPUT))/6_final.spef \
-                        fast $(abspath $(TOP_ECO_INPUT))/6_final.spef
+# A round's extraction at both corners, from the results folder $(1)
+TOP_ROUND_SPEF        = slow $(abspath $(1))/6_final.spef fast $(abspath $(1))/6_final.spef
+TOP_ECO_SPEF         ?= $(call TOP_ROUND_SPEF,$(TOP_ECO_INPUT))
 TOP_ECO_REPAIR       ?= design setup hold
 TOP_ECO_SLEW_MARGIN  ?= 10
 TOP_ECO_CAP_MARGIN   ?= 10
@@ -180,8 +181,7 @@ top-eco-round:
 # is 10 ps: run 36's views held 5 ps at the endpoints from bank 2 to 6's
 # report_key, where flat timing read up to 1.45 ps of miss.
 TOP_CLOSE_FLAT_OUT    ?= $(BUILD)/own_checks/flat_round
-TOP_CLOSE_SPEF        ?= slow $(abspath $(TOP_ROUND_RESULTS))/6_final.spef \
-                         fast $(abspath $(TOP_ROUND_RESULTS))/6_final.spef
+TOP_CLOSE_SPEF        ?= $(call TOP_ROUND_SPEF,$(TOP_ROUND_RESULTS))
 TOP_CLOSE_HOLD_MARGIN ?= 10
 
 # The second and third rounds route the whole top globally after their
@@ -206,8 +206,7 @@ top-eco-close:
 # scan_out[2] at -1.21 ps (FF, both modes) in flat timing, where the
 # second round's tables had read over 10 ps.
 TOP_FINAL_FLAT_OUT    ?= $(BUILD)/own_checks/flat_close
-TOP_FINAL_SPEF        ?= slow $(abspath $(TOP_CLOSE_RESULTS))/6_final.spef \
-                         fast $(abspath $(TOP_CLOSE_RESULTS))/6_final.spef
+TOP_FINAL_SPEF        ?= $(call TOP_ROUND_SPEF,$(TOP_CLOSE_RESULTS))
 
 .PHONY: top-final-flat-hold-tables top-eco-final
 

@@ -39,7 +39,7 @@ if {$::env(VIEWS_SPEF) eq "placement"} {
 } else {
   set ::views_parasitics [list read_spef $::env(VIEWS_SPEF)]
 }
-uplevel #0 $::views_parasitics
+reload_parasitics
 
 # ----------------------------------------------------------------------------
 # Constraints

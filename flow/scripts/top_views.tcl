@@ -228,7 +228,7 @@ foreach file [concat $::env([dict get $libraries $corner]) \
 read_liberty -min [file join $::env(VIEWS_BANK) umq_bank_${corner}_min.lib]
 read_db $::env(VIEWS_ODB)
 set ::views_parasitics [list read_spef $::env(VIEWS_SPEF)]
-uplevel #0 $::views_parasitics
+reload_parasitics
 
 # ----------------------------------------------------------------------------
 # Constraints
