@@ -127,9 +127,9 @@ Closed:
 * The hand-off views of both levels and both revisions (above), and the
   banks' early views checked at every table point against the timing
   that wrote them (`make bank-views-min-check`, run 51).
-* CI (`.ci/run`, 13 of 13 steps): 805 s at 0257ae7 in a clean clone with
-  an empty HOME and only PATH in its environment, beside the ECO top's
-  view sessions (6 threads); 887 s at ac81315 with the machine to itself.
+* CI (`.ci/run`, 13 of 13 steps): 822 s at 9ec4837 in a clean clone with
+  an empty HOME and only PATH in its environment, with the machine to
+  itself; 805 s at 0257ae7 beside the ECO top's view sessions.
 
 `signoff/pending` lists every open sign-off item with its figure.
 
@@ -158,7 +158,7 @@ Closed:
 | Scan chains shift through the bank | 4 chains, 4,227 flops, 2,178 cycles, SCAN PASS | run 51 (`make scan-shift`) |
 | Scan chains shift through the top and the banks | 5 chains, 39,933 flops, 20,158 cycles, SCAN PASS on the routed netlist | run 51 (`make top-scan-shift`) |
 | No control output unknown after reset (four-state) | passes | `make xcheck` at 196b2a7 |
-| CI under 20 minutes | 805 s (13 min 25 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, beside other runs; 887 s with the machine to itself | CI at 0257ae7; at ac81315 |
+| CI under 20 minutes | 822 s (13 min 42 s) on a clean clone with an empty HOME and only PATH in its environment, 13 of 13 steps, with the machine to itself | CI at 9ec4837 |
 
 The ordering models (`make model`) check both Murphi models in about two
 and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
