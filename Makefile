@@ -103,10 +103,10 @@ TOP_ROUND_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_round
 TOP_CLOSE_RESULTS     = $(TOP_WORK)/results/asap7/umq/eco_close
 TOP_CLOSED            = $(TOP_WORK)/results/asap7/umq/eco_final
 
-# The round's first edit trims the banks' clock branch (the flavour of its
-# head and pair buffers) to the top's mean clock arrival, from the flat
-# sessions' bank offsets: on the routed top the banks' registers came 12.7
-# to 16.8 ps before the top's at SS (runs 39 to 44).
+# The round's first edit trims the banks' clock branch (the flavour of each
+# of its seven buffers) to the top's mean clock arrival, from the flat
+# sessions' bank offsets: on run 51's top after its first round the banks'
+# registers stood -2.8 to +18.2 ps from the top's, unevenly by bank pair.
 # The banks' timing views give each output its latest clock to output, so
 # hold repair on them passes paths from bank to top registers that flat
 # timing fails. The round's second edit puts one delay cell ahead of each

@@ -68,11 +68,59 @@ proc cell_state {inst} {
   list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]
 }
 
+# A master's shapes on routing and cut layers, named by the first master
+# read with the same shapes. The flavours of a cell differ only in their
+# threshold voltage implant, so a flavour swap leaves its nets unchanged
+# and their routed wires are kept: run 51's second round routed the bank
+# clock branch again after its trim swapped the flavours of three buffers,
+# and the new wires put the banks' registers up to 28 ps later than the
+# trim had timed on the old ones.
+set ::footprints   [dict create]
+set ::footprint_of [dict create]
+
+proc shape_of {box} {
+  set layer [$box getTechLayer]
+  set name  [expr {$layer eq "NULL" ? "via [[$box getTechVia] getName]" : [$layer getName]}]
+  list $name [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
+
+proc flavour_key {master} {
+  set name [$master getName]
+  if {[dict exists $::footprint_of $name]} {
+    return [dict get $::footprint_of $name]
+  }
+  set shapes [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [shape_of $box]
+      }
+    }
+    lappend shapes [$mterm getName] [lsort $boxes]
+  }
+  set blockages {}
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getType] in {ROUTING CUT}} {
+      lappend blockages [shape_of $box]
+    }
+  }
+  lappend shapes [lsort $blockages]
+  if {![dict exists $::footprints $shapes]} {
+    dict set ::footprints $shapes $name
+  }
+  set key [dict get $::footprints $shapes]
+  dict set ::footprint_of $name $key
+  return $key
+}
+
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [cell_state $inst]]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                    [flavour_key [$inst getMaster]] [$inst getLocation] [$inst getOrient]]
   }
   foreach bterm [$net getBTerms] {
     lappend pins [$bterm getName]
@@ -129,7 +177,7 @@ proc legalise_new_cells {} {
   check_placement -verbose
 }
 
-# New nets, and nets whose pins or cells differ from the routed database
+# New nets, and nets whose pins or cell footprints differ from the routed database
 proc changed_nets {} {
   set names {}
   foreach net [[ord::get_db_block] getNets] {
