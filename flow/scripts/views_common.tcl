@@ -327,6 +327,21 @@ proc reachable_delays {row loads own} {
   return [concat [lrepeat $k $value] [lrange $row $k end]]
 }
 
+# An output's delay and transition are timed with each load lumped at the
+# pin. The top's wire puts its resistance between the pin and most of its
+# capacitance, so the pin's real slew lies below the lumped figure, and a
+# gate behind the wire is read slower than it is, which is optimistic for
+# hold: on run 51's top, u_bank1/rebuilding read 211 ps at the pin on the
+# early view against 184 ps flat, and its hold 0.32 ps later than flat.
+# Tables of the least slew of each row instead put dmp's effective load
+# out of reach and read up to 17 ps later than flat. Every early output
+# delay therefore carries a guard of 2 ps, about six times that error.
+set ::early_output_guard 2.0
+
+proc guarded_delays {row} {
+  lmap value $row {expr {$value - $::early_output_guard}}
+}
+
 # Rewrites the late view as the early one from the measured figures
 proc early_liberty_text {text library figures clock_slews input_capacitances} {
   set capacitances [liberty_pin_capacitances $text]
@@ -423,7 +438,7 @@ proc early_liberty_text {text library figures clock_slews input_capacitances} {
               lappend row [lindex [dict get $figures $key] $column]
             }
             if {$column == 0} {
-              set row [reachable_delays $row [dict get $loads $table] [dict get $capacitances $pin]]
+              set row [guarded_delays [reachable_delays $row [dict get $loads $table] [dict get $capacitances $pin]]]
             }
             lappend rows "\"[liberty_list $row]\""
           }
@@ -469,6 +484,9 @@ proc early_liberty_text {text library figures clock_slews input_capacitances} {
               utl::error FLW 988 "no early figure for $table of $pin from $related at $load fF"
             }
             lappend row [lindex [dict get $figures $key] $column]
+          }
+          if {$column == 0} {
+            set row [guarded_delays $row]
           }
           set template [lindex [regexp -inline {\((\w+)\)} [lsearch -inline -regexp $group "^\\s*$table\\("]] 1]
           lappend body "$indent  $table\($template) \{" \
