@@ -66,6 +66,8 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 49   bank   dff84c3        clock tree    -88.2     --        --          --        --     --        repaired_layout.rst (stopped at global route; rebuilding output)
 50   bank   86c203b        route         --        --        --          --        1      --        repaired_layout.rst (stopped in detailed route with the machine)
 51   both   00ab03d        make signoff  +18.03    0         +8.69       0         0      4,294     repaired_layout.rst (clean checkout, went on in a second session to 3495d7a; SIGNOFF PASS on all four; clock arrival and top hold views own checks fail)
+52   top    d4f784f        ECO round     +20.25    0         +8.92       --        0      --        arrival_repair.rst (second round again on run 51's first-round result; flat clock arrival passes)
+53   both   875b845        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 01:43 UTC; in progress)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -125,3 +127,9 @@ WNS is the clock tree stage's on the bank's ``rebuilding`` output; run
 machine stopped. Run 51's row gives the top's sign-off (WNS, hold) with the
 bank's cell area, and the top's global route; the other levels' figures
 are in its record.
+
+Run 52 is a trial of d4f784f's closing-round scripts: the second round on
+run 51's first-round result, in a build folder of its own; its WNS and
+hold are the round's own end figures on its parasitics, and its DRC the
+router's last count. Run 53 is ``make signoff`` of 875b845 from a clean
+checkout; its row is filled in when it ends.

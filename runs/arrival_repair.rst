@@ -1,0 +1,148 @@
+.. ==========================================================================
+.. arrival_repair.rst : clock arrival and early views (runs 52 and 53)
+.. ==========================================================================
+
+==================================
+Clock Arrival and Early Views
+==================================
+
+Run 51 (``repaired_layout.rst``) ended with SIGNOFF PASS at every level
+and in both revisions, but two own checks failed on its closed top: the
+banks' clock arrival against the top's mean, and the hold of the bank's
+views inside the top. This record traces both, gives the fixes (d4f784f
+and 875b845), and checks them on run 51's databases before run 53
+rebuilds everything from a clean checkout.
+
+Clock arrival
+=============
+
+The bank offsets of the flat sessions, register means of each bank
+against the top's, func mode, from the tables that each round read and
+the final flat check (run 51):
+
+=========================================  =================  ================
+Tables                                     SS (ps)            FF (ps)
+=========================================  =================  ================
+First round's result (``flat_round``)      -2.8 to +9.2       +7.6 to +18.2
+Second round's result (``flat_close``)     +4.8 to +26.2      +18.1 to +38.5
+Closed top (``flat``)                      +5.0 to +26.4      +18.3 to +38.8
+=========================================  =================  ================
+
+The second round's trim chose SL for both pair buffers, and timed its
+worst bank at 15.1 ps. Its result put banks 3 and 7 28 ps later than
+before, banks 0, 1, 4 and 5 17 ps, and banks 2 and 6 7.5 ps, an uneven
+change that a flavour swap of the pairs alone cannot give. The round's
+log names the cause: ``ECO nets to route`` lists ``clk_bank_0_0``,
+``clk_bank_1_0`` and ``clk_bank_1_1``. ``eco_round.tcl`` counted a net as
+changed when any of its cells changed master, so the three nets whose
+buffers the trim had swapped lost their wires and were routed again, from
+the round's fresh global route and without the clock rule, which the
+first round had taken off its kept wires. The wires, by layer, from the
+databases:
+
+==================  ====================================  =====================================
+Net                 First round's result (um)             Second round's result (um)
+==================  ====================================  =====================================
+``clk_bank_0_0``    M2 3.7, M3 3.2, M4 229.5, M5 11.3,    M2 23.1, M3 18.9, M4 186.8, M5 43.4,
+                    M6 28.6 (rule kept)                   M6 52.6
+``clk_bank_1_0``    M2 3.1, M3 7.6, M4 126.5, M5 16.7,    M2 7.1, M3 9.8, M4 84.2, M5 4.1,
+                    M6 1.3                                M6 39.6
+``clk_bank_1_1``    M3 1.9, M4 131.1, M5 1.2              M2 1.2, M3 1.9, M4 54.1, M5 29.7,
+                                                          M6 75.6
+==================  ====================================  =====================================
+
+The trim had timed its choice on the old wires' extraction, so its
+prediction could not hold.
+
+Fixes (d4f784f):
+
+* ``eco_round.tcl`` compares each cell of a net by its shapes on routing
+  and cut layers (``flavour_key``). ASAP7's flavours of a cell differ
+  only in their implant layers, so a flavour swap no longer counts as a
+  change, and the net keeps its wire and its extracted parasitics.
+* ``top_bank_clock_trim.tcl`` times each of the branch's seven buffers
+  (head, two pairs, four columns of two banks each) in each flavour
+  alone, sums the changes over all 2,187 choices, and times the best
+  choice whole, with the top's register mean. The banks' FF offsets
+  spread by 10.6 ps over the bank pairs after the first round, which a
+  change of the head and pairs alone cannot take out.
+
+Run 52 is the second round again (``make top-eco-close``) with the
+scripts of d4f784f on run 51's first-round result, its tables and bank
+views, in a build folder of its own, 8 threads. From its log::
+
+    Bank branch choice of 2187: worst bank 12.3 ps from the top's mean by the summed changes, 18.2 ps as routed
+    Bank branch trimmed to clk_bank_0_0=SL, clk_bank_1_0=SL, clk_bank_1_1=L, clk_bank_2_0=SL,
+      clk_bank_2_1=L, clk_bank_2_2=L, clk_bank_2_3=L: worst bank 12.3 ps from the top's mean (12.3 ps summed, 18.2 ps before)
+    ECO parasitics: 2 changed nets from global routes, 0 without one, the rest extracted
+    ECO wires: 32787 kept, 241 destroyed, 478 nets to route
+    ECO detailed route took 1311 s in 1 attempts
+
+No net of the branch is among the nets to route (run 51's second round
+had 5 changed nets after its edits, three of them the branch). Flat
+sessions of its result (func mode, run 51's closed bank) and
+``scripts/clock_skew.py`` on them:
+
+==================  ====================  ======================  =====================
+Corner              Trim's timing (ps)    Flat, run 52 (ps)       Flat, run 51 (ps)
+==================  ====================  ======================  =====================
+SS, bank offsets    -8.6 to -2.1          -9.3 to -2.5            +5.0 to +26.4
+FF, bank offsets    +7.5 to +12.3         +7.1 to +12.0           +18.3 to +38.8
+FF, farthest reg.   --                    -36.3 ps                -57.4 ps
+==================  ====================  ======================  =====================
+
+``CLOCK_SKEW PASS func slow clk skew 58.7 ps, insertion 548.7 ps, banks
+-9.3 ps from top; ... func fast clk skew 68.3 ps, insertion 374.6 ps,
+banks +12.0 ps from top``. Shift mode was not timed on run 52, and run
+52 had no third round; its database is a trial and is not signed off.
+
+Hold of the bank's views inside the top
+=======================================
+
+On run 51's closed top, ``u_bank1/rebuilding`` read hold 0.32 ps more
+optimistically on the bank's views than flat at SS (230.62 ps against
+230.29 ps). Both paths, from ``report_checks`` in the two sessions:
+
+* Flat: the bank's ``output343`` (BUFx2) drives the joined net, 184 ps
+  of slew at its output and 253 ps at ``u_postctl/_16925_/D`` (OR4x1),
+  which arrives at 675.06 ps; the OR4 takes 25.95 ps.
+* Views: the early view's arc reaches the pin at 642.03 ps with 211 ps
+  of slew, ``_16925_/D`` at 674.54 ps, 0.52 ps earlier than flat, but
+  the OR4 then takes 26.81 ps.
+
+The early view times each output with its load lumped at the pin, and
+the top's wire puts its resistance between the pin and most of that
+load, so the view's slew at the pin is too large, and the next gate
+reads slower than flat timing.
+
+Two trials, each by rewriting run 51's early views (SS and FF) and
+timing ``make top-hold-views``'s view sessions on run 51's closed top
+against its flat tables:
+
+=============================================  ===============================================
+Early view                                     Largest views less flat, SS and FF
+=============================================  ===============================================
+Run 51, as written                             +0.32 ps (``u_bank1/rebuilding``), -2.77 ps
+Each transition row set to its least slew      +17.43 ps (``u_bank5/report_seq[12]``), +4.16
+                                               ps; 7 pins fail
+Delays less 1 ps                               -0.63 ps, -3.72 ps
+Delays less 2 ps                               -1.58 ps, -3.80 ps
+=============================================  ===============================================
+
+With constant transition rows, OpenSTA's effective-load model reads the
+view's output late, so that trial was dropped. 875b845 gives every early
+output delay (clock to output and combinational) a guard of 2 ps in
+``views_common.tcl``. With the same guard put on run 51's early views,
+the check also passes on run 52's top: largest views less flat -1.55 ps
+at SS (``u_bank1/rebuilding``) and -3.79 ps at FF. The early view's
+read-back check fails only a view that reads later than its figures, so
+the guard passes it. The guard has not yet been timed on views that
+875b845 writes itself; run 53 does that.
+
+Run 53
+======
+
+``make signoff`` in a clean clone of 875b845, with ``build/`` linked to
+an empty folder, started at 01:43 UTC. It is the run whose databases the
+README is to describe once it ends, and it goes on in its folder at
+875b845 if a stop interrupts it.

@@ -21,9 +21,13 @@ arrival (the banks' registers up to 26.4 ps after the top's mean at SS
 and 38.8 ps at FF, against 15 ps, and one top register 57.4 ps before
 the mean at FF, outside the 50 ps window), and the hold comparison of
 the bank's views inside the top (one bank pin, 0.32 ps). `signoff/pending`
-lists both with their figures; their causes are not traced. The graph's
-verdict step therefore fails: every step ended with exit status 0 but the
-own checks (2).
+lists both with their figures. The graph's verdict step therefore fails:
+every step ended with exit status 0 but the own checks (2). Both causes
+are traced and mended at d4f784f and 875b845, and both checks pass on a
+trial of the mended second closing round on run 51's databases (run 52,
+`runs/arrival_repair.rst`). Run 53, `make signoff` of 875b845 from a
+clean checkout, is building every database again; until it ends, every
+figure below is run 51's.
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
 signoff` in a clean clone of 00ab03d, whose RTL is that of 86c203b, with
@@ -166,13 +170,24 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 ## Open
 
 * Clock arrival across the levels fails on run 51's closed top (above,
-  `signoff/pending`). The second closing round's trim of the bank clock
-  branch predicted 15.1 ps for its worst bank from the first round's
-  flat tables, and its result put the banks' registers 11 to 32 ps later
-  than the first round's result did, the top's mean 2 to 3 ps later;
-  the cause is not traced (`runs/repaired_layout.rst`).
+  `signoff/pending`). Its second closing round routed again the three
+  bank clock nets whose buffers its trim had swapped, longer and without
+  the clock rule, so the banks' registers came 7.5 to 28 ps later than
+  the trim had timed. d4f784f keeps the wires of flavour-swapped cells and
+  trims each of the branch's seven buffers; on run 52, the second round
+  again on run 51's first-round result, the banks stand -9.3 to -2.5 ps
+  from the top's mean at SS and +7.1 to +12.0 ps at FF, and `make
+  clock-skew` passes in func mode (`runs/arrival_repair.rst`). Run 53 is
+  to show it on a closed top.
 * The hold comparison of the bank's views inside the top fails at one
-  pin by 0.32 ps at SS (`signoff/pending`); the cause is not traced.
+  pin by 0.32 ps at SS on run 51 (`signoff/pending`): the early view's
+  output slew, timed with the load lumped at the pin, exceeds the slew
+  behind the top's wire, so the next gate reads slower than flat. 875b845
+  gives every early output delay a guard of 2 ps, about six times the
+  error seen; the guard is sized from that one error, and has been
+  timed only by rewriting run 51's early views (largest views less flat
+  -1.58 ps on run 51's top, -1.55 ps on run 52's). Run 53 writes the
+  first views with it.
 * `signoff run --release` has not run on run 51's databases. The graph
   recorded their figures in `runs/signoff.csv`, which a release run would
   compare with.
