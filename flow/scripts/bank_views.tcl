@@ -98,6 +98,11 @@ if {$resolved ne ""} {
   }
   set note [format "  /* clk register arrival mean %.1f ps */\n" $register_arrival]
   liberty_supplies $liberty $supplies $note 1
+
+  # The early view's session writes the late view as its template only
+  if {!$placed && ![info exists ::env(VIEWS_MIN_LIBERTY)]} {
+    tabulate_setup $liberty $sdc
+  }
   puts "Wrote $liberty"
 
   # Early view beside it, read as the minimum library

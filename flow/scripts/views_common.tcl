@@ -742,3 +742,152 @@ proc liberty_wrapper {cell design file} {
   puts $handle "endmodule"
   close $handle
 }
+
+# ============================================================================
+# Setup constraints against the data pin's slew
+# ============================================================================
+# write_timing_model gives each input one setup constraint, timed behind
+# the SDC's driving cell, and no derate. Behind the top's wires 2,777 of
+# run 52's 2,784 bank data pins saw more than 40 ps of slew and 707 more
+# than 150 ps, and the bank's first cells, hold buffers among them, are
+# slower there: flat timing read setup up to 86 ps worse than the views
+# (u_bank7/ins_desc[13], 238 ps at the pin), and the closing rounds, which
+# repair on the views, left those paths failing. The late view's setup
+# constraints are therefore tabulated against the data pin's transition,
+# with the pin driven by each step of late_data_drivers, under the block's
+# own derates, which a reader does not put on a constraint.
+
+# BUFx2 behind the SDC's own driver with no extra load, then extra loads
+# that give about 25 to 750 ps at a bank pin, closest where the top's pins
+# lie, since a reader interpolates between the points
+set ::late_data_drivers {
+  {BUFx24_ASAP7_75t_R 0} {BUFx2_ASAP7_75t_R 0}  {BUFx2_ASAP7_75t_R 2}  {BUFx2_ASAP7_75t_R 5}
+  {BUFx2_ASAP7_75t_R 10} {BUFx2_ASAP7_75t_R 15} {BUFx2_ASAP7_75t_R 20} {BUFx2_ASAP7_75t_R 30}
+  {BUFx2_ASAP7_75t_R 40} {BUFx2_ASAP7_75t_R 60} {BUFx2_ASAP7_75t_R 100}
+}
+
+# Latest arrival that each input may have at the first pin after the port,
+# in ps, and the port's slew, as {port clock rf} -> {need slew}
+proc setup_needs {ports} {
+  set found {}
+  foreach port $ports {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach end [find_timing_paths -path_delay max -${rf}_from $port -group_path_count 1 -endpoint_path_count 1] {
+        set points [get_property $end points]
+        if {[llength $points] < 2} {
+          utl::error FLW 966 "setup path from $name has [llength $points] points"
+        }
+        set clock [get_name [get_property $end endpoint_clock]]
+        set need  [expr {([[lindex $points 1] arrival] + [$end slack]) * 1e12}]
+        set key   [list $name $clock $rf]
+        if {![dict exists $found $key] || $need < [lindex [dict get $found $key] 0]} {
+          dict set found $key [list $need [get_property $port slew_max_$rf]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Rewrites the setup groups of the late view written in this session. Each
+# table point is the written constraint plus the setup lost behind that
+# step's slew and the block's derates, against the SDC's driving cell with
+# none, which the written constraint was timed with.
+proc tabulate_setup {liberty sdc} {
+  set handle [open $liberty]
+  set text   [read $handle]
+  close $handle
+
+  set inputs {}
+  foreach group [liberty_timing_groups $text] {
+    lassign $group pin related type
+    if {[regexp {^setup_(rising|falling)$} $type]} {
+      dict set inputs $pin $related
+    }
+  }
+  if {[dict size $inputs] == 0} {
+    utl::error FLW 967 "no setup constraint in $liberty"
+  }
+  set ports [get_ports [dict keys $inputs]]
+  set written [setup_needs $ports]
+
+  read_sdc $sdc
+  reload_parasitics
+  set_propagated_clock [all_clocks]
+  set steps {}
+  foreach driver $::late_data_drivers {
+    drive_ports $ports $driver
+    lappend steps [setup_needs $ports]
+  }
+
+  # Points by rising slew, one within 0.5 ps of the last left out
+  set tables {}
+  dict for {key base} $written {
+    lassign $key pin clock rf
+    set points {}
+    foreach step $steps {
+      if {[dict exists $step $key]} {
+        lassign [dict get $step $key] need slew
+        lappend points [list $slew [expr {[lindex $base 0] - $need}]]
+      }
+    }
+    set last -1
+    foreach point [lsort -real -index 0 $points] {
+      if {[lindex $point 0] > $last + 0.5} {
+        dict lappend tables [list $pin $rf] $point
+        set last [lindex $point 0]
+      }
+    }
+  }
+
+  # The scalar groups become tables; a pin without a timed path keeps its
+  # scalar
+  set template [format "  lu_table_template(late_setup_data) {\n    variable_1 : constrained_pin_transition;\n    index_1(\"%s\");\n  }\n\n" \
+                  [liberty_list [lmap point [lindex [dict values $tables] 0] {lindex $point 0}]]]
+  if {[regsub {\n(  cell \()} $text "\n$template\\1" text] != 1} {
+    utl::error FLW 968 "no cell group in $liberty"
+  }
+  set out     {}
+  set pin     ""
+  set type    ""
+  set changed 0
+  set largest {0.0 ""}
+  set lines   [split $text \n]
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set line [lindex $lines $i]
+    regexp {^\s*pin\("([^"]+)"\) \{$} $line -> pin
+    if {[regexp {^\s*timing\(\) \{$} $line]} {
+      set type ""
+    }
+    regexp {^\s*timing_type : (\S+);} $line -> type
+    if {[regexp {^setup_} $type] && [regexp {^(\s*)(rise|fall)_constraint\(scalar\) \{$} $line -> indent rf]
+        && [dict exists $tables [list $pin $rf]]
+        && [regexp {^\s*values\("([-0-9.eE]+)"\);$} [lindex $lines [expr {$i + 1}]] -> scalar]
+        && [regexp {^\s*\}$} [lindex $lines [expr {$i + 2}]]]} {
+      set points [dict get $tables [list $pin $rf]]
+      set values [lmap point $points {expr {$scalar + [lindex $point 1]}}]
+      foreach point $points {
+        if {[lindex $point 1] > [lindex $largest 0]} {
+          set largest [list [lindex $point 1] "$pin $rf at [format %.1f [lindex $point 0]] ps"]
+        }
+      }
+      lappend out "$indent${rf}_constraint(late_setup_data) \{" \
+                  "$indent  index_1(\"[liberty_list [lmap point $points {lindex $point 0}]]\");" \
+                  "$indent  values(\"[liberty_list $values]\");" \
+                  "$indent\}"
+      incr i 2
+      incr changed
+      continue
+    }
+    lappend out $line
+  }
+  if {$changed == 0} {
+    utl::error FLW 969 "no scalar setup constraint of $liberty was tabulated"
+  }
+  set handle [open $liberty w]
+  puts -nonewline $handle [join $out \n]
+  close $handle
+  puts [format "setup constraints tabulated by data slew: %d of %d inputs' tables, largest rise over the written %.1f ps (%s)" \
+          $changed [expr {2 * [dict size $inputs]}] {*}$largest]
+}
