@@ -199,12 +199,15 @@ top-eco-close:
 	  TOP_ECO_SPEF='$(TOP_CLOSE_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_CLOSE_FLAT_OUT) \
 	  TOP_ECO_HOLD_MARGIN=$(TOP_CLOSE_HOLD_MARGIN) TOP_ECO_FRESH_GLOBAL_ROUTE=1
 
-# The third round (variant eco_final) only puts a delay cell ahead of each
-# hold miss and near miss that flat sessions of the second round's result
-# list, with no trim and no repair: the second round's trim moves the
-# banks' clock after its tables were taken, and on run 51 it left
-# scan_out[2] at -1.21 ps (FF, both modes) in flat timing, where the
-# second round's tables had read over 10 ps.
+# The third round (variant eco_final) puts a delay cell ahead of each hold
+# miss and near miss that flat sessions of the second round's result list,
+# with no trim: the second round's trim moves the banks' clock after its
+# tables were taken, and on run 51 it left scan_out[2] at -1.21 ps (FF,
+# both modes) in flat timing, where the second round's tables had read
+# over 10 ps. It then repairs setup and hold on the second round's
+# extraction, since the second round times the nets that its repairs make
+# on their global routes: on run 52 it ended at +20.25 ps by its own
+# timing, and the extracted views read -10.01 ps at u_bank7/ins_desc[47].
 TOP_FINAL_FLAT_OUT    ?= $(BUILD)/own_checks/flat_close
 TOP_FINAL_SPEF        ?= $(call TOP_ROUND_SPEF,$(TOP_CLOSE_RESULTS))
 
@@ -216,7 +219,7 @@ top-final-flat-hold-tables:
 top-eco-final:
 	$(MAKE) top-eco-round TOP_ECO_VARIANT=eco_final TOP_ECO_INPUT=$(TOP_CLOSE_RESULTS) \
 	  TOP_ECO_SPEF='$(TOP_FINAL_SPEF)' TOP_FLAT_HOLD_OUT=$(TOP_FINAL_FLAT_OUT) \
-	  TOP_ECO_EDIT=flow/scripts/top_flat_hold.tcl TOP_ECO_REPAIR= TOP_ECO_FRESH_GLOBAL_ROUTE=1
+	  TOP_ECO_EDIT=flow/scripts/top_flat_hold.tcl TOP_ECO_REPAIR='setup hold' TOP_ECO_FRESH_GLOBAL_ROUTE=1
 
 # ----------------------------------------------------------------------------
 # RTL and bench
