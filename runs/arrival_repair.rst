@@ -139,10 +139,61 @@ read-back check fails only a view that reads later than its figures, so
 the guard passes it. The guard has not yet been timed on views that
 875b845 writes itself; run 53 does that.
 
-Run 53
-======
+Setup across the bank pins
+==========================
 
-``make signoff`` in a clean clone of 875b845, with ``build/`` linked to
-an empty folder, started at 01:43 UTC. It is the run whose databases the
-README is to describe once it ends, and it goes on in its folder at
-875b845 if a stop interrupts it.
+Run 52's flat sessions also read setup: -22.31 ps at SS, 14 failing
+endpoints, every one a bank register behind an input (``u_bank7/
+insert_desc[47]`` the worst), where run 51's closed top met +4.73 ps. Run
+51's banks stood 5 to 26 ps late at SS, which these paths gained; on time,
+they fail. The second round had repaired them on the bank's late views,
+which read them well above flat timing. From ``make top-hold-views``'s
+sessions, with setup slack in place of hold (run 52's result, SS, each
+bank input pin's worst path; flat with run 51's closed bank):
+
+=============================================  ============  ============  ==============
+Views                                          Views above   Largest       Views below
+                                               flat (pins)   above (ps)    flat, least
+=============================================  ============  ============  ==============
+Run 51's late view (one setup constraint)      2,649         90.0          --
+Tabulated on the early view's clock ladder     0             --            7.5 ps
+Tabulated on eleven data steps (252795f)       0             --            9.1 ps
+=============================================  ============  ============  ==============
+
+The pins are the 2,704 timed bank input pins. The late view's setup constraints came from
+``write_timing_model`` as one value each, timed behind the SDC's BUFx2
+(14 ps at the pin at SS) and without derates, while 2,777 of the 2,784
+bank data pins see over 40 ps at the top and 707 over 150 ps. The bank's
+first cells at its inputs, hold buffers among them, are slower there:
+``u_bank7/ins_desc[13]`` (238 ps at the pin) read +66.8 ps on the views
+and -19.4 ps flat. 252795f drives every input with eleven steps and times
+the latest arrival each may have under the bank SDC's derates, which a
+reader does not put on a constraint, so each setup constraint becomes a
+table against the data pin's slew (``ins_desc[13]`` rising: -0.82 ps at
+14 ps, +27.74 ps at 87 ps, +77.18 ps at 236 ps). A late view corner now
+takes about 11 minutes in place of 1.
+
+On the tabulated views, 30 pins of run 52's top fail setup and 80 are
+under 20 ps (flat: 14 and 32). The second round's own timing is a second
+cause: it times the nets that its repairs make on their global routes,
+and ended at +20.25 ps where its extracted result read -10.01 ps at
+``u_bank7/ins_desc[47]`` on the old views. b2cf378 therefore lets the
+third round, which reads the second's extraction, repair setup and hold
+after its delay cells (margins 20 and 5 ps).
+
+Runs 53 to 55
+=============
+
+Run 53 was ``make signoff`` in a clean clone of 875b845, started at 01:43
+UTC. It was stopped at 02:29, in the bank's detailed route, when run
+52's flat setup showed the cause above, and nothing of it is kept.
+
+Run 54 is ``make signoff`` in a clean clone of b2cf378, with ``build/``
+linked to an empty folder, started at 02:54 UTC. It is the run whose
+databases the README is to describe once it ends, and it goes on in its
+folder at b2cf378 if a stop interrupts it.
+
+Run 55 is the third round of b2cf378 (``make top-eco-final``) on run
+52's result, its flat tables and run 51's bank views with the slow and
+fast late views written again by 252795f, in the trial's build folder,
+4 threads.

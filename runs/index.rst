@@ -67,7 +67,9 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 50   bank   86c203b        route         --        --        --          --        1      --        repaired_layout.rst (stopped in detailed route with the machine)
 51   both   00ab03d        make signoff  +18.03    0         +8.69       0         0      4,294     repaired_layout.rst (clean checkout, went on in a second session to 3495d7a; SIGNOFF PASS on all four; clock arrival and top hold views own checks fail)
 52   top    d4f784f        ECO round     +20.25    0         +8.92       --        0      --        arrival_repair.rst (second round again on run 51's first-round result; flat clock arrival passes)
-53   both   875b845        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 01:43 UTC; in progress)
+53   both   875b845        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout; stopped in the bank's detailed route)
+54   both   b2cf378        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 02:54 UTC; in progress)
+55   top    b2cf378        ECO round     --        --        --          --        --     --        arrival_repair.rst (third round on run 52's result with tabulated bank views; in progress)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -131,5 +133,7 @@ are in its record.
 Run 52 is a trial of d4f784f's closing-round scripts: the second round on
 run 51's first-round result, in a build folder of its own; its WNS and
 hold are the round's own end figures on its parasitics, and its DRC the
-router's last count. Run 53 is ``make signoff`` of 875b845 from a clean
-checkout; its row is filled in when it ends.
+router's last count. Run 53, ``make signoff`` of 875b845, was stopped
+in the bank's detailed route. Run 54 is ``make signoff`` of b2cf378 from
+a clean checkout, and run 55 a trial of b2cf378's third round on run 52's
+result; their rows are filled in when they end.

@@ -25,7 +25,12 @@ lists both with their figures. The graph's verdict step therefore fails:
 every step ended with exit status 0 but the own checks (2). Both causes
 are traced and mended at d4f784f and 875b845, and both checks pass on a
 trial of the mended second closing round on run 51's databases (run 52,
-`runs/arrival_repair.rst`). Run 53, `make signoff` of 875b845 from a
+`runs/arrival_repair.rst`). That trial also showed that run 51 met flat
+setup only because its banks' clock came late: with the banks on time,
+flat timing failed at 14 endpoints (-22.31 ps), since the bank's late
+views read setup up to 90 ps too early at the top's slews. 252795f
+tabulates the views' setup constraints against slew, and b2cf378 lets
+the third round repair setup. Run 54, `make signoff` of b2cf378 from a
 clean checkout, is building every database again; until it ends, every
 figure below is run 51's.
 
@@ -177,7 +182,7 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   trims each of the branch's seven buffers; on run 52, the second round
   again on run 51's first-round result, the banks stand -9.3 to -2.5 ps
   from the top's mean at SS and +7.1 to +12.0 ps at FF, and `make
-  clock-skew` passes in func mode (`runs/arrival_repair.rst`). Run 53 is
+  clock-skew` passes in func mode (`runs/arrival_repair.rst`). Run 54 is
   to show it on a closed top.
 * The hold comparison of the bank's views inside the top fails at one
   pin by 0.32 ps at SS on run 51 (`signoff/pending`): the early view's
@@ -186,8 +191,19 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   gives every early output delay a guard of 2 ps, about six times the
   error seen; the guard is sized from that one error, and has been
   timed only by rewriting run 51's early views (largest views less flat
-  -1.58 ps on run 51's top, -1.55 ps on run 52's). Run 53 writes the
+  -1.58 ps on run 51's top, -1.55 ps on run 52's). Run 54 writes the
   first views with it.
+* The bank's late views gave each input one setup constraint, timed at
+  the slew behind a BUFx2 and without the bank's derates, while the top
+  brings 40 to 246 ps to the bank pins. On run 52's top they read setup
+  above flat timing at 2,649 of 2,704 bank input pins, by up to 90 ps,
+  and flat setup failed at 14 endpoints (-22.31 ps at SS); run 51's flat
+  setup (+4.73 ps) held only because its banks' clock came 5 to 26 ps
+  late. 252795f tabulates each setup constraint against the data pin's
+  slew under the bank's derates: rewritten so, run 51's bank views read
+  setup below flat at every pin of run 52's top, by 9.1 ps at the least.
+  b2cf378 lets the third closing round repair setup on the second's
+  extraction. Neither has yet built a closed top; run 54 is to show them.
 * `signoff run --release` has not run on run 51's databases. The graph
   recorded their figures in `runs/signoff.csv`, which a release run would
   compare with.
