@@ -419,9 +419,24 @@ if {[env_var_exists_and_non_empty ECO_SETUP_MOVES]} {
 if {"design" in $repairs} {
   log_cmd repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
 }
+# The resizer times each net that a move touches on its global route, and
+# on the long nets of the top those estimates lie well below extraction
+# (run 55: slew_net12905 at 1.53 kohm and 13.8 fF, extracted 2.93 kohm and
+# 17.7 fF). A flavour swap keeps its wires, so the round's end reads them
+# extracted again, and run 55's third round went from +20.02 ps after
+# repair to -25.16 ps. Each further pass (ECO_SETUP_PASSES) reads the
+# extraction again for every net whose wire stays and repairs from there.
+set setup_passes [expr {[env_var_exists_and_non_empty ECO_SETUP_PASSES] ? $::env(ECO_SETUP_PASSES) : 1}]
 if {"setup" in $repairs} {
-  log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
-    -skip_gate_cloning -skip_buffer_removal {*}$setup_moves -verbose
+  for {set pass 1} {$pass <= $setup_passes} {incr pass} {
+    if {$pass > 1} {
+      route_parasitics
+      puts [format "ECO setup pass %d starts at WNS %+.2f ps on the extraction of kept wires" \
+              $pass [worst_slack -max]]
+    }
+    log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) \
+      -skip_gate_cloning -skip_buffer_removal {*}$setup_moves -verbose
+  }
 }
 # The delay cells are freed for hold repair alone: with them free,
 # repair_design took HB1xp67 as a repeater on long wires (run 33, 0.64 ns
