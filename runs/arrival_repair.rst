@@ -1,17 +1,21 @@
 .. ==========================================================================
-.. arrival_repair.rst : clock arrival and early views (runs 52 and 53)
+.. arrival_repair.rst : clock arrival, views and setup repair (runs 52 to 57)
 .. ==========================================================================
 
-==================================
-Clock Arrival and Early Views
-==================================
+==========================================
+Clock Arrival, Bank Views and Setup Repair
+==========================================
 
 Run 51 (``repaired_layout.rst``) ended with SIGNOFF PASS at every level
 and in both revisions, but two own checks failed on its closed top: the
 banks' clock arrival against the top's mean, and the hold of the bank's
-views inside the top. This record traces both, gives the fixes (d4f784f
-and 875b845), and checks them on run 51's databases before run 53
-rebuilds everything from a clean checkout.
+views inside the top. This record traces both and gives the fixes
+(d4f784f and 875b845). Their trial on run 51's databases showed a third
+cause, which run 51's late bank clock had hidden: the bank's late views
+read setup too early at the top's slews, and the closing rounds' setup
+repair timed the nets it touched on their global routes (252795f,
+b2cf378, 6e9aff8). Run 57 rebuilds everything from a clean checkout of
+6e9aff8.
 
 Clock arrival
 =============
@@ -181,19 +185,53 @@ and ended at +20.25 ps where its extracted result read -10.01 ps at
 third round, which reads the second's extraction, repair setup and hold
 after its delay cells (margins 20 and 5 ps).
 
-Runs 53 to 55
-=============
+Setup repair in passes
+======================
+
+Run 55 is the third round of b2cf378 (``make top-eco-final``) on run 52's
+result, its flat tables and run 51's bank views with the slow and fast
+late views written again by 252795f, in the trial's build folder, 4
+threads. Its setup repair took the views from -47.80 ps to +20.02 ps (79
+endpoints; 6 buffers, 8 cells upsized, 49 flavour swaps), and the round's
+end, with every kept wire extracted, read -25.16 ps (TNS -61.68 ps). The
+resizer times the nets that a move touches on their global routes, and on
+the top's long nets those estimates lie well below extraction, by SPEF
+totals (run 52's extraction against the round's estimates):
+
+==================  ========================  ========================
+Net                 Estimated                 Extracted
+==================  ========================  ========================
+``net12885``        2.08 kohm, 15.12 fF       2.94 kohm, 16.33 fF
+``slew_net12905``   1.53 kohm, 13.75 fF       2.93 kohm, 17.67 fF
+``net10300``        3.41 kohm, 26.85 fF       4.04 kohm, 26.40 fF
+==================  ========================  ========================
+
+Since d4f784f a flavour swap keeps its wires, so the end reads them
+extracted again. Before d4f784f the same nets went back to the router and
+the end kept their estimates, which hid the loss until flat timing.
+Run 55 was stopped in its detailed route.
+
+6e9aff8 runs the setup repair in passes (three in the top's rounds), each
+further pass reading the merged parasitics again. Run 56 is run 55 again
+with 6e9aff8's scripts::
+
+    ECO setup pass 2 starts at WNS -25.16 ps on the extraction of kept wires
+    [INFO RSZ-0094] Found 12 endpoints with setup violations.
+    ECO setup pass 3 starts at WNS +18.83 ps on the extraction of kept wires
+    [INFO RSZ-0094] Found 1 endpoints with setup violations.
+    ECO round end slow  setup WNS   +20.02 ps TNS      0.00 ps  hold WNS   +19.23 ps TNS      0.00 ps
+    ECO round end fast  setup WNS  +151.80 ps TNS      0.00 ps  hold WNS    +8.68 ps TNS      0.00 ps
+
+Runs 53, 54 and 57
+==================
 
 Run 53 was ``make signoff`` in a clean clone of 875b845, started at 01:43
-UTC. It was stopped at 02:29, in the bank's detailed route, when run
-52's flat setup showed the cause above, and nothing of it is kept.
+UTC and stopped at 02:29 in the bank's detailed route, when run 52's flat
+setup showed the cause above. Run 54, ``make signoff`` of b2cf378 from
+02:54, was stopped at 03:19 in the bank's stages for 6e9aff8. Nothing of
+either is kept.
 
-Run 54 is ``make signoff`` in a clean clone of b2cf378, with ``build/``
-linked to an empty folder, started at 02:54 UTC. It is the run whose
+Run 57 is ``make signoff`` in a clean clone of 6e9aff8, with ``build/``
+linked to an empty folder, started at 03:20 UTC. It is the run whose
 databases the README is to describe once it ends, and it goes on in its
-folder at b2cf378 if a stop interrupts it.
-
-Run 55 is the third round of b2cf378 (``make top-eco-final``) on run
-52's result, its flat tables and run 51's bank views with the slow and
-fast late views written again by 252795f, in the trial's build folder,
-4 threads.
+folder at 6e9aff8 if a stop interrupts it.

@@ -68,8 +68,10 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 51   both   00ab03d        make signoff  +18.03    0         +8.69       0         0      4,294     repaired_layout.rst (clean checkout, went on in a second session to 3495d7a; SIGNOFF PASS on all four; clock arrival and top hold views own checks fail)
 52   top    d4f784f        ECO round     +20.25    0         +8.92       --        0      --        arrival_repair.rst (second round again on run 51's first-round result; flat clock arrival passes)
 53   both   875b845        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout; stopped in the bank's detailed route)
-54   both   b2cf378        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 02:54 UTC; in progress)
-55   top    b2cf378        ECO round     --        --        --          --        --     --        arrival_repair.rst (third round on run 52's result with tabulated bank views; in progress)
+54   both   b2cf378        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout; stopped in the bank's stages for 6e9aff8)
+55   top    b2cf378        ECO round     -25.16    -61.68    +8.68       --        --     --        arrival_repair.rst (third round, one setup pass, on run 52's result with tabulated bank views; stopped in its route)
+56   top    6e9aff8        ECO round     +20.02    0         +8.68       --        --     --        arrival_repair.rst (run 55 with three setup passes)
+57   both   6e9aff8        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 03:20 UTC; in progress)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128
@@ -133,7 +135,8 @@ are in its record.
 Run 52 is a trial of d4f784f's closing-round scripts: the second round on
 run 51's first-round result, in a build folder of its own; its WNS and
 hold are the round's own end figures on its parasitics, and its DRC the
-router's last count. Run 53, ``make signoff`` of 875b845, was stopped
-in the bank's detailed route. Run 54 is ``make signoff`` of b2cf378 from
-a clean checkout, and run 55 a trial of b2cf378's third round on run 52's
-result; their rows are filled in when they end.
+router's last count. Runs 53 and 54, ``make signoff`` of 875b845 and
+b2cf378, were stopped in the bank's stages. Runs 55 and 56 are trials of
+the third round on run 52's result; their WNS and hold are the round's
+end figures, with every kept wire extracted. Run 57 is ``make signoff``
+of 6e9aff8 from a clean checkout; its row is filled in when it ends.

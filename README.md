@@ -29,10 +29,11 @@ trial of the mended second closing round on run 51's databases (run 52,
 setup only because its banks' clock came late: with the banks on time,
 flat timing failed at 14 endpoints (-22.31 ps), since the bank's late
 views read setup up to 90 ps too early at the top's slews. 252795f
-tabulates the views' setup constraints against slew, and b2cf378 lets
-the third round repair setup. Run 54, `make signoff` of b2cf378 from a
-clean checkout, is building every database again; until it ends, every
-figure below is run 51's.
+tabulates the views' setup constraints against slew, b2cf378 lets the
+third round repair setup, and 6e9aff8 repairs setup in three passes,
+each from the extraction of the wires that stay. Run 57, `make signoff`
+of 6e9aff8 from a clean checkout, is building every database again;
+until it ends, every figure below is run 51's.
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
 signoff` in a clean clone of 00ab03d, whose RTL is that of 86c203b, with
@@ -182,7 +183,7 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   trims each of the branch's seven buffers; on run 52, the second round
   again on run 51's first-round result, the banks stand -9.3 to -2.5 ps
   from the top's mean at SS and +7.1 to +12.0 ps at FF, and `make
-  clock-skew` passes in func mode (`runs/arrival_repair.rst`). Run 54 is
+  clock-skew` passes in func mode (`runs/arrival_repair.rst`). Run 57 is
   to show it on a closed top.
 * The hold comparison of the bank's views inside the top fails at one
   pin by 0.32 ps at SS on run 51 (`signoff/pending`): the early view's
@@ -191,7 +192,7 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   gives every early output delay a guard of 2 ps, about six times the
   error seen; the guard is sized from that one error, and has been
   timed only by rewriting run 51's early views (largest views less flat
-  -1.58 ps on run 51's top, -1.55 ps on run 52's). Run 54 writes the
+  -1.58 ps on run 51's top, -1.55 ps on run 52's). Run 57 writes the
   first views with it.
 * The bank's late views gave each input one setup constraint, timed at
   the slew behind a BUFx2 and without the bank's derates, while the top
@@ -203,7 +204,11 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   slew under the bank's derates: rewritten so, run 51's bank views read
   setup below flat at every pin of run 52's top, by 9.1 ps at the least.
   b2cf378 lets the third closing round repair setup on the second's
-  extraction. Neither has yet built a closed top; run 54 is to show them.
+  extraction, and 6e9aff8 makes each round's setup repair three passes:
+  the resizer times the nets that a move touches on their global routes,
+  which read well below extraction on the top's long nets, so one pass
+  ended 45 ps short of what it had timed (run 55). None of these has yet
+  built a closed top; run 57 is to show them.
 * `signoff run --release` has not run on run 51's databases. The graph
   recorded their figures in `runs/signoff.csv`, which a release run would
   compare with.
