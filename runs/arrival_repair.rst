@@ -222,6 +222,30 @@ with 6e9aff8's scripts::
     ECO round end slow  setup WNS   +20.02 ps TNS      0.00 ps  hold WNS   +19.23 ps TNS      0.00 ps
     ECO round end fast  setup WNS  +151.80 ps TNS      0.00 ps  hold WNS    +8.68 ps TNS      0.00 ps
 
+The round routed 38 nets again (46 minutes at 4 threads beside run 57),
+and its finish report, on the flow's extraction and the tabulated views,
+reads -1.93 ps at ``u_bank3/ins_desc[36]``, where the resizer's estimates
+had read +20.02 ps: its last repairs on long nets still came out slower.
+The project's own checks on run 56's result, with run 51's closed bank
+(flat) and, for the views, run 51's bank views given the tabulated late
+views and the 2 ps early guard:
+
+==========================================  ==========================================================
+Check                                       Run 56
+==========================================  ==========================================================
+Flat timing, both modes                     PASS: setup +8.28 ps at SS (inside bank 7), +22.21 ps
+                                            across bank pins (``u_bank3/insert_desc[36]``); hold
+                                            +6.28 ps at FF
+Clock arrival, both modes                   PASS: banks -9.0 ps (SS) to +12.1 ps (FF) from the top's
+                                            mean
+Hold across bank pins, views against flat   PASS: largest views less flat -1.55 ps (SS), -3.79 ps
+                                            (FF)
+==========================================  ==========================================================
+
+Run 56's top descends from run 51's first round, made with the scripts of
+3dddaa9, and its rounds read run 51's bank views, so it is a trial, not
+a database to sign off. Sign-off itself was not run on it.
+
 Runs 53, 54 and 57
 ==================
 

@@ -207,8 +207,13 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   extraction, and 6e9aff8 makes each round's setup repair three passes:
   the resizer times the nets that a move touches on their global routes,
   which read well below extraction on the top's long nets, so one pass
-  ended 45 ps short of what it had timed (run 55). None of these has yet
-  built a closed top; run 57 is to show them.
+  ended 45 ps short of what it had timed (run 55). On run 56, the second
+  and third rounds of these commits again on run 51's first-round result,
+  flat timing passes (setup +8.28 ps, +22.21 ps across bank pins; hold
+  +6.28 ps), and so do clock arrival and the hold comparison of the views;
+  the round's own finish report still reads -1.93 ps on the views, which
+  read setup below flat. None of these has yet built a closed top from a
+  clean checkout; run 57 is to show them.
 * `signoff run --release` has not run on run 51's databases. The graph
   recorded their figures in `runs/signoff.csv`, which a release run would
   compare with.
