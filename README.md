@@ -23,17 +23,15 @@ the mean at FF, outside the 50 ps window), and the hold comparison of
 the bank's views inside the top (one bank pin, 0.32 ps). `signoff/pending`
 lists both with their figures. The graph's verdict step therefore fails:
 every step ended with exit status 0 but the own checks (2). Both causes
-are traced and mended at d4f784f and 875b845, and both checks pass on a
-trial of the mended second closing round on run 51's databases (run 52,
-`runs/arrival_repair.rst`). That trial also showed that run 51 met flat
-setup only because its banks' clock came late: with the banks on time,
-flat timing failed at 14 endpoints (-22.31 ps), since the bank's late
-views read setup up to 90 ps too early at the top's slews. 252795f
-tabulates the views' setup constraints against slew, b2cf378 lets the
-third round repair setup, and 6e9aff8 repairs setup in three passes,
-each from the extraction of the wires that stay. Run 57, `make signoff`
-of 6e9aff8 from a clean checkout, is building every database again;
-until it ends, every figure below is run 51's.
+are traced and mended at d4f784f and 875b845 (`runs/arrival_repair.rst`).
+Their trial on run 51's databases showed a third weakness, which run 51's
+late bank clock had hidden: at the top's slews the bank's late views read
+setup up to 90 ps more optimistically than flat timing, and with the
+banks on time flat setup failed by 22.31 ps. 252795f, b2cf378 and 6e9aff8 mend it. On run 56, the
+mended second and third closing rounds on run 51's first-round result,
+flat timing, clock arrival and the views' hold comparison all pass. Run
+57, `make signoff` of 6e9aff8 from a clean checkout, is building every
+database again; until it ends, every figure below is run 51's.
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
 signoff` in a clean clone of 00ab03d, whose RTL is that of 86c203b, with
