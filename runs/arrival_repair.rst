@@ -12,7 +12,7 @@ banks' clock arrival against the top's mean, and the hold of the bank's
 views inside the top. This record traces both and gives the fixes
 (d4f784f and 875b845). Their trial on run 51's databases showed a third
 cause, which run 51's late bank clock had hidden: the bank's late views
-read setup too early at the top's slews, and the closing rounds' setup
+read setup too optimistically at the top's slews, and the closing rounds' setup
 repair timed the nets it touched on their global routes (252795f,
 b2cf378, 6e9aff8). Run 57 rebuilds everything from a clean checkout of
 6e9aff8.
