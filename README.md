@@ -137,7 +137,9 @@ Closed:
   that wrote them (`make bank-views-min-check`, run 51).
 * CI (`.ci/run`, 13 of 13 steps): 822 s at 9ec4837 in a clean clone with
   an empty HOME and only PATH in its environment, with the machine to
-  itself; 805 s at 0257ae7 beside the ECO top's view sessions.
+  itself; 805 s at 0257ae7 beside the ECO top's view sessions; 13 of 13
+  again at 2ce4fee in about 32 minutes, run at a lower priority beside
+  run 57's bank stages.
 
 `signoff/pending` lists every open sign-off item with its figure.
 
