@@ -286,8 +286,12 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   its range, for that reason (`runs/first_synthesis.rst`).
 * Repeated code: `scripts/hold_views.tcl` and `scripts/flat_timing.tcl`
   list the platform's Liberty files alike and both join the nets across
-  bank pins, and `flow/scripts/top_clock_report.tcl` keeps its own copy
-  of the clock arrival procedure of `flow/scripts/clock_arrival.tcl`.
+  bank pins, `flow/scripts/top_clock_report.tcl` keeps its own copy
+  of the clock arrival procedure of `flow/scripts/clock_arrival.tcl`, and
+  in `flow/scripts/views_common.tcl` the setup table's search
+  (`setup_needs`) repeats the shape of the early view's hold search
+  (`early_hold_requirements`). They are left apart while run 57, which
+  runs them, is in progress.
 
 ## Use
 
