@@ -258,4 +258,30 @@ either is kept.
 Run 57 is ``make signoff`` in a clean clone of 6e9aff8, with ``build/``
 linked to an empty folder, started at 03:20 UTC. It is the run whose
 databases the README is to describe once it ends, and it goes on in its
-folder at 6e9aff8 if a stop interrupts it.
+folder at 6e9aff8 if a stop interrupts it. Its stages so far (UTC, from
+the build folder's stamps and logs; CI and runs 55 and 56 ran beside it
+until 04:55):
+
+==========================================  ===============  ==========
+Stage                                       Time             Length
+==========================================  ===============  ==========
+Bank from the RTL to GDS (14 threads)       03:20 - 04:21    61 min
+Bank closing round                          04:21 - 04:51    30 min
+Bank late views, three corners in turn      04:51 - 05:29    38 min
+Top from the bank's views to global route   05:29 - 06:08    39 min
+Top detailed route (12 threads)             from 06:08       --
+==========================================  ===============  ==========
+
+The bank's closing round ended at setup +9.22 ps and hold +5.84 ps by its
+own timing, as run 51's did, and the closed bank's database is run 51's
+bit for bit (sha256 ``f40c5222...``); so is the slow late view that runs
+55 and 56 read. The three corners of the late views ran one after
+another, since the graph's other two steps held make's job slots: the
+tabulated setup takes about 11 minutes a corner.
+
+The top's global route stage ended at setup -43.13 ps (TNS -115.14 ps) on
+the tabulated views, where run 51's read 0 on the single constraints: its
+repair found 96 endpoints (run 51: 30), and the worst path runs through
+``place9734`` (BUFx3), which drives 50.4 fF with 597 ps of slew at the
+far end, into ``u_bank4/remove_entry[7]``. The closing rounds are to
+repair that; run 56's third round went from -47.80 ps on these views.

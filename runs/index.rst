@@ -71,7 +71,7 @@ No.  Level  Commit         Stage         WNS (ps)  TNS (ps)  Hold (ps)   Overflo
 54   both   b2cf378        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout; stopped in the bank's stages for 6e9aff8)
 55   top    b2cf378        ECO round     -25.16    -61.68    +8.68       --        --     --        arrival_repair.rst (third round, one setup pass, on run 52's result with tabulated bank views; stopped in its route)
 56   top    6e9aff8        ECO round     +20.02    0         +8.68       --        0      --        arrival_repair.rst (run 55 with three setup passes; flat +8.28 / +6.28, clock arrival and hold views pass)
-57   both   6e9aff8        make signoff  --        --        --          --        --     --        arrival_repair.rst (clean checkout, started 03:20 UTC; in progress)
+57   both   6e9aff8        make signoff  -43.13    -115.14   --          --        --     --        arrival_repair.rst (clean checkout, started 03:20 UTC; global route figures; reached the top's detailed route)
 ===  =====  =============  ============  ========  ========  ==========  ========  =====  ========  =========================================================================
 
 Run 1 used the RTL while its last changes were still being made, with 128

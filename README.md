@@ -30,8 +30,10 @@ setup up to 90 ps more optimistically than flat timing, and with the
 banks on time flat setup failed by 22.31 ps. 252795f, b2cf378 and 6e9aff8 mend it. On run 56, the
 mended second and third closing rounds on run 51's first-round result,
 flat timing, clock arrival and the views' hold comparison all pass. Run
-57, `make signoff` of 6e9aff8 from a clean checkout, is building every
-database again; until it ends, every figure below is run 51's.
+57, `make signoff` of 6e9aff8 from a clean checkout, started at 03:20
+UTC, has rebuilt the bank (bit for bit run 51's) and reached the top's
+detailed route; it goes on in its folder at 6e9aff8. Until it ends,
+every figure below is run 51's.
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
 signoff` in a clean clone of 00ab03d, whose RTL is that of 86c203b, with
