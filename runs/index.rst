@@ -139,4 +139,5 @@ router's last count. Runs 53 and 54, ``make signoff`` of 875b845 and
 b2cf378, were stopped in the bank's stages. Runs 55 and 56 are trials of
 the third round on run 52's result; their WNS and hold are the round's
 end figures, with every kept wire extracted. Run 57 is ``make signoff``
-of 6e9aff8 from a clean checkout; its row is filled in when it ends.
+of 6e9aff8 from a clean checkout; until it ends, its row gives the top's
+global route stage on the tabulated bank views.
