@@ -251,9 +251,11 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
 * `make` does not make the ECO tree again when only the testbench
   changes, since the graph makes it once; run 51 ran `make eco-tree` by
   hand at ccd6cfb before the ECO sign-offs that it records.
-* `make signoff` from a clean checkout takes about 8 h 30 min along its
-  longest chain on this machine, adding up run 51's parts: the bank to
-  its views 1 h 20 min, the top to its global route 30 min, its detailed
+* `make signoff` from a clean checkout takes about 9 h along its longest
+  chain on this machine, adding up run 51's parts and run 57's bank
+  views: the bank to its views 2 h 10 min (run 57; the tabulated late
+  views take about 11 minutes a corner, and the graph ran the three one
+  after another), the top to its global route 30 to 40 min, its detailed
   route 2 h 35 min, its report and flat tables 30 min, the three closing
   rounds with their flat tables 27, 39 and 32 min, then the hand-off
   views of both top revisions about 2 h beside the sign-off runs and own
