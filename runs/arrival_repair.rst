@@ -270,7 +270,12 @@ Bank closing round                          04:21 - 04:51    30 min
 Bank late views, three corners in turn      04:51 - 05:29    38 min
 Top from the bank's views to global route   05:29 - 06:08    39 min
 Top detailed route (12 threads)             from 06:08       --
+Bank sign-off, recorded (-j 2)              04:51 - 06:30    1 h 39 min
 ==========================================  ===============  ==========
+
+The graph's recorded bank sign-off ended **SIGNOFF PASS umq_bank: 27
+passed** (setup +8.28 ps, hold +6.28 ps), with lock, frozen, antenna,
+rebuilt, levels, faults and record not applicable in the clean folder.
 
 The bank's closing round ended at setup +9.22 ps and hold +5.84 ps by its
 own timing, as run 51's did, and the closed bank's database is run 51's

@@ -31,8 +31,9 @@ banks on time flat setup failed by 22.31 ps. 252795f, b2cf378 and 6e9aff8 mend i
 mended second and third closing rounds on run 51's first-round result,
 flat timing, clock arrival and the views' hold comparison all pass. Run
 57, `make signoff` of 6e9aff8 from a clean checkout, started at 03:20
-UTC, has rebuilt the bank (bit for bit run 51's) and reached the top's
-detailed route; it goes on in its folder at 6e9aff8. Until it ends,
+UTC, has rebuilt the bank (bit for bit run 51's; SIGNOFF PASS umq_bank:
+27 passed, recorded) and reached the top's detailed route; it goes on in
+its folder at 6e9aff8. Until it ends,
 every figure below is run 51's.
 
 The databases come from run 51 (`runs/repaired_layout.rst`): `make
