@@ -750,8 +750,8 @@ proc liberty_wrapper {cell design file} {
 # the SDC's driving cell, and no derate. Behind the top's wires 2,777 of
 # run 52's 2,784 bank data pins saw more than 40 ps of slew and 707 more
 # than 150 ps, and the bank's first cells, hold buffers among them, are
-# slower there: flat timing read setup up to 86 ps worse than the views
-# (u_bank7/ins_desc[13], 238 ps at the pin), and the closing rounds, which
+# slower there: flat timing read setup up to 90 ps worse than the views
+# (86 ps at u_bank7/ins_desc[13], 238 ps at the pin), and the closing rounds, which
 # repair on the views, left those paths failing. The late view's setup
 # constraints are therefore tabulated against the data pin's transition,
 # with the pin driven by each step of late_data_drivers, under the block's
