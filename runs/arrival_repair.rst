@@ -242,6 +242,13 @@ Hold across bank pins, views against flat   PASS: largest views less flat -1.55 
                                             (FF)
 ==========================================  ==========================================================
 
+The picture shows run 56's result with its clock wires alone (``make
+top-picture``'s script on the trial's database): the bank branch runs up
+the centre from the clock input, as on run 51's top.
+
+.. image:: umq_run56_route.png
+   :alt: Run 56's top, clock wires and banks as abstracts
+
 Run 56's top descends from run 51's first round, made with the scripts of
 3dddaa9, and its rounds read run 51's bank views, so it is a trial, not
 a database to sign off. Sign-off itself was not run on it.

@@ -297,6 +297,10 @@ and a half minutes; `doc/ordering_model.rst` gives their scope and findings.
   (`setup_needs`) repeats the shape of the early view's hold search
   (`early_hold_requirements`). They are left apart while run 57, which
   runs them, is in progress.
+* `tabulate_setup` keys its tables by pin and edge and drops the clock
+  that its path search returns: an input with setup arcs to two clocks
+  would mix both clocks' points in one table. No bank input has that
+  (every setup arc is to `clk`), and nothing checks for it.
 
 ## Use
 
